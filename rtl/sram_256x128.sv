@@ -1,0 +1,31 @@
+// 256x128 single-port SRAM wrapper with its clock gated on the access enable.
+module sram_256x128 (
+  input  logic           clk,
+  input  logic           scan_en,
+  input  logic           enable,
+  input  logic           write,
+  input  logic [7:0]     address,
+  input  logic [127:0]   write_data,
+  output logic [127:0]   read_data
+);
+
+  logic sram_clk;
+
+  clock_gate u_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .hold_open (1'b0),
+    .scan_en   (scan_en),
+    .gclk      (sram_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk     (sram_clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
