@@ -3,7 +3,7 @@ kingklip_roi interface
 
 kingklip_roi has five AXI4-Stream ports, one AXI4-Lite slave, the inference
 request, two clocks, one reset and the scan ports. All streams run on
-clk_core and follow the AXI4-Stream rules: a beat transfers on a rising edge
+clk_core and follow the AXI4-Stream rules. A beat transfers on a rising edge
 of clk_core at which tvalid and tready are both high, and a source never
 waits for tready before raising tvalid. The block never makes tready depend
 combinationally on tvalid.
@@ -49,13 +49,13 @@ Ports
      - 1
      - clk_core
      - north
-     - last beat of a motion field
+     - tlast marks the last beat of a motion field
    * - mv_tuser
      - in
      - 1
      - clk_core
      - north
-     - on the first beat of a field: keyframe field
+     - marks a keyframe field on the field's first beat
    * - mv_tready
      - out
      - 1
@@ -73,7 +73,7 @@ Ports
      - 1
      - clk_core
      - south
-     - last beat of a detection list
+     - tlast marks the last beat of a detection list
    * - det_tready
      - out
      - 1
@@ -91,7 +91,7 @@ Ports
      - 1
      - clk_core
      - south
-     - last beat of a feature map
+     - tlast marks the last beat of a feature map
    * - feat_tready
      - out
      - 1
@@ -109,7 +109,7 @@ Ports
      - 1
      - clk_core
      - south
-     - last beat of a track
+     - tlast marks the last beat of a track
    * - roi_tuser
      - out
      - 1
@@ -169,7 +169,7 @@ Ports
      - 1
      - clk_core
      - west
-     - one-cycle pulse: request a full inference
+     - one-cycle pulse that requests a full inference
    * - scan_en
      - in
      - 1
@@ -201,7 +201,9 @@ Motion field (``mv_``)
   dx[14:0]}``: bit 31 marks an intra-coded macroblock, bit 30 is ignored, and
   dy and dx are the signed displacement of the content from the previous
   frame to this one in quarter pel. mv_tuser on the first beat of a field
-  marks a keyframe field and is ignored on other beats. Macroblock m lies at
+  marks a keyframe field. The block reads it on the first beat only, and the
+  decoder must hold it low on every other beat, because after a reset the
+  block takes the next beat as a field's first. Macroblock m lies at
   column m mod 120 and row m div 120 of the 1920x1088 frame.
 
 Detection list (``det_``)
@@ -220,7 +222,7 @@ Feature map (``feat_``)
 
 ROI output (``roi_``)
   Each track of a pass gives one header beat and then 49 bins of two beats
-  each, in bin raster order (bin row by outer, bin column bx inner),
+  each, in bin raster order (bin row ``by`` outer, bin column ``bx`` inner),
   99 beats in all. roi_tuser is high on the header beat only, and roi_tlast
   is high on the last beat of the track. Tracks leave in index order.
 
@@ -291,7 +293,7 @@ answers SLVERR, reads zero and ignores the write.
      - STATUS
      - RO
      - 0
-     - 0 keyframe seen since reset, 1 pass running, 2 request outstanding,
+     - 0 keyframe seen since reset (set when a keyframe field ends), 1 pass running, 2 request outstanding,
        7:4 maps pending, 11:8 lists pending, 24:16 track count
    * - 0x10
      - ERROR
@@ -337,13 +339,13 @@ AXI4-Lite behaviour
 
 - cfg_awready and cfg_wready are high together when no write response is
   waiting. A write is taken on the clk_cfg edge at which both its address
-  and its data have been presented (they may come in either order; the one
-  that comes first is held). The response follows one clk_cfg cycle later
+  and its data have been presented. They may come in either order, and the
+  one that comes first is held. The response follows one clk_cfg cycle later
   and is held until cfg_bready.
 - cfg_arready is high when no read response is waiting. The read data
   follows one clk_cfg cycle after the address and is held until cfg_rready.
-- A read and a write taken on the same clk_cfg edge to the same register:
-  the read returns the value from before the write.
+- When a read and a write to the same register are taken on the same
+  clk_cfg edge, the read returns the value from before the write.
 - Every handshake output is low while the block is in reset.
 
 Requests that meet
@@ -376,10 +378,13 @@ Requests that meet
        at the next field end, which comes after the pass.
    * - roi_tready low
      - The output buffer holds 64 words (one a bin or header). The sampler
-       issues a bin only when a word is free for it, so the pass pauses and
+       starts a bin only when a word is free for it, so the pass pauses and
        no pooled result is lost. Motion, maps and lists wait for the pass.
-   * - intra trigger, interval and repeat on the same edge
-     - One infer_req pulse. CAUSE shows every cause that fired on that edge.
+   * - two triggers at once
+     - Cannot happen. The intra trigger fires only during a pass and the
+       others only at a field end, and the repeat needs an outstanding
+       request while the start and the interval need none. CAUSE still has
+       one bit a cause, and would show every cause of one pulse.
    * - any trigger while a request is outstanding
      - No pulse, except the repeat, which fires when INTERVAL fields have
        ended since the last pulse and no keyframe field has arrived.
@@ -394,13 +399,13 @@ Inference requests
 infer_req is a one-cycle pulse on clk_core. A request is outstanding from
 its pulse until the first beat of a keyframe field. The triggers are:
 
-- start: a field ends before any keyframe field has been seen since reset,
-  and no request is outstanding;
-- interval: a non-keyframe field ends, no request is outstanding, INTERVAL
-  is not zero, and FIELDS (after this field) is at least INTERVAL;
-- intra: a pass finds a track with at least INTRA_THRESHOLD intra samples,
-  INTRA_THRESHOLD is not zero, and no request is outstanding;
-- repeat: a field ends while a request is outstanding, INTERVAL is not
+- start, when a field ends before any keyframe field has been seen since
+  reset and no request is outstanding.
+- interval, when a non-keyframe field ends, no request is outstanding,
+  INTERVAL is not zero, and FIELDS (after this field) is at least INTERVAL.
+- intra, when a pass finds a track with at least INTRA_THRESHOLD intra
+  samples, INTRA_THRESHOLD is not zero, and no request is outstanding.
+- repeat, when a field ends while a request is outstanding, INTERVAL is not
   zero, and INTERVAL fields have ended since the last pulse.
 
 Reset

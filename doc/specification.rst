@@ -12,7 +12,7 @@ registers are in doc/interface.rst.
 Operation
 ---------
 
-- A keyframe field restarts the displacement store: its words are written as
+- A keyframe field restarts the displacement store. Its words are written as
   zero, without a read, whatever the vectors say.
 - Every other field adds its vectors into the store. An intra macroblock
   keeps its displacement and counts one more intra field.
@@ -41,10 +41,14 @@ starts a new field, map or list.
   a normal field counts as zero motion. The rest of a keyframe field is still
   written as zero before the next field is taken.
 - A field or map without tlast on beat 4,079 keeps its first 4,080 beats,
-  drops the rest up to its tlast (error 1 or 3), and ends at the tlast.
+  drops the rest up to its tlast (error 1 or 3), and ends at the tlast. Such
+  a map counts as loaded.
 - A tlast before beat 4,079 of a map ends it at once (error 2). A short map is
   not counted as loaded: its count stays, although its beats were written.
-- A list with more than 256 loadable beats keeps the first 256 (error 5).
+- A list with more than 256 loadable beats keeps the first 256 (error 5) and
+  counts as loaded at its tlast.
+- A short map leaves the map count as it was, so no pass runs until the NPU
+  sends a complete map or the block is reset.
 
 Motion accumulation
 -------------------
@@ -56,11 +60,12 @@ Words 8,160 to 8,191 are never read or written.
 
 For each macroblock of a non-keyframe field, with vector (vx, vy):
 
-- intra set: dx and dy stay, ``intra_count = min(intra_count + 1, 127)``;
-- otherwise: ``dx = clamp(dx + vx, -32768, 32767)``, dy likewise, and the
+- With intra set, dx and dy stay and
+  ``intra_count = min(intra_count + 1, 127)``.
+- Otherwise ``dx = clamp(dx + vx, -32768, 32767)``, dy likewise, and the
   intra count stays.
 
-A keyframe field writes every word as zero.
+A keyframe field writes the 8,160 macroblock words as zero.
 
 Track table
 -----------
@@ -130,15 +135,27 @@ Local displacement. The point reads the displacement word of macroblock
 
 Feature position, in 1/256 of a feature cell, centred on the cells:
 ``fx = (xs - 256) >> 1`` and ``fy = (ys - 256) >> 1``, shifts being
-arithmetic (floor). Then
+arithmetic (floor). Then x0 and ax follow from fx as below, and y0 and ay
+from fy likewise, with 8448 (33 * 256) and 32 in place of 15104 and 58.
 
-- fx < 0: x0 = 0, ax = 0;
-- fx >= 15104 (59 * 256): x0 = 58, ax = 256;
-- otherwise x0 = fx >> 8, ax = fx & 255;
+.. list-table::
+   :header-rows: 1
 
-and y0, ay likewise with 8448 (33 * 256) and 32. So x0 is in 0..58 and y0 in
-0..32, the fractions are u1.8 (0 to 256) and the four neighbours always lie
-in four different banks.
+   * - fx
+     - x0
+     - ax
+   * - below 0
+     - 0
+     - 0
+   * - 15104 (59 * 256) and above
+     - 58
+     - 256
+   * - otherwise
+     - ``fx >> 8``
+     - ``fx & 255``
+
+So x0 is in 0..58 and y0 in 0..32, the fractions are u1.8 (0 to 256) and the
+four neighbours always lie in four different banks.
 
 Corner weights, u1.8, rounded half up:
 
@@ -165,7 +182,7 @@ of a point are in four different banks and are read on one edge.
 Lanes and groups
 ~~~~~~~~~~~~~~~~
 
-LANES (4, 8 or 16; 16 as built) lanes each take one channel at a time. The
+LANES (4, 8 or 16, and 16 as built) lanes each take one channel at a time. The
 32 channels form G = 32 / LANES groups, group g holding channels
 g * LANES to g * LANES + LANES - 1, and lane l taking channel g * LANES + l.
 A point takes G cycles, one feature read per group, a bin 4 * G and a track
@@ -212,3 +229,539 @@ Each track's header word enters the output buffer ahead of its first bin and
 after the previous track's last bin. A track whose bins meet no stall takes
 exactly 196 * G cycles from its first feature read to its last, with no gap
 between tracks.
+
+Units
+-----
+
+The block is one level, with one module a file. The units below are
+instantiated once each in kingklip_roi, except the lane, which is
+instantiated LANES times (``g_lane[l].u_lane``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - configuration
+     - cfg_regs
+     - clk_cfg
+     - AXI4-Lite slave and the settings registers. Status is read as levels
+       from clk_core registers
+   * - scheduler
+     - scheduler
+     - clk_core
+     - keyframe epochs and pending counts, pass start, field counter,
+       inference request, status and sticky errors
+   * - motion accumulator
+     - motion_acc
+     - clk_core
+     - four 2048x39 SRAMs, read-modify-write per macroblock, read ports for
+       the box propagator and the sampler
+   * - track table
+     - track_table
+     - clk_core
+     - one 256x128 SRAM, detection loader, track count register
+   * - box propagator
+     - box_prop
+     - clk_core
+     - 16 displacement reads per track, lower median per component, clip,
+       intra share
+   * - feature store
+     - feature_store
+     - clk_core
+     - eight 256x256 SRAMs, write assembly, half and group select, read
+       register
+   * - ROI sampler
+     - roi_sampler
+     - clk_core
+     - bin and point walk, local displacement, bank addresses, corner
+       weights, output buffer credits
+   * - ROI lane
+     - roi_lane
+     - clk_core
+     - four products, four-corner sum, bin accumulators, rounding
+   * - ROI output
+     - roi_out
+     - clk_core
+     - collector word register, 64x256 output buffer, ROI stream
+
+SRAMs, clock gates and the reset synchronizer sit behind wrappers, so no
+unit instantiates a kit cell or macro itself.
+
+- sram_2048x39, sram_256x128, sram_256x256 and sram_64x256 each hold one
+  macro and the clock gate of its clock, which opens only on the access
+  enable.
+- clock_gate holds the kit's ICG (ICGx1_ASAP7_75t_R), with its test enable
+  on scan_en. It is held open while its domain is in reset, so every
+  register behind it sees the reset edge.
+- reset_sync holds the two synchronizer stages and the output register of
+  the reset.
+
+Register clock gates elsewhere are inferred by synthesis from the register
+enables.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Kit macro
+     - Size (um)
+     - Use
+   * - 4
+     - fakeram7_2048x39
+     - 20.33 x 166.6
+     - displacement store, bank m mod 4
+   * - 1
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - track table
+   * - 8
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - feature store, four parity banks of two halves
+   * - 1
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - output buffer
+
+The 14 macros cover 38,852 um2. They are single-port with no write mask, so
+every write is a whole word. The word formats are given under Motion
+accumulation, Track table and Feature store. An output buffer word holds one
+header (bits 87:0 of its beat) or one bin (channel c in bits 8c+7:8c). Its
+kind and its end-of-track flag are kept in registers beside the buffer.
+
+The kit gives each macro a single typical Liberty view, with 218 ps from
+clock to output and 50 ps of setup and hold at every corner. Sign-off
+derates these instances by 10%, and every figure that rests on them is
+marked as an estimate. Each clock edge, rising or falling, costs 1.345 pJ
+whether or not the macro is enabled.
+
+The kit ships no simulation model for fakeram7_64x256. We simulate all four
+macros and the ICG with our own behavioural models in tb/models.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - clk_core
+     - 678 ps (1.475 GHz)
+     - NPU clock
+     - every unit except cfg_regs
+   * - clk_cfg
+     - 1,356 ps
+     - clk_core divided by two outside the block, rising edges aligned
+     - cfg_regs
+
+- clk_cfg is synchronous to clk_core. Paths between the two are timed as
+  synchronous paths, the tightest in one clk_core period, and there is no
+  synchronizer between them. Status and sticky errors are clk_core
+  registers read as levels, and an ERROR clear reaches clk_core as a toggle,
+  so no one-cycle event can fall between clk_cfg edges.
+- Clock gating is used throughout. Every SRAM clock is gated on its access
+  enable, and in the feature store only the addressed half of a bank pair is
+  clocked. Budgets gives the power figures behind this.
+- Both clocks enter on the west edge. The clk_core tree runs as a spine
+  along the long axis, west to east, and feeds each region from it.
+- The clk_cfg registers stay in the west strip. Their tree is balanced to
+  the clk_core tree at the registers that exchange data between the
+  domains.
+- The SRAM clock pins are taken off the tree builder and hung on the
+  register tree after it is built. Each SRAM clock arrives early by at least
+  45 ps at FF (about 85 ps at SS), measured at the macro after its clock
+  gate, so the SRAM input hold of 50 ps is met by the tree and not by hold
+  buffers. After the tree, each SRAM's arrival against its launching
+  registers is reported at both corners.
+- Registers on port paths stay within 30 ps of the mean clock arrival,
+  from which the port budgets count.
+
+Reset
+-----
+
+The reset is specified in doc/interface.rst, section Reset. There is one
+reset, rst_n, for both clock domains, so no domain is ever reset alone. It
+reaches every control register as a synchronous reset, because no scan flop
+of the kit has an asynchronous reset. Datapath registers and SRAMs are not
+reset. The track count register is, and it decides which track words are
+live.
+
+The minimum length of 16 clk_core cycles is derived from the path that the
+reset takes to the last register that it must clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk_core cycles
+   * - two synchronizer stages
+     - 2
+   * - synchronizer output register
+     - 1
+   * - unit reset tree stage
+     - 1
+   * - two clk_cfg edges with every clock gate open
+     - 4
+   * - sum
+     - 8
+
+A fall of rst_n close to a clock edge can cost the first stage one cycle,
+and the phase of clk_cfg can cost the clk_cfg tree stage one more. The whole
+block is then in reset within 10 cycles. We double the sum to 16, so that
+every register of both domains has been reset before rst_n rises, with six
+cycles to spare.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - scan_en
+     - Port budgets outside the block
+   * - func
+     - clk_core 678 ps, clk_cfg 1,356 ps
+     - 0
+     - as in Budgets
+   * - shift
+     - one 10 ns (100 MHz) clock on both clock ports
+     - 1
+     - scan_in and scan_out 4 ns of 10
+
+- There are 16 chains, from scan_in[n] to scan_out[n], whose lengths differ
+  by at most 5%. They are stitched by location after placement. In the RTL,
+  scan_out is tied low.
+- In shift mode both clock ports carry the same shift clock. Where a chain
+  passes from registers of one clock to those of the other, a lockup latch
+  (DLLx1_ASAP7_75t_R) is placed at the change.
+- The kit's scan flop (SDFHx1_ASAP7_75t_R) has only QN, so the chains
+  invert at every flop and the polarity at scan_out follows the chain's
+  length.
+- No scan flop has an asynchronous reset, so every register resets
+  synchronously.
+- No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is 4:1, set between the decoder on the north long edge and the
+NPU on the south long edge. Its size is set from the measured area at RTL
+freeze, and Budgets derives the planned 571 x 143 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - mv\_
+     - 68
+   * - south
+     - det\_, feat\_, roi\_
+     - 330
+   * - west
+     - cfg\_, infer_req, clk_core, clk_cfg, rst_n, scan_en, scan_in,
+       scan_out
+     - 135
+   * - east
+     - none
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region, west to east
+     - Contents
+   * - west strip
+     - AXI4-Lite and settings, reset synchronizer, scan ports, infer_req
+       register
+   * - motion column, about 171 um wide
+     - four 2048x39 SRAMs turned, in two pairs whose pins face a shared
+       channel, with the read-modify-write logic in the channels. Motion
+       input registers above it under the north pins, box propagator and
+       scheduler below it
+   * - feature row, about 321 um wide, on the south edge
+     - four bank pairs, each of two halves mirrored so that their pins face
+       a 12 to 16 um channel that holds the select and the read register
+   * - lane band, above the feature row
+     - sampler at the west end, lanes 0 to LANES-1 west to east in regions
+       of about 20 x 35 um, collector at the east end
+   * - east column, about 37 um wide
+     - output buffer on top with its pins facing the collector, track table
+       at the bottom flush east, detection and ROI pins on the south edge
+       below them
+
+The 2048x39 macros are 166.6 um tall, more than the planned core, so we
+place them a quarter turn round. This is the main floorplan risk. Their
+pins are 24 nm squares on M4 along one edge, under an M4 obstruction that
+covers the whole macro. M4 is horizontal only, so a turned macro has no
+right-way M4 exit, and a VIA45 pad overlaps the obstruction. The first
+floorplan run is a placed and routed trial of the turned column
+(runs/turned_macro_trial.rst). If it finds no legal pin access, the macros
+stand upright and the die keeps 4:1 at the height that they set, about
+684 x 171 um. Utilization is then listed in signoff/pending with its figure,
+because the outline is the block's contract with the SoC floorplan.
+
+- Each lane's pipeline and accumulator registers are placed by script as a
+  bit slice in the lane's own region, one row group per bit and the stages
+  in columns, and are fixed. The lane's other logic is fenced to the region.
+- Lanes stay separate modules in synthesis. Their registers keep their
+  names and are never merged, so the script finds them by query.
+- Signals route on M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+- The standard cell rails are on M1 and M2.
+- A mesh of VDD and VSS straps on M8 and M9 covers the core, with the
+  supply pins on M9.
+- Every row segment gets a VDD and a VSS feed. Each channel between SRAMs
+  therefore gets its own strap pair, placed by querying the macro positions,
+  because a mesh pitch chosen for IR drop alone misses most 12 to 16 um
+  channels.
+- The macros' M4 supply pins are joined to the mesh in macro grids.
+- The strap pitch is taken from the first placed power run, to hold the
+  static drop within its budget.
+- The flow checks the grid for unconnected supplies at the floorplan stage.
+
+Budgets
+-------
+
+Area
+~~~~
+
+- 78,000 standard cells at 0.15 um2 take 11,700 um2.
+- The macros take 4 x 3,387 + 1,404 + 8 x 2,793 + 1,556 = 38,852 um2.
+- At 62% utilization the core is (11,700 + 38,852) / 0.62 = 81,535 um2,
+  which at 4:1 is about 571 x 143 um.
+- The upright fallback of 684 x 171 um is 116,964 um2, or 43% utilized.
+
+LANES is set at the first synthesis to the legal value nearest 78,000
+placed cells. Utilization counts standard cells and macros over the core,
+and our own script measures it.
+
+Timing
+~~~~~~
+
+Every port budget counts from the mean clock arrival at the registers.
+Inside the block a port has the period less the budget outside it, and the
+20 ps setup uncertainty comes out of that share. Every port therefore has a
+register within a few microns of its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period (ps)
+     - Outside (ps)
+     - Inside (ps)
+     - After uncertainty (ps)
+   * - mv\_ (decoder)
+     - 678
+     - 305
+     - 373
+     - 353
+   * - det\_, feat\_, roi\_ (NPU)
+     - 678
+     - 270
+     - 408
+     - 388
+   * - infer_req
+     - 678
+     - 370
+     - 308
+     - 288
+   * - cfg\_ (AXI4-Lite)
+     - 1,356
+     - 745
+     - 611
+     - 591
+   * - scan_in, scan_out (shift)
+     - 10,000
+     - 4,000
+     - 6,000
+     - 5,980
+
+- E0 to E1. The derated SRAM access is 218 ps x 1.1 = 240 ps. With the SRAM
+  clock about 85 ps early at SS, 678 - 20 + 85 - 240 = 503 ps remain for the
+  2G:1 half and group select and the read register's setup.
+- Sampler to E0. The early SRAM clock takes its 85 ps from the address
+  path, which keeps 678 - 20 - 85 - 50 = 523 ps, before derates, for up to
+  300 um from the sampler to the farthest bank pair.
+- E1 to E2. After the uncertainty and about 100 ps of register clock to
+  output and setup at SS, about 560 ps remain for up to 300 um of wire,
+  with no logic.
+- E2 to E4. An 8 x 9 product and a four-way sum take about 660 ps at SS
+  before wires, so the products are kept in carry-save form at E3 and summed
+  by one adder at E4. Where the one-lane trial synthesis
+  (runs/lane_trial.rst) shows that E3 or E4 misses, one more stage fits
+  within the bin latency of 8 against the limit of 12.
+- Placed timing at the slow corner, with scan flops, clock gates, OCV and
+  uncertainty, must be within 5% of the period (-34 ps) by the end of the
+  trial netlist, with long paths fixed in the RTL.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+At most 25% of the cells may be SLVT, which is 19,500 at 78,000. Synthesis
+maps to LVT and RVT and allows SLVT only in roi_lane. Timing repair may use
+SLVT within what is left. Our own script counts the share on every run.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static drop is held to 3% of the supply on each rail. It is judged at
+sign-off's power, which is Liberty power on the workload's activity plus the
+specification's macro estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Estimate (mW each)
+     - Total (mW)
+   * - fakeram7_2048x39
+     - 4
+     - 3.0
+     - 12.0
+   * - fakeram7_256x256
+     - 8
+     - 3.0
+     - 24.0
+   * - fakeram_256x128
+     - 1
+     - 1.5
+     - 1.5
+   * - fakeram7_64x256
+     - 1
+     - 1.5
+     - 1.5
+   * - all
+     - 14
+     -
+     - 39.0
+
+We expect 100 to 130 mW in all, about 2 W/mm2 over the feature row. This is
+an estimate, because it rests on the typical-only SRAM views.
+
+The SRAM clocks are gated because the macro clock pin costs 1.345 pJ on each
+edge, enabled or not. That is 2.69 pJ a cycle, or 3.97 mW a macro at
+1.475 GHz, so 14 ungated SRAM clocks would add about 56 mW on top of the
+39 mW of estimates, and a grid sized without them would be built for about
+60% of sign-off's power. With the gates, a macro is clocked only in the cycles that
+access it.
+
+Verification
+------------
+
+The reference model (model/) is written from this document and
+doc/interface.rst before the RTL. It gives the expected outputs of every
+testbench case, bit for bit. The self-checking testbench (tb/) is written
+from the specification by an engineer other than the RTL's author.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench run
+     - Cases
+   * - test=workload
+     - full passes of 256 tracks with roi_tready high. Prints the
+       throughput figure and gives the activity for power
+   * - test=epochs
+     - keyframe fields before and between loads, loads with no keyframe
+       field, every request trigger and its repeat, the start request after
+       reset
+   * - test=tracks
+     - a short list after a long one, an empty list after a full one, a list
+       over 256, a pass right after reset
+   * - test=edges
+     - boxes at, on and beyond every frame edge, zero-size boxes, all four
+       bank parities, feature map edges, rounding ties and saturation
+   * - test=framing
+     - early and late tlast on each input stream
+   * - test=resets
+     - a reset of the minimum length in mid-transfer on every stream and in
+       each clk_core phase of clk_cfg, with roi_tready low, and a transfer
+       in the first cycle after reset
+   * - test=registers
+     - every register, byte strobes, SLVERR, a read and a write on one
+       edge, error events in each clk_core phase of clk_cfg and on the edge
+       of their clear
+   * - test=stalls
+     - random roi_tready, and motion, maps, lists and register writes during
+       a pass
+
+Sign-off repeats every run on the synthesized and the final netlist from
+three random start states and from all ones.
+
+The workload run prints ``FIGURE track_cycles N``, the mean number of
+clk_core cycles between the last output buffer writes of consecutive tracks
+over a full pass of 256 tracks with roi_tready held high. The
+specification's goal is 392 at LANES = 16. An RTL assertion checks the bin
+latency bound of 12 cycles on every bin of every run. LANES 4 and 8 are each
+run once through the testbench before LANES is frozen.
+
+Sign-off is ``signoff run signoff/kingklip_roi.toml`` from the project's
+root. ``make signoff`` rebuilds the block from a clean checkout to GDS and
+runs the command and our own scripts. The block is signed off when one such
+run gives SIGNOFF PASS and every script passes. Until then each miss stands
+in signoff/pending with its figure.
+
+CI runs on every landing.
+
+- ``signoff run --only lock,design,bench``, with mutants from the first
+  landing whose testbench passes and coverage from RTL freeze. A surviving
+  mutant is answered with a better test.
+- The flow at full size through detailed routing, then the equivalence
+  check of its last netlist against the RTL.
+- ``signoff run --early`` on the placed database.
+- A script that holds the placed design and the flow's settings to the
+  floorplan and scan targets (utilization, keep-outs, pin sides, macro
+  orientation, chains, routing layers).
+
+Our own scripts cover what the sign-off command does not measure. A script
+that cannot run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - scan shift simulation
+     - a pattern shifted through every chain of the final netlist in shift
+       mode comes out intact, allowing for the inversion
+   * - four-state reset simulation
+     - no control output is unknown after a reset of the minimum length from
+       an unknown state
+   * - utilization
+     - standard cells and macros over the core, against 62%
+   * - SLVT share
+     - SLVT cells at most 25% of all cells
+   * - chain lengths
+     - 16 chains within 5% of each other
+   * - lane slices
+     - every slice register fixed in its lane's region in the routed
+       database
+   * - SRAM clock arrivals
+     - each SRAM's clock at least 45 ps before its launching registers at
+       FF, reported at SS and FF
+
+Hierarchy
+---------
+
+There is one level. No unit is hardened on its own, so the flat sign-off run
+is the only timing view and there is no hierarchy to time flat. The
+IR drop limit is shared with the SoC, as doc/integration.rst describes.

@@ -1,0 +1,165 @@
+kingklip_roi design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below was shown with its
+failing case, and the plan was fixed. The table keeps the result. A later
+change to the architecture is reviewed the same way.
+
+A State of "open" means that the covering test or run does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Inference takes longer than the interval. A second keyframe field
+       zeroes the store before the first keyframe's map and list arrive, so
+       the next pass pools old boxes with new motion. Intra requests repeat
+       every field, and after reset no request is ever made.
+     - high
+     - Pending counts of maps and lists per keyframe field, passes only when
+       both are zero, unexpected loads dropped with a sticky error, a start
+       request after reset, one outstanding request repeated after INTERVAL
+       fields.
+     - testbench run test=epochs
+     - open
+   * - R2
+     - A 10-track list after a 200-track list leaves 190 stale tracks, an
+       empty list leaves all of them, and after reset the SRAM holds random
+       tracks.
+     - high
+     - A track count register, reset to zero and set at the tlast of each
+       complete list. A pass covers tracks 0 to count-1.
+     - testbench run test=tracks, and sign-off's netlist simulation from
+       all ones
+     - open
+   * - R3
+     - Counted from the last point's displacement read, the bin latency is
+       12 cycles at LANES = 16, 14 at 8 and 18 at 4, against the limit of
+       12.
+     - medium
+     - The count starts when the feature SRAMs capture the address of the
+       bin's last sample. One feature read per channel group gives 8 cycles
+       at every LANES.
+     - RTL assertion in every testbench run, and testbench runs at LANES 4
+       and 8 before LANES is frozen
+     - open
+   * - R4
+     - At LANES = 16 each lane bit is picked from 8 sources (32 at
+       LANES = 4), with 1,024 select loads over 300 um on the E1 to E2 path.
+     - medium
+     - The sampler permutes the weights by parity instead of the data. The
+       half and group select come before the read register, so E1 to E2 is
+       wire only.
+     - testbench run test=edges against the reference model, and placed
+       timing of the E1 to E2 paths
+     - open
+   * - R5
+     - An 8 x 9 product and four-way sum in one cycle take about 660 ps of
+       the 678 ps at SS before wires, and 64 such products could use most of
+       the SLVT allowance.
+     - high
+     - Booth-recoded weights from the sampler, carry-save products at E3,
+       one adder at E4, SLVT in synthesis only in roi_lane, a spare stage
+       within the latency bound, SLVT counted on every run.
+     - one-lane trial synthesis at SS (runs/lane_trial.rst), placed timing
+       at the slow corner, SLVT share script
+     - open
+   * - R6
+     - Turned, the 2048x39 macros keep their 24 nm M4 pins under a full M4
+       obstruction with no right-way M4 exit, so their 368 pins may have no
+       access. Upright at 4:1 the die is about 684 x 171 um and 43%
+       utilized.
+     - high
+     - A placed and routed trial of the turned column is the first
+       floorplan run. If it fails, the macros stand upright, the die keeps
+       4:1 and utilization is listed as a miss.
+     - turned-macro trial (runs/turned_macro_trial.rst) with the router's
+       pin access report
+     - open
+   * - R7
+     - Each SRAM clock edge costs 1.345 pJ, so 14 ungated SRAM clocks add
+       about 56 mW and sign-off adds 39 mW of estimates. The grid would be
+       sized for about 60% of sign-off's power.
+     - medium
+     - Every SRAM clock gated on its access enable, only the addressed half
+       of a bank pair clocked, the grid sized from a placed power run at
+       Liberty power plus the estimates.
+     - sign-off power and ir checks on the workload's activity
+     - open
+   * - R8
+     - A 12 to 16 um channel between two macros is fed only if a VDD and a
+       VSS strap both cross it, which an M9 pitch of 30 to 40 um misses for
+       most channels.
+     - medium
+     - A strap pair in every SRAM channel, placed by querying the macro
+       positions, and a grid check at the floorplan stage.
+     - the flow's power grid check in CI, and sign-off's grid check
+     - open
+   * - R9
+     - An SRAM clock 60 ps early at SS is only about 32 ps early at FF,
+       against an SRAM hold of 50 ps, and the clock gate in front of the
+       SRAM makes it later.
+     - medium
+     - At least 45 ps early at FF (about 85 ps at SS), measured after the
+       gate and reported for each SRAM after the tree.
+     - fast-corner hold in sign-off, and the SRAM clock arrival report
+     - open
+   * - R10
+     - An unclipped box at x 1800 to 2047 puts samples at macroblock
+       columns 122 and 126, which wrap into the next row or read words from
+       8,160 up that no field writes.
+     - medium
+     - Keyframe boxes clipped at load, current boxes clipped to the last
+       1/16 pel, every coordinate clamped before its macroblock index.
+     - testbench run test=edges, and the same cases in the reference model
+     - open
+   * - R11
+     - The block is reset at beat 1,000 of a feature map and the NPU is
+       not. Counting from zero, the block takes part of the next map, and
+       every later map is shifted.
+     - medium
+     - Every input realigns on tlast. An early tlast ends the unit, late
+       beats are dropped up to tlast, and a short map is not loaded. The
+       integration notes say that the NPU drops a cut ROI packet.
+     - testbench runs test=framing and test=resets
+     - open
+   * - R12
+     - roi_out's clock gate is closed while roi_tready is low, so a
+       synchronous reset leaves roi_tvalid high through and after reset,
+       and gated outputs stay unknown in a four-state simulation.
+     - medium
+     - The clock gate wrapper is held open during its domain's reset, both
+       clocks run during reset, and the minimum reset length counts two
+       clk_cfg edges with the gates open.
+     - testbench run test=resets (a reset with roi_tready low), and the
+       four-state reset simulation
+     - open
+   * - R13
+     - A one-cycle clk_core event between two clk_cfg edges is never seen
+       by a register file on clk_cfg, so half of the status events are lost,
+       and timing analysis cannot show it.
+     - low
+     - Status and sticky errors kept in clk_core and read as levels, ERROR
+       clears edge-detected in clk_core.
+     - testbench run test=registers (an event in each clk_core phase of
+       clk_cfg)
+     - open
+   * - R14
+     - Chains stitched by location mix clk_cfg and clk_core registers, and
+       in shift mode the two clock ports might not carry the same clock.
+     - low
+     - Both clock ports carry the 100 MHz shift clock, and a lockup latch
+       sits at each change of clock along a chain.
+     - scan shift simulation, and shift-mode hold in sign-off at both
+       corners
+     - open
