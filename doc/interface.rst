@@ -337,10 +337,10 @@ leaves the bit set.
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
-- cfg_awready and cfg_wready are high together when no write response is
-  waiting. A write is taken on the clk_cfg edge at which both its address
-  and its data have been presented. They may come in either order, and the
-  one that comes first is held. The response follows one clk_cfg cycle later
+- cfg_awready and cfg_wready are high when no write response is waiting.
+  The address and the data may come in either order. The one that comes
+  first is held, and its ready stays low until the other arrives. The write
+  is made on the clk_cfg edge at which both are held or taken. The response follows one clk_cfg cycle later
   and is held until cfg_bready.
 - cfg_arready is high when no read response is waiting. The read data
   follows one clk_cfg cycle after the address and is held until cfg_rready.
@@ -370,9 +370,12 @@ Requests that meet
        count
      - No pass. The field is accumulated.
    * - motion, map or list beat during a pass
-     - Not taken: mv_tready, feat_tready and det_tready are low from the edge
-       at which the pass starts until its last bin is written to the output
-       buffer.
+     - Not taken. mv_tready is low from the field end that starts the pass.
+       feat_tready and det_tready are low from the cycle after the pass
+       starts, so one beat may still be taken on that edge. It can only
+       belong to a map or list that is dropped, because both counts are zero
+       at a pass start. All three stay low until the pass's last bin is
+       written to the output buffer.
    * - register write during a pass
      - Taken and answered at once. INTERVAL and INTRA_THRESHOLD take effect
        at the next field end, which comes after the pass.
