@@ -237,8 +237,28 @@ module box_prop (
   logic signed [15:0] arrival_x;
   logic signed [15:0] arrival_y;
 
-  assign arrival_x = read_data[15:0];
-  assign arrival_y = read_data[31:16];
+  // Sample register
+  // The read data comes from the motion column, so it is registered here
+  // before the sixteen-way compare.
+  logic        sample_valid;
+  logic [38:0] sample_word;
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= read_data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_data_valid) begin
+      sample_word <= read_data;
+    end
+  end
+
+  assign arrival_x = sample_word[15:0];
+  assign arrival_y = sample_word[31:16];
 
   always_ff @(posedge clk) begin
     if (reset_local) begin
@@ -247,10 +267,10 @@ module box_prop (
     end else begin
       if (state == STATE_BASE) begin
         received <= 5'd0;
-      end else if (read_data_valid) begin
+      end else if (sample_valid) begin
         received <= received + 5'd1;
       end
-      stage_valid <= read_data_valid;
+      stage_valid <= sample_valid;
     end
   end
 
@@ -258,10 +278,10 @@ module box_prop (
   always_ff @(posedge clk) begin
     if (state == STATE_BASE) begin
       share <= 5'd0;
-    end else if (read_data_valid) begin
-      share <= share + {4'd0, (read_data[38:32] != 7'd0)};
+    end else if (sample_valid) begin
+      share <= share + {4'd0, (sample_word[38:32] != 7'd0)};
     end
-    if (read_data_valid) begin
+    if (sample_valid) begin
       value_x[received[3:0]] <= arrival_x;
       value_y[received[3:0]] <= arrival_y;
       stage_index            <= received[3:0];
