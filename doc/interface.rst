@@ -381,8 +381,9 @@ Requests that meet
        at the next field end, which comes after the pass.
    * - roi_tready low
      - The output buffer holds 64 words (one a bin or header). The sampler
-       starts a bin only when a word is free for it, so the pass pauses and
-       no pooled result is lost. Motion, maps and lists wait for the pass.
+       claims a word for each header and bin, and makes a feature read only
+       while at least two words are unclaimed, so the pass pauses and no
+       pooled result is lost. Motion, maps and lists wait for the pass.
    * - two triggers at once
      - Cannot happen. The intra trigger fires only during a pass and the
        others only at a field end, and the repeat needs an outstanding

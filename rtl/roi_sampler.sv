@@ -304,8 +304,34 @@ module roi_sampler #(
     end
   end
 
-  assign shifted_x = {{3{align_x_offset[14]}}, align_x_offset} - {displacement_data[15], displacement_data[15:0], 1'b0};
-  assign shifted_y = {{3{align_y_offset[14]}}, align_y_offset} - {displacement_data[31], displacement_data[31:16], 1'b0};
+  // Arrival register
+  // The displacement comes from the motion column, so it is registered here
+  // before the subtraction.
+  logic        arrival_valid;
+  logic [14:0] arrival_x_offset;
+  logic [14:0] arrival_y_offset;
+  logic [3:0]  arrival_flags;
+  logic [31:0] arrival_displacement;
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      arrival_valid <= 1'b0;
+    end else begin
+      arrival_valid <= align_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (align_valid) begin
+      arrival_x_offset <= align_x_offset;
+      arrival_y_offset <= align_y_offset;
+      arrival_flags <= align_flags;
+      arrival_displacement <= displacement_data[31:0];
+    end
+  end
+
+  assign shifted_x = {{3{arrival_x_offset[14]}}, arrival_x_offset} - {arrival_displacement[15], arrival_displacement[15:0], 1'b0};
+  assign shifted_y = {{3{arrival_y_offset[14]}}, arrival_y_offset} - {arrival_displacement[31], arrival_displacement[31:16], 1'b0};
   assign unused_intra_count = displacement_data[38:32];
 
   // FEATURE POSITION
@@ -318,15 +344,15 @@ module roi_sampler #(
     if (reset_local) begin
       position_valid <= 1'b0;
     end else begin
-      position_valid <= align_valid;
+      position_valid <= arrival_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (align_valid) begin
+    if (arrival_valid) begin
       position_x <= shifted_x;
       position_y <= shifted_y;
-      position_flags <= align_flags;
+      position_flags <= arrival_flags;
     end
   end
 
@@ -492,9 +518,10 @@ module roi_sampler #(
   assign head_flags = head[ENTRY_BITS-1 -: 4];
 
   // A bin claims its output word with its first read, and the first bin of
-  // a track also claims the header word.
+  // a track also claims the header word. Any read waits for two free words,
+  // so the decision does not wait for the head entry's flags.
   assign claim_words = (issue_group == 3'd0 && head_flags[FLAG_FIRST]) ? (head_flags[FLAG_TRACK_FIRST] ? 2'd2 : 2'd1) : 2'd0;
-  assign issue = queue_count != 4'd0 && credits >= {5'b0, claim_words};
+  assign issue = queue_count != 4'd0 && credits >= 7'd2;
   assign pop = issue && issue_group == 3'(GROUPS - 1);
 
   always_ff @(posedge clk) begin

@@ -214,7 +214,15 @@ module scheduler (
   logic [6:0] error_events;
   logic [6:0] error_clear;
 
-  assign error_events = {error_list_unexpected, error_list_long, error_map_unexpected, error_map_long, error_map_short, error_field_long, error_field_short};
+  // Events come from units across the die, so they are registered on arrival
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      error_events <= 7'd0;
+    end else begin
+      error_events <= {error_list_unexpected, error_list_long, error_map_unexpected, error_map_long, error_map_short, error_field_long, error_field_short};
+    end
+  end
+
   assign error_clear  = (error_clear_toggle != clear_toggle_previous) ? error_clear_mask : 7'd0;
 
   // An event on the clear edge wins
