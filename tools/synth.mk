@@ -1,0 +1,22 @@
+LANES ?= 16
+SYNTH_THREADS ?= 4
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/kingklip_roi.v
+
+$(SYNTH_NETLIST): tools/synth.tcl tools/equiv.yaml constraints/func.sdc $(wildcard rtl/*.sv)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(LANES) $(SYNTH_DIR) $(SYNTH_THREADS) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+.PHONY: synth equiv
+synth: $(SYNTH_NETLIST)
+
+# eqcheck refuses a path through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs one level below.
+equiv: $(SYNTH_NETLIST)
+	rm -rf build/equiv
+	mkdir -p build/equiv/in
+	cp -r $(SYNTH_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/hints build/equiv/in/
+	cp $(SYNTH_DIR)/equiv.yaml build/equiv/job.yaml
+	cd "$$(cd build/equiv && pwd -P)" && eqcheck --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -n 3 equiv.log; exit $$status
