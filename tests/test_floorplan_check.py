@@ -1,0 +1,56 @@
+import pathlib
+import subprocess
+import sys
+import unittest
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+SCRIPT = ROOT / "scripts" / "floorplan_check.py"
+CASES = ROOT / "tests" / "cases"
+
+
+def run(case, config="floorplan_config.mk", pending="floorplan_pending"):
+    return subprocess.run([sys.executable, str(SCRIPT), str(CASES / case),
+                           "--config", str(CASES / config), "--pending", str(CASES / pending)],
+                          capture_output=True, text=True)
+
+
+class FloorplanCheckTest(unittest.TestCase):
+
+    def test_good_floorplan_passes_with_pending_utilization(self):
+        result = run("floorplan_good.def")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"(?m)^OPEN utilization 16\.8% ")
+        for item in ("outline", "placed", "macros_inside", "macro_orientation", "pin_channels",
+                     "keepout", "pin_sides", "signal_layers", "supply_layers"):
+            self.assertRegex(result.stdout, rf"(?m)^PASS {item} ")
+
+    # Turned macro, a flop in its halo, a port on the east edge and one on M8,
+    # supply pins on M5 and no M9 strap on VSS
+    def test_bad_floorplan_fails_each_item(self):
+        result = run("floorplan_bad.def")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL macro_orientation 0 of 1 upright u_roi_out.u_buffer.u_macro", result.stdout)
+        self.assertIn("FAIL keepout halo 2 x 2 um, 1 cells inside u_roi_out.valid", result.stdout)
+        self.assertIn("1 on the east edge roi_tvalid (east for south)", result.stdout)
+        self.assertRegex(result.stdout, r"(?m)^FAIL signal_layers above M7: 0 settings, 1 ports, .* mv_tvalid$")
+        self.assertIn("FAIL supply_layers straps on M8 M9 for VDD, supply pins on M5", result.stdout)
+        self.assertIn("floorplan_check: 5 passed, 5 failed", result.stdout)
+
+    def test_routing_layer_above_m7_fails(self):
+        result = run("floorplan_good.def", config="floorplan_config_m8.mk")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("MAX_ROUTING_LAYER=M8", result.stdout)
+
+    def test_pending_row_that_passes_fails(self):
+        result = run("floorplan_good.def", pending="floorplan_pending_stale")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL macro_orientation passes but is listed as pending", result.stdout)
+
+    def test_missing_input_cannot_pass(self):
+        result = run("floorplan_missing.def")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL floorplan check could not run", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
