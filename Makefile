@@ -1,0 +1,103 @@
+DESIGN := kingklip_roi
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+.PHONY: all floorplan place floorplan-check
+all: place
+
+include tools/synth.mk
+include tools/flow.mk
+
+# LAYOUT SETTINGS
+NETLIST ?= $(SYNTH_NETLIST)
+FLOW_WORK := $(abspath build/flow)
+RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+LAYOUT := build/$(DESIGN)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# The platform overwrites the design's list of barred cells, so the list goes
+# on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# The stock flow, kept from redoing synthesis
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(DONT_USE)' \
+  -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# Stock flow targets $(2), logged in $(LAYOUT)/$(1).log
+define run_flow
+	@echo "$(1): $(2)"
+	@$(FLOW) $(2) > $(LAYOUT)/$(1).log 2>&1 || { tail -n 30 $(LAYOUT)/$(1).log; exit 1; }
+endef
+
+# DEF and picture of a stage's database: $(1) database, $(2) stage name
+define save_views
+	@echo "$(2): DEF and picture"
+	@ODB_FILE=$(1) DEF_FILE=$(LAYOUT)/$(2).def $(OPENROAD_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl \
+	  > $(LAYOUT)/$(2).def.log 2>&1
+	@PICTURE_LEFS='$(LEFS)' PICTURE_DEF=$(LAYOUT)/$(2).def PICTURE_PNG=$(LAYOUT)/$(2).png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl \
+	  > $(LAYOUT)/$(2).png.log 2>&1
+endef
+
+# STAGE STAMPS
+# A stage is redone when the content of its inputs changes, not their dates:
+# its stamp holds their hashes and is rewritten only when one differs.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
+endef
+
+FLOORPLAN_INPUTS := $(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl \
+  flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl tools/flow.mk
+PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/report_timing.tcl
+
+$(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS))
+
+$(LAYOUT)/place.sha: $(PLACE_INPUTS) FORCE
+	$(call stamp,$@,$(PLACE_INPUTS))
+
+.PHONY: FORCE
+FORCE:
+
+# FLOORPLAN
+# Outline, macros, taps and the power grid, checked for unconnected supplies
+$(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.sha
+	mkdir -p $(RESULTS) $(LAYOUT)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(call run_flow,floorplan,do-1_synth do-floorplan)
+	cp $(RESULTS)/2_floorplan.odb $@
+	$(call save_views,$@,floorplan)
+
+floorplan: $(LAYOUT)/floorplan.odb
+
+# PLACEMENT
+# Pins by side, global and detailed placement, and timing at the slow corner
+$(LAYOUT)/place.odb: $(LAYOUT)/place.sha $(LAYOUT)/floorplan.odb
+	$(call run_flow,place,do-place)
+	cp $(RESULTS)/3_place.odb $@
+	$(call run_flow,place_timing,run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing)
+	$(call save_views,$@,place)
+
+place: $(LAYOUT)/place.odb
+
+# Placed design and flow settings against the floorplan targets
+floorplan-check: $(LAYOUT)/place.odb
+	python3 scripts/floorplan_check.py $(LAYOUT)/place.def --config flow/config.mk \
+	  --pending signoff/pending | tee $(LAYOUT)/floorplan_check.log

@@ -1,0 +1,64 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 rails, M5 straps down to the rails, and the mesh on M8 and M9 with
+# the block's supply pins on M9. Signals keep M1 to M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
+
+# CHANNEL STRAPS
+# A channel between two macros is narrower than the M5 pitch, so the regular
+# straps may miss it and leave its rows unfed. Each channel gets its own VDD
+# and VSS pair on M5, centred between the macros found in the database.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [[$block getCoreArea] xMin]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set macro_boxes [lsort -integer -index 0 $macro_boxes]
+set widest_channel [expr {round(21.6 * $dbu)}]
+foreach west $macro_boxes {
+  lassign $west west_left west_bottom west_right west_top
+  set nearest {}
+  foreach east $macro_boxes {
+    lassign $east east_left east_bottom east_right east_top
+    if {$east_left >= $west_right && $east_bottom < $west_top && $east_top > $west_bottom
+        && ($nearest eq {} || $east_left < $nearest)} {
+      set nearest $east_left
+    }
+  }
+  if {$nearest ne {} && $nearest - $west_right < $widest_channel} {
+    set center [expr {($west_right + $nearest) / 2.0 / $dbu}]
+    set offset [expr {$center - $core_left / double($dbu) - 0.156}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 \
+      -offset [format %.3f $offset] -number_of_straps 1
+    puts [format "channel strap pair at x %.3f um" $center]
+  }
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRIDS
+# The SRAM supply pins run east to west on M4, so M5 straps cross them and
+# climb to the M8 mesh.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default \
+  -orient {R0 R180 MX MY} -halo {1 1 1 1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
