@@ -51,3 +51,29 @@ reason = "scan chains are stitched after placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# PORTS THE LIMITS LEAVE OPEN
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan ports in func mode are timed at half a clk_core period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.339]
+output_ns = [0.0, 0.339]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
