@@ -248,8 +248,28 @@ module roi_out #(
 
   assign last_sample = control_valid && control_bin_last && control_group == 3'(GROUPS - 1);
 
+  // The check is armed by a reset of at least eight cycles, counted from a
+  // cycle out of reset. Before that the pipeline holds its power-up noise,
+  // and a random power-up value matches neither the count nor the pattern.
+  logic [15:0] reset_length;
+  logic [15:0] latency_check_armed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_local) begin
+      reset_length <= 16'd0;
+    end else if (reset_length != 16'hFFFF) begin
+      reset_length <= reset_length + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_local && reset_length == 16'd8) begin
+      latency_check_armed <= 16'hA5C3;
+    end
+  end
+
   bin_latency : assert property (
-    @(posedge clk) disable iff (reset_local)
+    @(posedge clk) disable iff (reset_local || latency_check_armed != 16'hA5C3)
     $past(last_sample, 9) |-> word_complete || $past(word_complete, 1) || $past(word_complete, 2) || $past(word_complete, 3) || $past(word_complete, 4) || $past(word_complete, 5) || $past(word_complete, 6) || $past(word_complete, 7) || $past(word_complete, 8)
   ) else $error("bin written more than 12 cycles after its last sample");
 
