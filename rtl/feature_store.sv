@@ -108,7 +108,6 @@ module feature_store #(
   logic         write_valid;
   logic [1:0]   write_bank;
   logic [8:0]   write_index;
-  logic [255:0] write_data;
   logic [127:0] low_half;
   logic [4:0]   index_row;
   logic [8:0]   position_index;
@@ -133,7 +132,6 @@ module feature_store #(
     if (write_beat) begin
       write_bank <= {position_y[0], position_x[0]};
       write_index <= position_index;
-      write_data <= {feat_tdata, low_half};
     end
   end
 
@@ -141,6 +139,16 @@ module feature_store #(
   logic [255:0] macro_data [4][2];
 
   for (genvar k = 0; k < 4; k++) begin : g_bank
+    // Each bank pair has its own write word beside its macros, because one
+    // register driving all eight macros across the row missed the clock
+    logic [255:0] write_data;
+
+    always_ff @(posedge clk) begin
+      if (write_beat && {position_y[0], position_x[0]} == 2'(k)) begin
+        write_data <= {feat_tdata, low_half};
+      end
+    end
+
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic       write_here;
       logic       read_here;
