@@ -4,7 +4,7 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all floorplan place floorplan-check
+.PHONY: all floorplan place early checks floorplan-check chains-check slices-check vt-check
 all: place
 
 include tools/synth.mk
@@ -14,6 +14,7 @@ include tools/flow.mk
 NETLIST ?= $(SYNTH_NETLIST)
 FLOW_WORK := $(abspath build/flow)
 RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 LAYOUT := build/$(DESIGN)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -62,9 +63,11 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-FLOORPLAN_INPUTS := $(NETLIST) constraints/func.sdc flow/config.mk flow/floorplan.tcl \
-  flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl tools/flow.mk
-PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/report_timing.tcl
+FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc flow/config.mk \
+  flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl \
+  tools/flow.mk
+PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/scan_stitch.tcl \
+  flow/report_timing.tcl
 
 $(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS))
@@ -80,7 +83,8 @@ FORCE:
 $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.sha
 	mkdir -p $(RESULTS) $(LAYOUT)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/func.sdc $(RESULTS)/func.sdc
 	$(call run_flow,floorplan,do-1_synth do-floorplan)
 	cp $(RESULTS)/2_floorplan.odb $@
 	$(call save_views,$@,floorplan)
@@ -88,16 +92,39 @@ $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.sha
 floorplan: $(LAYOUT)/floorplan.odb
 
 # PLACEMENT
-# Pins by side, global and detailed placement, and timing at the slow corner
+# Pins by side, lane slices, global placement, scan stitching, repair,
+# detailed placement, and timing at the slow corner
 $(LAYOUT)/place.odb: $(LAYOUT)/place.sha $(LAYOUT)/floorplan.odb
 	$(call run_flow,place,do-place)
 	cp $(RESULTS)/3_place.odb $@
+	cp $(RESULTS)/lane_slices.txt $(REPORTS)/scan_chains.rpt $(LAYOUT)/
 	$(call run_flow,place_timing,run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing)
 	$(call save_views,$@,place)
 
 place: $(LAYOUT)/place.odb
 
+# EARLY SIGN-OFF
+# Constraints and taps of the placed DEF. Its best verdict is PARTIAL, and a
+# FAIL exits nonzero.
+early: $(LAYOUT)/place.odb
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT)/place.def 2>&1 | tee $(LAYOUT)/early.log
+
+# CHECKS OF THE PLACED DESIGN
+checks: floorplan-check chains-check slices-check vt-check
+
 # Placed design and flow settings against the floorplan targets
 floorplan-check: $(LAYOUT)/place.odb
 	python3 scripts/floorplan_check.py $(LAYOUT)/place.def --config flow/config.mk \
 	  --pending signoff/pending | tee $(LAYOUT)/floorplan_check.log
+
+# Sixteen chains within 5% of each other, lockups where the clock changes
+chains-check: $(LAYOUT)/place.odb
+	python3 scripts/check_chains $(LAYOUT)/place.def | tee $(LAYOUT)/check_chains.log
+
+# Slice registers fixed where the slice placement put them, inside their fences
+slices-check: $(LAYOUT)/place.odb
+	python3 scripts/check_slices $(LAYOUT)/place.def --record $(LAYOUT)/lane_slices.txt \
+	  | tee $(LAYOUT)/check_slices.log
+
+vt-check: $(LAYOUT)/place.odb
+	python3 scripts/vt_share.py $(LAYOUT)/place.def | tee $(LAYOUT)/vt_share.log

@@ -11,7 +11,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # TEST CONTROL
 # scan_en is low in functional operation, so the clock gates follow their enables and the scan flops load D.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets scan_en_free and leaves the port free, so that its repair also sees the shift paths.
+if {![info exists ::scan_en_free] || !$::scan_en_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -3,7 +3,7 @@ export DESIGN_NAME = kingklip_roi
 export DESIGN_NICKNAME = kingklip_roi
 export PLATFORM = asap7
 export SYNTH_NETLIST_FILES = $(dir $(DESIGN_CONFIG))../build/synth/kingklip_roi.v
-export SDC_FILE = $(dir $(DESIGN_CONFIG))../constraints/func.sdc
+export SDC_FILE = $(dir $(DESIGN_CONFIG))../constraints/flow.sdc
 
 # LIBRARIES
 # The slow corner is the one placement repairs and reports.
@@ -29,6 +29,10 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
 export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))grid_check.tcl
 
+# SCAN INSERTION
+# Plain flops become scan flops before the macros are placed.
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))scan_insert.tcl
+
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))io.tcl
 export IO_PLACER_H = M4
@@ -39,6 +43,31 @@ export PLACE_PINS_ARGS = -exclude right:* -min_distance 2 -min_distance_in_track
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# LANE SLICES
+# The slice registers are fixed and their lanes fenced before global
+# placement. The band is the feature row's span, lanes 0 to 15 west to east,
+# so the sampler lies west of it and the collector east of it. Its numbers
+# come from the floorplan's sizes, on the 0.054 um site grid from the core
+# edge at 1.35 um:
+#   motion column ends at 1.35 + 30 + 4 x 20.33 + 2 x 16 + 6 = 150.67
+#   output buffer starts at 684.45 - 33.25 = 651.2
+#   feature row is 4 x (2 x 33.25 + 14) + 3 x 6 = 340 wide, centred between
+#   them from 230.935, so 230.904 on the grid, and its last half starts at
+#   537.678, so the row ends at 570.928
+#   the row stands on the 7.56 um south band at 8.88 (on the M4 pin grid),
+#   84 um tall, so it ends at 92.88, and the band starts above its 2 um halo
+#   the band is 35 um tall, about 21 x 35 um a lane
+# The floorplan script stops if the placed row no longer gives these numbers.
+export PRE_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))lane_slices.tcl
+export LANE_BAND_X0 = 230.904
+export LANE_BAND_Y0 = 94.88
+export LANE_BAND_X1 = 570.928
+export LANE_BAND_Y1 = 129.88
+
+# SCAN STITCHING
+# Chains are stitched by location after global placement, before repair.
+export PRE_RESIZE_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

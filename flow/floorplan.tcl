@@ -82,13 +82,10 @@ foreach {west east} {0 1 2 3} {
 set motion_end [expr {$x - $pair_gap}]
 
 # EAST COLUMN
-# Output buffer in the north-east corner with its pins facing the collector,
-# track table flush east above the south band
+# Output buffer in the north-east corner with its pins facing the collector
 set buffer_master [$output_buffer getMaster]
 set buffer_x [expr {$core_right - [$buffer_master getWidth]}]
 place_macro $output_buffer $buffer_x [expr {$core_top - [$buffer_master getHeight]}] R0
-set table_x [expr {$core_right - [[$track_table getMaster] getWidth]}]
-place_macro $track_table $table_x [expr {$core_bottom + $south_band}] R0
 
 # FEATURE ROW
 # Bank pairs 0 to 3 west to east, centred between the motion column and the
@@ -96,11 +93,36 @@ place_macro $track_table $table_x [expr {$core_bottom + $south_band}] R0
 # collector the east end
 set feature_width [[[dict get $feature_halves "0 0"] getMaster] getWidth]
 set row_width [expr {4 * (2 * $feature_width + $feature_channel) + 3 * $pair_gap}]
-set x [expr {($motion_end + $buffer_x - $row_width) / 2}]
+set row_x [expr {($motion_end + $buffer_x - $row_width) / 2}]
+set x $row_x
 set feature_y [expr {$core_bottom + $south_band}]
 for {set bank 0} {$bank < 4} {incr bank} {
   place_macro [dict get $feature_halves "$bank 0"] $x $feature_y MY
   set x [expr {$x + $feature_width + $feature_channel}]
   place_macro [dict get $feature_halves "$bank 1"] $x $feature_y R0
   set x [expr {$x + $feature_width + $pair_gap}]
+}
+
+# TRACK TABLE
+# In the gap between the motion column and the feature row, on the south band
+# under the det_ pins, with its pins facing west to the box propagator and
+# the scheduler across a third of the gap. Placed at the east end, the table
+# stretched their paths 550 um across the die.
+set table_x [expr {$motion_end + ($row_x - $motion_end) / 3}]
+place_macro $track_table $table_x $feature_y R0
+
+# LANE BAND
+# The flow settings give the lane band as numbers. It must span the feature
+# row and stand clear of the row's 2 um halo, so a change that moves the row
+# stops here until the band is moved too.
+set dbu [$block getDbUnitsPerMicron]
+set feature_boxes [lmap inst [dict values $feature_halves] {$inst getBBox}]
+set row_left [tcl::mathfunc::min {*}[lmap box $feature_boxes {$box xMin}]]
+set row_right [tcl::mathfunc::max {*}[lmap box $feature_boxes {$box xMax}]]
+set row_top [tcl::mathfunc::max {*}[lmap box $feature_boxes {$box yMax}]]
+set band_bottom [expr {$row_top + [um 2.0]}]
+foreach {name expected} [list LANE_BAND_X0 $row_left LANE_BAND_X1 $row_right LANE_BAND_Y0 $band_bottom] {
+  if {abs([um $::env($name)] - $expected) > [um 0.01]} {
+    error [format "%s is %s um, the feature row gives %.3f um" $name $::env($name) [expr {double($expected) / $dbu}]]
+  }
 }

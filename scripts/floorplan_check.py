@@ -171,7 +171,7 @@ def read_pending(path):
     rows = {}
     if path and Path(path).exists():
         for line in Path(path).read_text().splitlines():
-            match = re.match(r"floorplan_check:(\S+)\s*(.*)", line)
+            match = re.match(r"floorplan_check\.(\S+)\s*(.*)", line)
             if match:
                 rows[match.group(1)] = match.group(2)
     return rows
@@ -348,7 +348,7 @@ def main():
     parser = argparse.ArgumentParser(description="Placed DEF and flow settings against the floorplan targets")
     parser.add_argument("def_file")
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--pending", help="list of open items; rows floorplan_check:ITEM")
+    parser.add_argument("--pending", help="list of open items; rows floorplan_check.ITEM")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's")
     args = parser.parse_args()
 
