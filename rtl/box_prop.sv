@@ -107,7 +107,7 @@ module box_prop (
           state <= STATE_SAMPLE;
         end
         STATE_SAMPLE: begin
-          if (received == 5'd16 && !stage_valid) begin
+          if (received == 5'd16 && !partial_valid && !stage_valid) begin
             state <= STATE_BOX;
           end
         end
@@ -257,24 +257,38 @@ module box_prop (
     end
   end
 
+  logic        partial_valid;
+  logic [3:0]  partial_index;
+  logic [15:0] earlier;
+  logic [15:0] high_less_x;
+  logic [15:0] high_equal_x;
+  logic [15:0] low_less_x;
+  logic [15:0] high_less_y;
+  logic [15:0] high_equal_y;
+  logic [15:0] low_less_y;
+
   assign arrival_x = sample_word[15:0];
   assign arrival_y = sample_word[31:16];
 
   always_ff @(posedge clk) begin
     if (reset_local) begin
-      received    <= 5'd0;
-      stage_valid <= 1'b0;
+      received      <= 5'd0;
+      partial_valid <= 1'b0;
+      stage_valid   <= 1'b0;
     end else begin
       if (state == STATE_BASE) begin
         received <= 5'd0;
       end else if (sample_valid) begin
         received <= received + 5'd1;
       end
-      stage_valid <= sample_valid;
+      partial_valid <= sample_valid;
+      stage_valid <= partial_valid;
     end
   end
 
-  // Compare stage
+  // Compare first half
+  // Each sixteen-bit compare is split into its two bytes over two edges,
+  // because one edge could not fit the compare and its 32-way fan-out.
   always_ff @(posedge clk) begin
     if (state == STATE_BASE) begin
       share <= 5'd0;
@@ -284,12 +298,28 @@ module box_prop (
     if (sample_valid) begin
       value_x[received[3:0]] <= arrival_x;
       value_y[received[3:0]] <= arrival_y;
-      stage_index            <= received[3:0];
+      partial_index          <= received[3:0];
       for (int i = 0; i < 16; i++) begin
-        greater_x[i] <= (4'(i) < received[3:0]) & (arrival_x < value_x[i]);
-        greater_y[i] <= (4'(i) < received[3:0]) & (arrival_y < value_y[i]);
-        not_greater_x[i] <= (4'(i) < received[3:0]) & !(arrival_x < value_x[i]);
-        not_greater_y[i] <= (4'(i) < received[3:0]) & !(arrival_y < value_y[i]);
+        earlier[i]      <= 4'(i) < received[3:0];
+        high_less_x[i]  <= $signed(arrival_x[15:8]) < $signed(value_x[i][15:8]);
+        high_equal_x[i] <= arrival_x[15:8] == value_x[i][15:8];
+        low_less_x[i]   <= arrival_x[7:0] < value_x[i][7:0];
+        high_less_y[i]  <= $signed(arrival_y[15:8]) < $signed(value_y[i][15:8]);
+        high_equal_y[i] <= arrival_y[15:8] == value_y[i][15:8];
+        low_less_y[i]   <= arrival_y[7:0] < value_y[i][7:0];
+      end
+    end
+  end
+
+  // Compare second half
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      stage_index <= partial_index;
+      for (int i = 0; i < 16; i++) begin
+        greater_x[i] <= earlier[i] & (high_less_x[i] | (high_equal_x[i] & low_less_x[i]));
+        greater_y[i] <= earlier[i] & (high_less_y[i] | (high_equal_y[i] & low_less_y[i]));
+        not_greater_x[i] <= earlier[i] & !(high_less_x[i] | (high_equal_x[i] & low_less_x[i]));
+        not_greater_y[i] <= earlier[i] & !(high_less_y[i] | (high_equal_y[i] & low_less_y[i]));
       end
     end
   end
@@ -337,7 +367,7 @@ module box_prop (
   end
 
   always_ff @(posedge clk) begin
-    if (state == STATE_SAMPLE && received == 5'd16 && !stage_valid) begin
+    if (state == STATE_SAMPLE && received == 5'd16 && !partial_valid && !stage_valid) begin
       median_x <= select_x;
       median_y <= select_y;
     end
