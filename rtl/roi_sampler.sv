@@ -524,6 +524,18 @@ module roi_sampler #(
   assign issue = queue_count != 4'd0 && credits >= 7'd2;
   assign pop = issue && issue_group == 3'(GROUPS - 1);
 
+  // Returned words come from the far end of the lane band, so they are
+  // registered here before the credit count
+  logic word_returned;
+
+  always_ff @(posedge clk) begin
+    if (reset_local) begin
+      word_returned <= 1'b0;
+    end else begin
+      word_returned <= word_freed;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_local) begin
       queue_write <= '0;
@@ -546,7 +558,7 @@ module roi_sampler #(
       end else if (issue) begin
         issue_group <= issue_group + 3'd1;
       end
-      credits <= credits - {5'b0, issue ? claim_words : 2'd0} + {6'b0, word_freed};
+      credits <= credits - {5'b0, issue ? claim_words : 2'd0} + {6'b0, word_returned};
     end
   end
 
