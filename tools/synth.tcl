@@ -95,6 +95,10 @@ puts -nonewline $sdc_file [string map [list $budget_source $budget_source$virtua
 close $sdc_file
 read_sdc -read_dir /opt/signoff $out_dir/func.sdc
 
+# Synthesis aims 60 ps inside the clock, because repair after placement
+# sizes cells but cannot restructure an adder or a compare
+set_clock_uncertainty -setup 80 [get_clocks {clk_core clk_cfg}]
+
 # SYNTHESIS
 synthesize -stages $out_dir/hints
 write_hints $out_dir/hints
