@@ -514,6 +514,10 @@ module kingklip_roi_tb;
     int          w_delay;
     longint      write_edge;
     longint      read_edge;
+    longint      take_edge;
+    int          take_epoch;
+    bit          take_clean;
+    bit          first_edge;
     bit          started;
     bit          expect_ready;
     bit          b_hold;
@@ -569,6 +573,13 @@ module kingklip_roi_tb;
       cfg_arvalid = ar_pending;
       cfg_araddr = address;
       @(posedge clk_cfg);
+
+      // no response before its request is taken, up to and including the edge that takes it
+      if (armed && rst_n === 1'b1 && low_edges == 0 && reset_epoch == hold_epoch
+          && ((cfg_bvalid === 1'b1 && write_edge < 0) || (cfg_rvalid === 1'b1 && read_edge < 0)))
+        report_error($sformatf("a response to the access to 0x%h came before its request was taken (bvalid %b rvalid %b)",
+                               address, cfg_bvalid, cfg_rvalid));
+
       if (cfg_awvalid && cfg_awready === 1'b1) begin
         aw_pending = 1'b0;
         started = 1'b1;
@@ -602,6 +613,10 @@ module kingklip_roi_tb;
     cfg_taken = cfg_done + 1;
     if (kind == OP_CFG_RW && write_edge != read_edge)
       report_error($sformatf("the read and the write of 0x%h were not taken on one clk_cfg edge", address));
+    take_edge = cycle;
+    take_epoch = reset_epoch;
+    take_clean = armed && rst_n === 1'b1 && low_edges == 0;
+    first_edge = 1'b1;
 
     // response
     while (b_pending || r_pending) begin
@@ -625,6 +640,16 @@ module kingklip_roi_tb;
         r_hold = 1'b0;
       end
       hold_epoch = reset_epoch;
+
+      // The write response and the read data are due on the first clk_cfg edge after the edge that took the request.
+      if (first_edge && take_clean && rst_n === 1'b1 && low_edges == 0 && reset_epoch == take_epoch) begin
+        if (b_pending && write_edge == take_edge && cfg_bvalid !== 1'b1)
+          report_error($sformatf("write 0x%h: cfg_bvalid is %b one clk_cfg cycle after the write", address, cfg_bvalid));
+        if (r_pending && read_edge == take_edge && cfg_rvalid !== 1'b1)
+          report_error($sformatf("read 0x%h: cfg_rvalid is %b one clk_cfg cycle after the address", address, cfg_rvalid));
+      end
+      first_edge = 1'b0;
+
       if (b_pending) begin
         if (b_hold && (cfg_bvalid !== 1'b1 || cfg_bresp !== held_bresp))
           report_error("cfg_bvalid fell or cfg_bresp changed before cfg_bready");

@@ -58,7 +58,7 @@ SETTLE = 300
 RESET_LENGTH = 16
 
 
-# STIMULUS HELPERS
+# STIMULUS STEPS
 
 def motion_words(vx, vy, intra, spare=None):
     words = []
@@ -123,10 +123,13 @@ def list_words(boxes):
 # CASE BUILDER
 
 class Case:
+    lanes = 16
+    folder = CASES
+
     def __init__(self, name, seed):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.model = KingklipRoi()
+        self.model = KingklipRoi(self.lanes)
         self.commands = []
         self.tables = {"mv": [], "feat": [], "det": []}
         self.reused = {}
@@ -226,6 +229,15 @@ class Case:
             self.wait_sent(DETECTION)
         return self.model.detection_list([data for _, data in entries])
 
+    def spaced_list(self, boxes, spacing):
+        # one beat a command, so det_tvalid is low for at least `spacing` cycles between beats
+        entries = self.list_entries(boxes)
+        for entry in entries:
+            self.send(DETECTION, [entry], note="detection list, spaced beat")
+            self.wait_sent(DETECTION)
+            self.wait(spacing)
+        return self.model.detection_list([data for _, data in entries])
+
     def loads(self, features, boxes):
         # map and list side by side; neither can start a pass, so their order is free
         map_entries = self.map_entries(features)
@@ -298,7 +310,7 @@ class Case:
         self.command(OP_END)
 
     def write_files(self):
-        folder = CASES / self.name
+        folder = self.folder / self.name
         if folder.exists():
             shutil.rmtree(folder)
         folder.mkdir(parents=True)
@@ -477,6 +489,15 @@ def tracks():
     assert case.field(motion_words(*random_motion(rng, 40)))
     case.check_requests()
     case.read(REG_PASSES)
+
+    # a dropped list with gaps between its beats leaves the table and the count as they were
+    assert not case.spaced_list(random_boxes(rng, 4, small=True), spacing=3)
+    case.wait(20)
+    case.read(REG_STATUS)
+    case.read(REG_ERROR)
+    case.clear_errors(0x40)
+    assert case.field(motion_words(*random_motion(rng, 40)), length=100)
+    case.check_requests()
 
     # an empty list after a full one: no pass
     case.short_field(key=True)
@@ -1057,15 +1078,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="*", help="runs to generate, all when none")
     parser.add_argument("--plusargs", action="store_true", help="print the plusargs of every run and stop")
+    parser.add_argument("--lanes", type=int, choices=(4, 8, 16), default=16, help="LANES of the design under test")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder of the case folders")
     arguments = parser.parse_args()
     if arguments.plusargs:
         print("\n".join(PLUSARGS))
         return
+    Case.lanes = arguments.lanes
+    Case.folder = arguments.out
     names = arguments.runs or list(RUNS)
     for name in names:
         RUNS[name]().write_files()
-    total = sum(path.stat().st_size for path in CASES.rglob("*.hex"))
-    print(f"tests/cases holds {total / 1e6:.1f} MB")
+    total = sum(path.stat().st_size for path in Case.folder.rglob("*.hex"))
+    print(f"{Case.folder} holds {total / 1e6:.1f} MB")
 
 
 if __name__ == "__main__":
