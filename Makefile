@@ -9,6 +9,7 @@ all: place
 
 include tools/synth.mk
 include tools/flow.mk
+include tools/sim.mk
 
 # LAYOUT SETTINGS
 NETLIST ?= $(SYNTH_NETLIST)
@@ -93,9 +94,12 @@ floorplan: $(LAYOUT)/floorplan.odb
 
 # PLACEMENT
 # Pins by side, lane slices, global placement, scan stitching, repair,
-# detailed placement, and timing at the slow corner
+# detailed placement, setup repair with placement parasitics, and timing at
+# the slow corner
 $(LAYOUT)/place.odb: $(LAYOUT)/place.sha $(LAYOUT)/floorplan.odb
 	$(call run_flow,place,do-place)
+	$(call run_flow,place_repair,do-3_6_place_repair_timing)
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	cp $(RESULTS)/3_place.odb $@
 	cp $(RESULTS)/lane_slices.txt $(REPORTS)/scan_chains.rpt $(LAYOUT)/
 	$(call run_flow,place_timing,run RUN_SCRIPT=$(abspath flow/report_timing.tcl) RUN_LOG_NAME_STEM=3_timing)
