@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +30,8 @@ A State of "open" means that the covering test or run does not exist yet.
        both are zero, unexpected loads dropped with a sticky error, a start
        request after reset, one outstanding request repeated after INTERVAL
        fields.
-     - testbench run test=epochs
-     - open
+     - testbench runs test=requests and test=stress
+     - closed
    * - R2
      - A 10-track list after a 200-track list leaves 190 stale tracks, an
        empty list leaves all of them, and after reset the SRAM holds random
@@ -39,9 +39,9 @@ A State of "open" means that the covering test or run does not exist yet.
      - high
      - A track count register, reset to zero and set at the tlast of each
        complete list. A pass covers tracks 0 to count-1.
-     - testbench run test=tracks, and sign-off's netlist simulation from
-       all ones
-     - open
+     - testbench run test=tracks; sign-off's netlist simulation
+       from all ones not run yet
+     - partly open
    * - R3
      - Counted from the last point's displacement read, the bin latency is
        12 cycles at LANES = 16, 14 at 8 and 18 at 4, against the limit of
@@ -50,9 +50,9 @@ A State of "open" means that the covering test or run does not exist yet.
      - The count starts when the feature SRAMs capture the address of the
        bin's last sample. One feature read per channel group gives 8 cycles
        at every LANES.
-     - RTL assertion in every testbench run, and testbench runs at LANES 4
-       and 8 before LANES is frozen
-     - open
+     - bin-latency assertion in every testbench run, and all
+       eleven runs at LANES 4 and 8 (scripts/run_lanes.py)
+     - closed
    * - R4
      - At LANES = 16 each lane bit is picked from 8 sources (32 at
        LANES = 4), with 1,024 select loads over 300 um on the E1 to E2 path.
@@ -60,9 +60,9 @@ A State of "open" means that the covering test or run does not exist yet.
      - The sampler permutes the weights by parity instead of the data. The
        half and group select come before the read register, so E1 to E2 is
        wire only.
-     - testbench run test=edges against the reference model, and placed
-       timing of the E1 to E2 paths
-     - open
+     - testbench run test=edges (all four parities), and the
+       E1 to E2 paths in the placed timing report
+     - closed at placement
    * - R5
      - An 8 x 9 product and four-way sum in one cycle take about 660 ps of
        the 678 ps at SS before wires, and 64 such products could use most of
@@ -71,9 +71,10 @@ A State of "open" means that the covering test or run does not exist yet.
      - Booth-recoded weights from the sampler, carry-save products at E3,
        one adder at E4, SLVT in synthesis only in roi_lane, a spare stage
        within the latency bound, SLVT counted on every run.
-     - one-lane trial synthesis at SS (runs/lane_trial.rst), placed timing
-       at the slow corner, SLVT share script
-     - open
+     - one-lane trial synthesis (runs/lane_trial.rst), placed
+       timing at SS (runs/place_scan.rst), vt_share.py on every
+       placed run
+     - closed at placement
    * - R6
      - Turned, the 2048x39 macros keep their 24 nm M4 pins under a full M4
        obstruction with no right-way M4 exit, so their 368 pins may have no
@@ -83,9 +84,9 @@ A State of "open" means that the covering test or run does not exist yet.
      - A placed and routed trial of the turned column is the first
        floorplan run. If it fails, the macros stand upright, the die keeps
        4:1 and utilization is listed as a miss.
-     - turned-macro trial (runs/turned_macro_trial.rst) with the router's
-       pin access report
-     - open
+     - turned-macro trial (runs/turned_macro_trial.rst): no
+       access on 368 of 368 pins, so the macros stand upright
+     - closed, utilization open
    * - R7
      - Each SRAM clock edge costs 1.345 pJ, so 14 ungated SRAM clocks add
        about 56 mW and sign-off adds 39 mW of estimates. The grid would be
@@ -94,7 +95,8 @@ A State of "open" means that the covering test or run does not exist yet.
      - Every SRAM clock gated on its access enable, only the addressed half
        of a bank pair clocked, the grid sized from a placed power run at
        Liberty power plus the estimates.
-     - sign-off power and ir checks on the workload's activity
+     - sign-off power and ir checks on the workload's activity,
+       not run yet (no routed database)
      - open
    * - R8
      - A 12 to 16 um channel between two macros is fed only if a VDD and a
@@ -103,8 +105,9 @@ A State of "open" means that the covering test or run does not exist yet.
      - medium
      - A strap pair in every SRAM channel, placed by querying the macro
        positions, and a grid check at the floorplan stage.
-     - the flow's power grid check in CI, and sign-off's grid check
-     - open
+     - the flow's grid check at the floorplan stage (passes);
+       sign-off's grid check not run yet
+     - partly open
    * - R9
      - An SRAM clock 60 ps early at SS is only about 32 ps early at FF,
        against an SRAM hold of 50 ps, and the clock gate in front of the
@@ -112,7 +115,8 @@ A State of "open" means that the covering test or run does not exist yet.
      - medium
      - At least 45 ps early at FF (about 85 ps at SS), measured after the
        gate and reported for each SRAM after the tree.
-     - fast-corner hold in sign-off, and the SRAM clock arrival report
+     - fast-corner hold in sign-off and the SRAM clock arrival
+       report, not run yet (no clock tree)
      - open
    * - R10
      - An unclipped box at x 1800 to 2047 puts samples at macroblock
@@ -121,8 +125,9 @@ A State of "open" means that the covering test or run does not exist yet.
      - medium
      - Keyframe boxes clipped at load, current boxes clipped to the last
        1/16 pel, every coordinate clamped before its macroblock index.
-     - testbench run test=edges, and the same cases in the reference model
-     - open
+     - testbench run test=edges, and the same cases in the
+       reference model
+     - closed
    * - R11
      - The block is reset at beat 1,000 of a feature map and the NPU is
        not. Counting from zero, the block takes part of the next map, and
@@ -131,8 +136,8 @@ A State of "open" means that the covering test or run does not exist yet.
      - Every input realigns on tlast. An early tlast ends the unit, late
        beats are dropped up to tlast, and a short map is not loaded. The
        integration notes say that the NPU drops a cut ROI packet.
-     - testbench runs test=framing and test=resets
-     - open
+     - testbench runs test=framing and test=random_start
+     - closed
    * - R12
      - roi_out's clock gate is closed while roi_tready is low, so a
        synchronous reset leaves roi_tvalid high through and after reset,
@@ -141,9 +146,9 @@ A State of "open" means that the covering test or run does not exist yet.
      - The clock gate wrapper is held open during its domain's reset, both
        clocks run during reset, and the minimum reset length counts two
        clk_cfg edges with the gates open.
-     - testbench run test=resets (a reset with roi_tready low), and the
-       four-state reset simulation
-     - open
+     - testbench run test=reset_roi (reset with roi_tready low),
+       and the four-state reset check (tb/xreset_tb.sv)
+     - closed
    * - R13
      - A one-cycle clk_core event between two clk_cfg edges is never seen
        by a register file on clk_cfg, so half of the status events are lost,
@@ -151,15 +156,27 @@ A State of "open" means that the covering test or run does not exist yet.
      - low
      - Status and sticky errors kept in clk_core and read as levels, ERROR
        clears edge-detected in clk_core.
-     - testbench run test=registers (an event in each clk_core phase of
-       clk_cfg)
-     - open
+     - testbench run test=errors (events in both clk_core
+       phases of clk_cfg)
+     - closed
    * - R14
      - Chains stitched by location mix clk_cfg and clk_core registers, and
        in shift mode the two clock ports might not carry the same clock.
      - low
      - Both clock ports carry the 100 MHz shift clock, and a lockup latch
        sits at each change of clock along a chain.
-     - scan shift simulation, and shift-mode hold in sign-off at both
-       corners
-     - open
+     - scripts/check_chains on the placed design (lockup
+       latches present); scan shift simulation and shift-mode
+       hold not run yet
+     - partly open
+   * - R15
+     - With the track table at the bottom of the east column, box_prop
+       and the scheduler sit between stores 550 um apart. Placed at SS the
+       netlist of 7bc6639 missed by 37.9 ps with -596 ps of TNS.
+     - medium
+     - The track table moves to the south band between the motion column
+       and the feature row, with the det\_ pins below it. Same netlist:
+       -14.6 ps and -49 ps.
+     - placed runs P2 and P3 (runs/place_first.rst), and every later
+       placed run
+     - closed

@@ -69,7 +69,7 @@ turned-macro trial has run.
      - mv\_ (decoder)
      - 68
    * - south
-     - feat\_ under the feature row, det\_ and roi\_ under the east column
+     - feat\_ under the feature row, det\_ under the track table west of it, roi\_ under the east column
      - 330
    * - west
      - cfg\_, infer_req, clk_core, clk_cfg, rst_n, scan_en, scan_in,

@@ -456,8 +456,15 @@ Floorplan
 ---------
 
 The outline is 4:1, set between the decoder on the north long edge and the
-NPU on the south long edge. Its size is set from the measured area at RTL
-freeze, and Budgets derives the planned 571 x 143 um.
+NPU on the south long edge. The plan's 571 x 143 um (Budgets) assumed the
+2048x39 macros turned a quarter round. A placed and routed trial of the
+turned column found no legal access on any of their 368 pins
+(runs/turned_macro_trial.rst): the pins are 24 nm squares on M4 under an M4
+obstruction that covers the whole macro, M4 is horizontal only, and every
+via pad on M4 lands in the obstruction. The macros therefore stand upright
+and set the height. The die is 685.8 x 171.45 um, and utilization stays
+below the specification's 62% (it is listed in signoff/pending with its
+figure), because the outline is the block's contract with the SoC floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -484,35 +491,34 @@ freeze, and Budgets derives the planned 571 x 143 um.
 
    * - Region, west to east
      - Contents
-   * - west strip
-     - AXI4-Lite and settings, reset synchronizer, scan ports, infer_req
+   * - west strip, 30 um
+     - AXI4-Lite and settings, reset synchronizer, scan ports (scan_in[n]
+       and scan_out[n] in the n-th sixteenth of the edge), infer_req
        register
-   * - motion column, about 171 um wide
-     - four 2048x39 SRAMs turned, in two pairs whose pins face a shared
-       channel, with the read-modify-write logic in the channels. Motion
-       input registers above it under the north pins, box propagator and
-       scheduler below it
-   * - feature row, about 321 um wide, on the south edge
+   * - motion column
+     - four upright 2048x39 SRAMs in two pairs, mirrored so that each pair's
+       pins face a 16 um channel, with the read-modify-write logic in the
+       channels and the motion input registers under the north pins
+   * - track table
+     - the 256x128 SRAM on the south band between the motion column and
+       the feature row, with the det\_ pins below it, so that box_prop and
+       the scheduler sit between the three stores they use
+   * - feature row, on the south edge
      - four bank pairs, each of two halves mirrored so that their pins face
-       a 12 to 16 um channel that holds the select and the read register
+       a 14 um channel that holds the write word, the select and the read
+       register
    * - lane band, above the feature row
      - sampler at the west end, lanes 0 to LANES-1 west to east in regions
-       of about 20 x 35 um, collector at the east end
-   * - east column, about 37 um wide
-     - output buffer on top with its pins facing the collector, track table
-       at the bottom flush east, detection and ROI pins on the south edge
-       below them
+       of about 21 x 35 um, collector at the east end
+   * - east column
+     - output buffer in the north-east corner with its pins facing the
+       collector, ROI pins on the south edge below it
 
-The 2048x39 macros are 166.6 um tall, more than the planned core, so we
-place them a quarter turn round. This is the main floorplan risk. Their
-pins are 24 nm squares on M4 along one edge, under an M4 obstruction that
-covers the whole macro. M4 is horizontal only, so a turned macro has no
-right-way M4 exit, and a VIA45 pad overlaps the obstruction. The first
-floorplan run is a placed and routed trial of the turned column
-(runs/turned_macro_trial.rst). If it finds no legal pin access, the macros
-stand upright and the die keeps 4:1 at the height that they set, about
-684 x 171 um. Utilization is then listed in signoff/pending with its figure,
-because the outline is the block's contract with the SoC floorplan.
+The plan put the track table at the bottom of the east column. Placed at
+SS on one netlist, that left box_prop and the scheduler stretched over
+550 um, at -37.9 ps of WNS and -596 ps of TNS, against -14.6 ps and -49 ps
+with the table beside the motion column. This change is row R15 of
+doc/design_review.rst.
 
 - Each lane's pipeline and accumulator registers are placed by script as a
   bit slice in the lane's own region, one row group per bit and the stages

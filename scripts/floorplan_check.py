@@ -364,6 +364,7 @@ def main():
     pending = read_pending(args.pending)
 
     failed = 0
+    opened = 0
     for item, passed, text in results:
         if passed and item in pending:
             print(f"FAIL {item} passes but is listed as pending: {text}")
@@ -372,13 +373,16 @@ def main():
             print(f"PASS {item} {text}")
         elif item in pending:
             print(f"OPEN {item} {text} (pending: {pending[item]})")
+            opened += 1
         else:
             print(f"FAIL {item} {text}")
             failed += 1
     for item in sorted(set(pending) - {r[0] for r in results}):
         print(f"FAIL {item} is listed as pending but is no item of this check")
         failed += 1
-    print(f"floorplan_check: {len(results) - failed} passed, {failed} failed")
+    passed = len(results) - opened - sum(1 for item, ok, text in results if not ok and item not in pending) \
+        - sum(1 for item, ok, text in results if ok and item in pending)
+    print(f"floorplan_check: {passed} passed, {failed} failed, {opened} open")
     return 1 if failed else 0
 
 

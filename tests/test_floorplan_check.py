@@ -34,7 +34,7 @@ class FloorplanCheckTest(unittest.TestCase):
         self.assertIn("1 on the east edge roi_tvalid (east for south)", result.stdout)
         self.assertRegex(result.stdout, r"(?m)^FAIL signal_layers above M7: 0 settings, 1 ports, .* mv_tvalid$")
         self.assertIn("FAIL supply_layers straps on M8 M9 for VDD, supply pins on M5", result.stdout)
-        self.assertIn("floorplan_check: 5 passed, 5 failed", result.stdout)
+        self.assertIn("floorplan_check: 4 passed, 5 failed, 1 open", result.stdout)
 
     def test_routing_layer_above_m7_fails(self):
         result = run("floorplan_good.def", config="floorplan_config_m8.mk")
