@@ -4,7 +4,8 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all floorplan place early checks floorplan-check chains-check slices-check vt-check
+.PHONY: all floorplan place early checks floorplan-check chains-check slices-check vt-check \
+  cases-check bench unit-tests check
 all: place
 
 include tools/synth.mk
@@ -132,3 +133,37 @@ slices-check: $(LAYOUT)/place.odb
 
 vt-check: $(LAYOUT)/place.odb
 	python3 scripts/vt_share.py $(LAYOUT)/place.def | tee $(LAYOUT)/vt_share.log
+
+# CASES
+# The committed cases must equal what the generator writes now
+cases-check:
+	rm -rf build/cases
+	python3 tests/gen_cases.py --out build/cases
+	for run in $$(ls build/cases); do diff -rq tests/cases/$$run build/cases/$$run || exit 1; done
+
+# BENCH, COVERAGE AND MUTANTS
+SIGNOFF_JOBS ?= 8
+
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/bench 2>&1 | tee build/bench.log
+
+unit-tests:
+	python3 -m pytest -q tests
+
+# CHECK
+# What CI runs on every landing. Each step runs even when an earlier one
+# failed, and the summary counts them.
+CHECK_STEPS := unit-tests cases-check bench lanes place early checks equiv
+
+check:
+	@mkdir -p build
+	@passed=0; failed=0; failures=""; \
+	for step in $(CHECK_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
