@@ -1,0 +1,100 @@
+# kingklip-roi
+
+kingklip_roi is the motion-vector-guided detection tracker and ROI-align
+engine of a camera SoC, one instance per image sensor between the video
+decoder and the NPU. Between full CNN inferences it moves the last
+detections with the decoder's motion vectors and pools their keyframe
+features again for the NPU. It is a flat ASAP7 block at 1.475 GHz (678 ps)
+with 14 SRAM macros: four 2048x39 displacement banks, one 256x128 track
+table, eight 256x256 feature banks and a 64x256 output buffer.
+
+![Placed design, run P10](runs/place_scan.png)
+
+The block is **not signed off**. It has been taken through placement at full
+size; the clock tree, routing and the full sign-off run are still to come.
+
+## Targets
+
+Figures are from commit 6bf4c90 (placed run P10 in runs/) unless the row says
+otherwise.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_core setup at SS, 5% OCV | 678 ps | +12.8 ps WNS, 0 TNS after placement, ideal clocks | P10 |
+| hold at SS and FF | met | not measured (no clock tree) | |
+| utilization | 62% | 41.4% (open, see below) | P10 |
+| SLVT share | at most 25% | 0% | P10, `scripts/vt_share.py` |
+| scan chains | 16 within 5% | 16 of 702 to 703 flops (0.14%) | P10, `scripts/check_chains` |
+| lane slices in place | in the routed database | in place and fixed after placement; not routed yet | P10, `scripts/check_slices` |
+| bin latency | at most 12 cycles | 8 cycles, asserted on every bin of every bench run | bench |
+| throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | bench, 6bf4c90 |
+| static IR drop | 3% per rail | not measured (no routed database) | |
+| port budgets and constraints | locked limits | early sign-off on the placed DEF: sdc, constrained, exceptions pass | P10 |
+| equivalence | netlist equals RTL | synthesized netlist proved equal | P10 |
+| size | about 78,000 placed cells | 44,531 synthesized cells at LANES 16, the largest legal value | P10 |
+| bench | self-checking | 11 runs pass; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | f99c4c1 |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface and review table (doc/), with every review
+  finding's covering test or run named and its state.
+- Reference model, generated cases and the self-checking testbench, passing
+  in sign-off's bench, coverage and mutant checks. The bench also passes at
+  LANES 4 and 8, and a four-state run holds every control output known after
+  a minimum reset.
+- The whole RTL at full size. The turned-macro trial (no pin access on the
+  turned 2048x39 banks, so they stand upright), the one-lane trial
+  synthesis, and placement at SS within the plan's -34 ps bar.
+
+Open:
+
+- Utilization is 41.4% against 62%. The upright 2048x39 banks set the die
+  height of 171.45 um at 4:1, so the die is 685.8 x 171.45 um
+  (signoff/pending).
+- Clock trees, routing, GDS and the full `signoff run`, with hold at FF,
+  IR drop, power, DRC and LVS.
+- The scan shift simulation through every chain, which needs the routed
+  netlist.
+- One mutant (box_prop.sv:146, the identity capture condition stuck at 1)
+  survives. The track word it captures stays unchanged from the capture to
+  the next track fetch, so the mutant changes no output; no test can catch it.
+
+## Building and testing
+
+The test command is
+
+    make check
+
+It runs the unit tests, checks the committed cases against the generator,
+runs the bench with coverage and mutants through the sign-off command, the
+bench at LANES 4 and 8, synthesis and placement at full size, the early
+sign-off on the placed design, the floorplan, chain, slice and Vt checks, and
+the equivalence check. It ends with `check: N passed, N failed`.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
+`make checks`, `make equiv`, `make lanes`, `make xreset`. A stage is redone
+when the content of its inputs changes. Results go to `build/`.
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Python 3.11 with
+numpy and pytest, and the synthesis, place-and-route, simulation and
+equivalence tools named in tools/README.rst, which also says which tool runs
+each step.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | testbench, four-state reset bench, simulation models of the macros and the clock gate |
+| model/ | bit-exact reference model |
+| tests/ | case generator, generated cases (tests/cases/), unit tests of the scripts |
+| constraints/ | SDC by mode (func, shift) and the flow's SDC |
+| flow/ | flow settings and the floorplan, pin, power grid, scan and lane slice scripts |
+| scripts/ | the project's own checks |
+| signoff/ | sign-off configuration, locked limits, pending items |
+| tools/ | tool-specific scripts and make includes |
+| doc/ | specification, interface, review table, integration notes |
+| runs/ | run table and records |
