@@ -73,7 +73,8 @@ P10 in figures
 - Placed: 67,019 instances, taps, scan flops and repair buffers included.
 - Utilization 41.4% of the 115,273 um2 core (cells 8,832 um2, macros
   38,852 um2), listed in signoff/pending.
-- Scan: 16 chains of 702 to 703 flops (spread 0.14%), one lockup latch.
+- Scan: 16 chains of 702 to 703 flops (spread 0.14%), two lockup latches
+  (chain 15, from clk_cfg to clk_core and back).
 - Lane slices: 3,952 registers in 16 lanes in place and fixed.
 - SLVT: 0 cells.
 - Early sign-off on the placed DEF: SIGNOFF PARTIAL, with lock, placement

@@ -24,7 +24,7 @@ otherwise.
 | hold at SS and FF | met | not measured (no clock tree) | |
 | utilization | 62% | 41.4% (open, see below) | P10 |
 | SLVT share | at most 25% | 0% | P10, `scripts/vt_share.py` |
-| scan chains | 16 within 5% | 16 of 702 to 703 flops (0.14%) | P10, `scripts/check_chains` |
+| scan chains | 16 within 5% | 16 of 702 to 703 flops (0.14%), two lockup latches | P10, `scripts/check_chains` |
 | lane slices in place | in the routed database | in place and fixed after placement; not routed yet | P10, `scripts/check_slices` |
 | bin latency | at most 12 cycles | 8 cycles, asserted on every bin of every bench run | bench |
 | throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | bench, 6bf4c90 |
@@ -32,7 +32,7 @@ otherwise.
 | port budgets and constraints | locked limits | early sign-off on the placed DEF: sdc, constrained, exceptions pass | P10 |
 | equivalence | netlist equals RTL | synthesized netlist proved equal | P10 |
 | size | about 78,000 placed cells | 44,531 synthesized cells at LANES 16, the largest legal value | P10 |
-| bench | self-checking | 11 runs pass; coverage passes; mutants 30 of 30 and 19 of 20 in control logic | f99c4c1 |
+| bench | self-checking | 11 runs pass; lines 99.8%, branches 99.4%; mutants 30 of 30 and 19 of 20 in control logic | sign-off bench, coverage and mutants on a clean clone of 71e54e5 |
 
 ## Closed and open
 
@@ -71,7 +71,8 @@ It runs the unit tests, checks the committed cases against the generator,
 runs the bench with coverage and mutants through the sign-off command, the
 bench at LANES 4 and 8, synthesis and placement at full size, the early
 sign-off on the placed design, the floorplan, chain, slice and Vt checks, and
-the equivalence check. It ends with `check: N passed, N failed`.
+the equivalence check. It ends with `check: N passed, N failed`. On a clean clone of 71e54e5 it
+passed all eight steps in 6 minutes 23 seconds.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
 `make checks`, `make equiv`, `make lanes`, `make xreset`. A stage is redone
