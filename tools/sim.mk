@@ -5,7 +5,7 @@ XRESET_DIR ?= build/xreset
 XRESET_SEED ?= 1
 SIM_THREADS ?= 4
 
-.PHONY: lanes xreset
+.PHONY: lanes xreset bench-four-state
 
 lanes:
 	python3 scripts/run_lanes.py 4 8
@@ -19,3 +19,18 @@ xreset:
 	  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) > $(XRESET_DIR)/xreset.log 2>&1; \
 	  status=$$?; tail -n 3 $(XRESET_DIR)/xreset.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XRESET PASS' $(XRESET_DIR)/xreset.log; then exit 1; fi
+
+# The bench's runs in the four-state simulator, which starts every register unknown
+BENCH_DIR ?= build/bench_four_state
+
+bench-four-state:
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(wildcard tb/models/*.v) $(wildcard rtl/*.sv) tb/kingklip_roi_tb.sv > $(BENCH_DIR)/files.f
+	python3 tests/gen_cases.py --plusargs | while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); \
+	  poppy sim -f $(BENCH_DIR)/files.f --top kingklip_roi_tb --seed 1 --timescale 1ns/1ps \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=0.678 \
+	    > $(BENCH_DIR)/$$name.log 2>&1; \
+	  verdict=$$(tail -n 1 $(BENCH_DIR)/$$name.log); echo "$$name: $$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || exit 1; \
+	done
