@@ -11,6 +11,7 @@ all: place
 include tools/synth.mk
 include tools/flow.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 # LAYOUT SETTINGS
 NETLIST ?= $(SYNTH_NETLIST)
@@ -154,7 +155,7 @@ unit-tests:
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
-CHECK_STEPS := unit-tests cases-check bench lanes place early checks equiv
+CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv
 
 check:
 	@mkdir -p build
