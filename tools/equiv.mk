@@ -1,0 +1,38 @@
+# EQUIVALENCE CHECK OF THE PLACED NETLIST
+# The placed netlist holds the scan flops, chains, lockup latches, buffers
+# and resized cells. The RTL ties scan_out low, so both sides go without it
+# and scan_en is held at 0 by the synthesized check's job file.
+PLACE_DIR := build/$(DESIGN)
+PLACE_NETLIST := $(PLACE_DIR)/place.v
+PLACE_CHECK_NETLIST := $(PLACE_DIR)/place_no_scan_out.v
+PLACE_REFERENCE := $(PLACE_DIR)/reference_no_scan_out.v
+EQUIV_PLACE_NETLIST ?= $(PLACE_CHECK_NETLIST)
+EQUIV_PLACE_DIR ?= build/equiv_place
+
+.PHONY: equiv-place
+
+$(PLACE_NETLIST) $(PLACE_CHECK_NETLIST) &: $(PLACE_DIR)/place.odb flow/write_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$(PLACE_NETLIST) CHECK_NETLIST_FILE=$(PLACE_CHECK_NETLIST) \
+	  $(OPENROAD_EXE) -exit flow/write_netlist.tcl > $(PLACE_DIR)/place.v.log 2>&1 \
+	  || { tail -n 30 $(PLACE_DIR)/place.v.log; exit 1; }
+
+# Same sources, parameters and libraries as the synthesized check's reference
+$(PLACE_REFERENCE): $(SYNTH_NETLIST) $(wildcard rtl/*.sv)
+	libs=$$(sed -n "s/^liberty_files: \[\(.*\)\]$$/\1/p" $(SYNTH_DIR)/equiv.yaml | tr -d "',"); \
+	gatesyn ref --top $(DESIGN) -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
+	  $$(printf -- '--lib %s ' $$libs) --findings $(PLACE_DIR)/reference_no_scan_out.found -o $@ \
+	  $(wildcard rtl/*.sv) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+
+# eqcheck refuses a path through the build link and inputs in its own folder,
+# so it runs in the real folder with its inputs one level below. The job and
+# stage netlists are those of the synthesized check.
+equiv-place: $(EQUIV_PLACE_NETLIST) $(PLACE_REFERENCE)
+	rm -rf $(EQUIV_PLACE_DIR)
+	mkdir -p $(EQUIV_PLACE_DIR)/in
+	cp $(EQUIV_PLACE_NETLIST) $(EQUIV_PLACE_DIR)/in/kingklip_roi.v
+	cp $(PLACE_REFERENCE) $(EQUIV_PLACE_DIR)/in/reference.v
+	cp $(PLACE_REFERENCE).boxes $(EQUIV_PLACE_DIR)/in/reference.v.boxes
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_PLACE_DIR)/in/
+	cp $(SYNTH_DIR)/equiv.yaml $(EQUIV_PLACE_DIR)/job.yaml
+	cd "$$(cd $(EQUIV_PLACE_DIR) && pwd -P)" && eqcheck --config job.yaml > equiv.log 2>&1; \
+	  status=$$?; tail -n 3 equiv.log; exit $$status
