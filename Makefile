@@ -155,7 +155,7 @@ unit-tests:
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
-CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv
+CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv equiv-place
 
 check:
 	@mkdir -p build
