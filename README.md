@@ -30,7 +30,7 @@ otherwise.
 | throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | bench, 6bf4c90 |
 | static IR drop | 3% per rail | not measured (no routed database) | |
 | port budgets and constraints | locked limits | early sign-off on the placed DEF: sdc, constrained, exceptions pass | P10 |
-| equivalence | netlist equals RTL | synthesized netlist proved equal | P10 |
+| equivalence | netlist equals RTL | synthesized and placed netlists proved equal to the RTL (9 s and 13 s) | P10 |
 | size | about 78,000 placed cells | 44,531 synthesized cells at LANES 16, the largest legal value | P10 |
 | bench | self-checking | 11 runs pass; lines 99.8%, branches 99.4%; mutants 30 of 30 and 19 of 20 in control logic | sign-off bench, coverage and mutants on a clean clone of 71e54e5 |
 
@@ -71,11 +71,11 @@ It runs the unit tests, checks the committed cases against the generator,
 runs the bench with coverage and mutants through the sign-off command, the
 bench at LANES 4 and 8, synthesis and placement at full size, the early
 sign-off on the placed design, the floorplan, chain, slice and Vt checks, and
-the equivalence check. It ends with `check: N passed, N failed`. On a clean clone of 71e54e5 it
-passed all eight steps in 6 minutes 23 seconds.
+the equivalence checks of the synthesized and placed netlists. It ends with `check: N passed, N failed`. On a clean clone of 71e54e5 it
+passed all eight steps (before the four-state bench runs were added) in 6 minutes 23 seconds.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make checks`, `make equiv`, `make lanes`, `make xreset`. A stage is redone
+`make checks`, `make equiv`, `make equiv-place`, `make bench-four-state`, `make lanes`, `make xreset`. A stage is redone
 when the content of its inputs changes. Results go to `build/`.
 
 The project needs the machine's `signoff` command (the project's sign-off),
