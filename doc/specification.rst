@@ -684,31 +684,44 @@ from the specification by an engineer other than the RTL's author.
    * - Testbench run
      - Cases
    * - test=workload
-     - full passes of 256 tracks with roi_tready high. Prints the
-       throughput figure and gives the activity for power
-   * - test=epochs
+     - a keyframe, its map and a 256-track list, then two fields each with
+       a full pass and roi_tready high. Prints the throughput figure and
+       gives the activity for power
+   * - test=requests
      - keyframe fields before and between loads, loads with no keyframe
        field, every request trigger and its repeat, the start request after
-       reset
+       reset, pending counts saturating at 15
    * - test=tracks
      - a short list after a long one, an empty list after a full one, a list
-       over 256, a pass right after reset
+       over 256, a dropped list sent beat by beat, a pass right after reset
    * - test=edges
      - boxes at, on and beyond every frame edge, zero-size boxes, all four
-       bank parities, feature map edges, rounding ties and saturation
+       bank parities, samples off the map, displacement and INT8 saturation
    * - test=framing
-     - early and late tlast on each input stream
-   * - test=resets
-     - a reset of the minimum length in mid-transfer on every stream and in
-       each clk_core phase of clk_cfg, with roi_tready low, and a transfer
-       in the first cycle after reset
-   * - test=registers
+     - early and late tlast on each input, a reset in mid-transfer on every
+       input with the partner realigning on its tlast, a transfer on every
+       port in the first cycle after reset
+   * - test=reset_roi
+     - a reset during a pass stalled by roi_tready low, and resets inside
+       ROI packets
+   * - test=errors
+     - error events in both clk_core phases of clk_cfg, read back and
+       cleared
+   * - test=config
      - every register, byte strobes, SLVERR, a read and a write on one
-       edge, error events in each clk_core phase of clk_cfg and on the edge
-       of their clear
-   * - test=stalls
-     - random roi_tready, and motion, maps, lists and register writes during
-       a pass
+       edge, every order of address and data, writes during a stalled pass,
+       resets in each cycle after a register write
+   * - test=random_start
+     - random inputs before the first reset, then minimum-length resets in
+       mid-traffic on every interface
+   * - test=stress (two seeds)
+     - three epochs with gaps and back-pressure on every stream
+
+Every run checks every ROI beat, register read and infer_req pulse, the
+exact AXI4-Lite response latency, and that every handshake output is low
+in reset and known at every edge. The same runs pass in the four-state
+simulator (make bench-four-state), and tb/xreset_tb.sv checks that no
+control output is unknown after a minimum reset from an unknown state.
 
 Sign-off repeats every run on the synthesized and the final netlist from
 three random start states and from all ones.
@@ -717,8 +730,8 @@ The workload run prints ``FIGURE track_cycles N``, the mean number of
 clk_core cycles between the last output buffer writes of consecutive tracks
 over a full pass of 256 tracks with roi_tready held high. The
 specification's goal is 392 at LANES = 16. An RTL assertion checks the bin
-latency bound of 12 cycles on every bin of every run. LANES 4 and 8 are each
-run once through the testbench before LANES is frozen.
+latency bound of 12 cycles on every bin of every run. All runs also pass at
+LANES 4 and 8 (scripts/run_lanes.py).
 
 Sign-off is ``signoff run signoff/kingklip_roi.toml`` from the project's
 root. ``make signoff`` rebuilds the block from a clean checkout to GDS and
@@ -726,17 +739,19 @@ runs the command and our own scripts. The block is signed off when one such
 run gives SIGNOFF PASS and every script passes. Until then each miss stands
 in signoff/pending with its figure.
 
-CI runs on every landing.
+CI runs ``make check`` on every landing.
 
-- ``signoff run --only lock,design,bench``, with mutants from the first
-  landing whose testbench passes and coverage from RTL freeze. A surviving
+- ``signoff run --only lock,design,bench,coverage,mutants``. A surviving
   mutant is answered with a better test.
-- The flow at full size through detailed routing, then the equivalence
-  check of its last netlist against the RTL.
-- ``signoff run --early`` on the placed database.
-- A script that holds the placed design and the flow's settings to the
-  floorplan and scan targets (utilization, keep-outs, pin sides, macro
-  orientation, chains, routing layers).
+- The bench in the four-state simulator, and at LANES 4 and 8.
+- The flow at full size as far as it goes (placement for now, detailed
+  routing once the block first routes), then the equivalence checks of the
+  synthesized and the placed netlists against the RTL.
+- ``signoff run --early`` on the placed design.
+- scripts/floorplan_check.py, which holds the placed design and the flow's
+  settings to the floorplan targets (utilization, keep-outs, pin sides and
+  channels, macro orientation, routing layers), and scripts/check_chains,
+  scripts/check_slices and scripts/vt_share.py.
 
 Our own scripts cover what the sign-off command does not measure. A script
 that cannot run fails.
@@ -746,7 +761,7 @@ that cannot run fails.
 
    * - Script
      - Checks
-   * - scan shift simulation
+   * - scan shift simulation (not written yet)
      - a pattern shifted through every chain of the final netlist in shift
        mode comes out intact, allowing for the inversion
    * - four-state reset simulation
@@ -761,7 +776,7 @@ that cannot run fails.
    * - lane slices
      - every slice register fixed in its lane's region in the routed
        database
-   * - SRAM clock arrivals
+   * - SRAM clock arrivals (not written yet)
      - each SRAM's clock at least 45 ps before its launching registers at
        FF, reported at SS and FF
 
