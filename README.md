@@ -71,11 +71,13 @@ It runs the unit tests, checks the committed cases against the generator,
 runs the bench with coverage and mutants through the sign-off command, the
 bench at LANES 4 and 8, synthesis and placement at full size, the early
 sign-off on the placed design, the floorplan, chain, slice and Vt checks, and
-the equivalence checks of the synthesized and placed netlists. It ends with `check: N passed, N failed`. On a clean clone of 71e54e5 it
-passed all eight steps (before the four-state bench runs were added) in 6 minutes 23 seconds.
+the equivalence checks of the synthesized and placed netlists. It ends
+with `check: N passed, N failed`. On a clean clone of 4cc1e48 it passed all
+ten steps in 6 minutes 3 seconds.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make checks`, `make equiv`, `make equiv-place`, `make bench-four-state`, `make lanes`, `make xreset`. A stage is redone
+`make checks`, `make equiv`, `make equiv-place`, `make bench-four-state`,
+`make lanes`, `make xreset`. A stage is redone
 when the content of its inputs changes. Results go to `build/`.
 
 The project needs the machine's `signoff` command (the project's sign-off),
