@@ -4,7 +4,7 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all floorplan place early checks floorplan-check chains-check slices-check vt-check \
+.PHONY: all floorplan place cts route early checks floorplan-check chains-check slices-check vt-check \
   cases-check bench unit-tests check
 all: place
 
@@ -72,11 +72,21 @@ FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc flow/co
 PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/scan_stitch.tcl \
   flow/report_timing.tcl
 
+CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \
+  flow/report_corners.tcl tools/router_settings.tcl
+ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl
+
 $(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS))
 
 $(LAYOUT)/place.sha: $(PLACE_INPUTS) FORCE
 	$(call stamp,$@,$(PLACE_INPUTS))
+
+$(LAYOUT)/cts.sha: $(CTS_INPUTS) FORCE
+	$(call stamp,$@,$(CTS_INPUTS))
+
+$(LAYOUT)/route.sha: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS))
 
 .PHONY: FORCE
 FORCE:
@@ -108,6 +118,35 @@ $(LAYOUT)/place.odb: $(LAYOUT)/place.sha $(LAYOUT)/floorplan.odb
 	$(call save_views,$@,place)
 
 place: $(LAYOUT)/place.odb
+
+# CLOCK TREE
+# Tree, SRAM clock gates hung early on it, clk_cfg delayed to clk_core, the
+# constraints read again, setup and hold repair at SS and FF, and timing at
+# both corners with the SRAM clock advance
+$(LAYOUT)/cts.odb: $(LAYOUT)/cts.sha $(LAYOUT)/place.odb
+	$(call run_flow,cts,do-cts BOTH_CORNERS=1)
+	cp $(RESULTS)/4_cts.odb $@
+	$(call run_flow,cts_timing,run RUN_SCRIPT=$(abspath flow/report_corners.tcl) RUN_LOG_NAME_STEM=4_timing \
+	  REPORT_STAGE=4_cts REPORT_PARASITICS=placement BOTH_CORNERS=1)
+	$(call save_views,$@,cts)
+
+cts: $(LAYOUT)/cts.odb
+
+# ROUTING
+# Global routing with repair, timing on its routes, detailed routing with a
+# repair on extracted wires, fillers, and timing on extracted wires at both
+# corners
+$(LAYOUT)/route.odb: $(LAYOUT)/route.sha $(LAYOUT)/cts.odb
+	$(call run_flow,global_route,do-5_1_grt BOTH_CORNERS=1)
+	$(call run_flow,global_route_timing,run RUN_SCRIPT=$(abspath flow/report_corners.tcl) \
+	  RUN_LOG_NAME_STEM=5_1_timing REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing BOTH_CORNERS=1)
+	$(call run_flow,detail_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc BOTH_CORNERS=1)
+	cp $(RESULTS)/5_route.odb $@
+	$(call run_flow,route_timing,run RUN_SCRIPT=$(abspath flow/report_corners.tcl) RUN_LOG_NAME_STEM=5_timing \
+	  REPORT_STAGE=5_route REPORT_PARASITICS=extraction BOTH_CORNERS=1)
+	$(call save_views,$@,route)
+
+route: $(LAYOUT)/route.odb
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed DEF. Its best verdict is PARTIAL, and a

@@ -69,6 +69,39 @@ export LANE_BAND_Y1 = 129.88
 # Chains are stitched by location after global placement, before repair.
 export PRE_RESIZE_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
 
+# CORNERS
+# Placement repairs and reports the slow corner alone. From the clock tree on,
+# the stages read both corners, so that hold is repaired at FF too. The
+# Makefile sets BOTH_CORNERS for those stages.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+ifeq ($(BOTH_CORNERS),1)
+export CORNERS = slow fast
+endif
+
+# CLOCK TREE
+# The tree's skew is bounded to the 30 ps that port registers may stand from
+# the mean arrival. Timing is repaired in the step after the tree, once the
+# constraints are read again with the tree's arrivals (LAYOUT_SDC_FILE) and
+# the SRAM clock gates hang on the tree. Each SRAM is clocked at least
+# SRAM_EARLY_CLOCK ps ahead of its launching registers at FF, the plan's 45 ps
+# and 5 ps for routing. LVT buffers took the registers' latency at SS from
+# about 640 to 520 ps and halved the hold buffers (runs/route_trial.rst).
+export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))clock_tree_pre.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))clock_tree_post.tcl
+export LAYOUT_SDC_FILE = $(SDC_FILE)
+export SRAM_EARLY_CLOCK = 50
+export HOLD_SLACK_MARGIN = 10
+
+# DETAILED ROUTING
+# Timing is repaired once more on extracted wires at both corners, before the
+# fillers go in. The tool settings give the script (ROUTED_REPAIR_TCL). The
+# flow drops HOLD_SLACK_MARGIN at this stage, so its value is passed again.
+export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
+# PROCEDURES
+# Nets of clk_core's own tree in its true phase: reached from the port
+# through buffers and pairs of inverters, never through a gate
+proc tree_tap_nets {} {
+  set taps {}
+  foreach net [[ord::get_db_block] getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inverted 0
+    set source $net
+    while {![llength [$source getBTerms]]} {
+      set up [$source getFirstOutput]
+      if {$up eq "NULL" || ![regexp {^(BUF|HB|INV)} [set master [[[$up getInst] getMaster] getName]]]} {
+        set source "NULL"
+        break
+      }
+      set inverted [expr {$inverted ^ [string match INV* $master]}]
+      set source [[[$up getInst] findITerm A] getNet]
+    }
+    if {$source ne "NULL" && !$inverted && [[lindex [$source getBTerms] 0] getName] eq "clk_core"} {
+      lappend taps $net
+    }
+  }
+  return $taps
+}
+
+proc tap_distance {net inst} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# SRAM CLOCK GATES ON THE TREE
+# Each gate is hung on the nearest tree net that does not clock its SRAM far
+# too early, and then moved up that net's branch one level at a time, until
+# the SRAM is clocked at least SRAM_EARLY_CLOCK ahead of its launching
+# registers at the fast corner. The SRAM's 50 ps input hold is then met by
+# the tree and not by buffers. The advance is measured at the SRAM pin, after
+# the gate. ICGx1 took about 80 ps to drive an SRAM clock pin, so the gate is
+# sized up first.
+set block [ord::get_db_block]
+set early_needed $::env(SRAM_EARLY_CLOCK)
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set taps [tree_tap_nets]
+puts "clk_core tree nets: [llength $taps]"
+
+estimate_parasitics -placement
+set tap_times [dict create]
+foreach net $taps {
+  set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+  dict set tap_times $net [clock_rise_arrival $pin fast]
+}
+
+foreach entry $::sram_clock_gates {
+  lassign $entry gate_name macro
+  set gate [$block findInst $gate_name]
+  $gate swapMaster $gate_master
+  set gate_clock [$gate findITerm CLK]
+  set sram_pin [get_pins $macro/clk]
+
+  set launch_mean [mean_clock_rise [sram_launch_pins $macro] fast]
+  set nearest ""
+  foreach net $taps {
+    set time [dict get $tap_times $net]
+    if {$time eq "" || $time < $launch_mean - $early_needed - 90.0} {
+      continue
+    }
+    set distance [tap_distance $net $gate]
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $net $distance]
+    }
+  }
+  set net [lindex $nearest 0]
+  set best ""
+  while {1} {
+    $gate_clock connect $net
+    estimate_parasitics -placement
+    set advance [expr {$launch_mean - [clock_rise_arrival $sram_pin fast]}]
+    puts [format "%-52s on %-28s %6.1f um  early by %6.1f ps" $macro [$net getName] \
+      [tap_distance $net $gate] $advance]
+    if {$best eq "" || $advance > [lindex $best 1]} {
+      set best [list $net $advance]
+    }
+    set parent [[[$net getFirstOutput] getInst] findITerm A]
+    if {$advance >= $early_needed || [llength [$net getBTerms]] || [[$parent getNet] getBTerms] ne ""} {
+      break
+    }
+    $gate_clock disconnect
+    set net [$parent getNet]
+    while {$net ni $taps && ![llength [$net getBTerms]]} {
+      set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+  }
+  # Far from the trunk, the wire up to an earlier net can cost more than the
+  # net gains. The gate then stays on the net that gave the largest advance.
+  if {$advance < $early_needed} {
+    lassign $best net advance
+    $gate_clock disconnect
+    $gate_clock connect $net
+    puts "Warning: $macro is clocked only [format %.1f $advance] ps ahead of its registers, on [$net getName]"
+  }
+}
+
+# CLK_CFG AGAINST CLK_CORE
+# The two clocks are in step at their ports, but the tree builder sees no
+# relation between them and gave clk_cfg 80 ps of latency against over
+# 500 ps for clk_core. Buffers at the root of clk_cfg delay its tree until
+# its registers' mean arrival meets clk_core's, taken over both corners.
+estimate_parasitics -placement
+set core_pins [all_registers -rise_clock clk_core -edge_triggered -clock_pins]
+set cfg_pins [all_registers -rise_clock clk_cfg -edge_triggered -clock_pins]
+set core_mean [dict create]
+foreach scene {slow fast} {
+  dict set core_mean $scene [mean_clock_rise $core_pins $scene]
+}
+set root [[$block findBTerm clk_cfg] getNet]
+set delays 0
+while {1} {
+  set gap 0.0
+  foreach scene {slow fast} {
+    set cfg_mean [mean_clock_rise $cfg_pins $scene clk_cfg]
+    set gap [expr {$gap + ([dict get $core_mean $scene] - $cfg_mean) / 2.0}]
+  }
+  puts [format "clk_cfg delay buffers %d, clk_core ahead by %.1f ps" $delays $gap]
+  if {$gap < 15.0 || $delays >= 40} {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$root getName]] \
+    -buffer_name clk_cfg_delay_$delays -net_name clk_cfg_delay_$delays]
+  set_dont_touch $buffer
+  incr delays
+  estimate_parasitics -placement
+}
+
+# CONSTRAINTS BEHIND THE TREE
+# The port budgets count from the registers' mean clock arrival, which exists
+# only now, so the constraints are read again with the tree in place.
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC_FILE)
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
