@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all floorplan place cts route early checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check
+  cases-check bench unit-tests check routed
 all: place
 
 include tools/synth.mk
@@ -191,10 +191,21 @@ bench:
 unit-tests:
 	python3 -m pytest -q tests
 
+# ROUTED DESIGN
+# Slack in every mode and corner, slew and load, routing rules, opens and
+# shorts, placement, macros and the supply grid of the routed design, from
+# the sign-off command. An item listed in signoff/pending leaves it OPEN.
+ROUTED_CHECKS := placement,macros,grid,routing,slack,electrical
+
+routed: $(LAYOUT)/route.odb
+	signoff run signoff/$(DESIGN).toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/routed 2>&1 | tee build/routed.log
+
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
-CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv equiv-place
+CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv equiv-place \
+  route routed
 
 check:
 	@mkdir -p build

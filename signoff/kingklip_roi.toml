@@ -5,7 +5,7 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/synth/kingklip_roi.v"
-def = "build/flow/results/asap7/kingklip_roi/base/6_final.def"
+def = "build/kingklip_roi/route.def"
 gds = "build/flow/results/asap7/kingklip_roi/base/6_final.gds"
 
 # MODES
