@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all floorplan place cts route early checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check routed
+  cases-check bench unit-tests check routed route-checks
 all: place
 
 include tools/synth.mk
@@ -201,11 +201,19 @@ routed: $(LAYOUT)/route.odb
 	signoff run signoff/$(DESIGN).toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/routed 2>&1 | tee build/routed.log
 
+# The project's own checks again on the routed design: lane slices still in
+# place, chains, Vt share and the floorplan targets
+route-checks: $(LAYOUT)/route.odb
+	python3 scripts/check_slices $(LAYOUT)/route.def --record $(LAYOUT)/lane_slices.txt
+	python3 scripts/check_chains $(LAYOUT)/route.def
+	python3 scripts/vt_share.py $(LAYOUT)/route.def
+	python3 scripts/floorplan_check.py $(LAYOUT)/route.def --config flow/config.mk --pending signoff/pending
+
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
 CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv equiv-place \
-  route routed
+  route routed route-checks
 
 check:
 	@mkdir -p build

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is
-at SS with 20 ps of setup uncertainty and the 5% derates, with ideal clocks
-before the clock tree. Hold, overflow and router violations stay empty until
-a run reaches the clock tree and routing.
+Each run that decided something has a record beside this table. WNS and TNS
+are setup at SS with 20 ps of setup uncertainty and the 5% derates, with
+ideal clocks before the clock tree. Hold is the worst hold slack at FF.
+Overflow and DRC count are the global router's and the detailed router's.
+R2's last column gives sign-off's setup slack at SS and hold slack at FF in
+ps.
 
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 run                     RTL       stage        WNS (ps)  TNS (ps)   hold    overflow   DRC count   area
@@ -23,10 +25,17 @@ P7                      d8a15cd   placement    -257.36   -74,293    n/a     n/a 
 P8                      d8a15cd   placement    -9.24     -20.56     n/a     n/a        n/a         41.5%
 P9                      d8a15cd   placement    +12.82    0          n/a     n/a        n/a         41.5%
 P10                     6bf4c90   placement    +12.82    0          n/a     n/a        n/a         41.4%, 44,531 cells
+C1, tree                working   clock tree   -384.72   -53,053    +0.86   n/a        n/a         P10
+C2, clk_cfg balanced    working   clock tree   -54.53    -23,477    +1.11   n/a        n/a         P10
+C3, LVT clock buffers   working   clock tree   -37.62    -17,780    -68.68  n/a        n/a         P10
+C4, SRAM gates kept     working   clock tree   -31.56    -5,987     +1.01   n/a        n/a         P10
+R1, routed trial        working   detail route +1.42     0          +10.04  0          0           42%, 72,276 cells
+R2, committed flow      3a19eda   detail route +1.42     0          +10.04  0          0           42%, sign-off +0.27 / +7.7
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
-place_first.rst (P1 to P3), place_scan.rst (P4 to P10).
+place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
+(C1 to C4, R1 and R2).
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks

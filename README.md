@@ -8,30 +8,36 @@ features again for the NPU. It is a flat ASAP7 block at 1.475 GHz (678 ps)
 with 14 SRAM macros: four 2048x39 displacement banks, one 256x128 track
 table, eight 256x256 feature banks and a 64x256 output buffer.
 
-![Placed design, run P10](runs/place_scan.png)
+![Routed design](runs/route_trial.png)
 
-The block is **not signed off**. It has been taken through placement at full
-size; the clock tree, routing and the full sign-off run are still to come.
+The block is **not signed off**. It has been taken at full size through
+synthesis, placement, clock trees and detailed routing; the GDS, the full
+sign-off run and the scan shift simulation are still to come.
 
 ## Targets
 
-Figures are from commit 6bf4c90 (placed run P10 in runs/) unless the row says
-otherwise.
+Figures are from commit 3a19eda (routed run R2 in runs/) unless the row says
+otherwise. "sign-off" means the machine's `signoff` command run on the routed
+DEF with `--only placement,macros,grid,routing,slack,electrical,clocks`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core setup at SS, 5% OCV | 678 ps | +12.8 ps WNS, 0 TNS after placement, ideal clocks | P10 |
-| hold at SS and FF | met | not measured (no clock tree) | |
+| clk_core setup at SS, 5% OCV | 678 ps | +0.27 ps (sign-off, extracted); +1.42 ps in the flow | R2 |
+| hold at SS and FF | met | SS +26.1 ps, FF +7.7 ps (sign-off) | R2 |
+| shift mode at 100 MHz | met | setup +610 ps, hold +7.7 ps at FF (sign-off) | R2 |
+| router violations, opens, shorts | none | 0, 0, 0 (sign-off routing check) | R2 |
+| port registers near the mean clock arrival | 5% of the period (33.9 ps) | 35.8 ps, 18 of 1,535 over (open) | R2 |
+| SRAM clock ahead of its launching registers at FF | at least 45 ps | 47.6 to 92.2 ps | R2 |
 | utilization | 62% | 41.4% (open, see below) | P10 |
-| SLVT share | at most 25% | 0% | P10, `scripts/vt_share.py` |
-| scan chains | 16 within 5% | 16 of 702 to 703 flops (0.14%), two lockup latches | P10, `scripts/check_chains` |
-| lane slices in place | in the routed database | in place and fixed after placement; not routed yet | P10, `scripts/check_slices` |
+| SLVT share | at most 25% | 0% | R2, `scripts/vt_share.py` |
+| scan chains | 16 within 5% | 16 of 702 to 703 flops (0.14%), two lockup latches | R2, `scripts/check_chains` |
+| lane slices in place | in the routed database | all 3,952 slice registers in place and fixed | R2, `scripts/check_slices` |
 | bin latency | at most 12 cycles | 8 cycles, asserted on every bin of every bench run | bench |
-| throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | bench, 6bf4c90 |
-| static IR drop | 3% per rail | not measured (no routed database) | |
+| throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | bench |
+| static IR drop | 3% per rail | not measured (no GDS and power run yet) | |
 | port budgets and constraints | locked limits | early sign-off on the placed DEF: sdc, constrained, exceptions pass | P10 |
 | equivalence | netlist equals RTL | synthesized and placed netlists proved equal to the RTL (9 s and 13 s) | P10 |
-| size | about 78,000 placed cells | 44,531 synthesized cells at LANES 16, the largest legal value | P10 |
+| size | about 78,000 placed cells | 44,531 synthesized cells at LANES 16, the largest legal value; 72,276 after the clock tree | R2 |
 | bench | self-checking | 11 runs pass; lines 99.8%, branches 99.4%; mutants 30 of 30 and 19 of 20 in control logic | sign-off bench, coverage and mutants on a clean clone of 71e54e5 |
 
 ## Closed and open
@@ -47,14 +53,20 @@ Closed:
 - The whole RTL at full size. The turned-macro trial (no pin access on the
   turned 2048x39 banks, so they stand upright), the one-lane trial
   synthesis, and placement at SS within the plan's -34 ps bar.
+- Clock trees (clk_cfg balanced to clk_core, SRAM clocks hung early on the
+  register tree) and detailed routing with no router violation. Setup and
+  hold pass sign-off's slack check in both modes at SS, TT and FF.
 
 Open:
 
 - Utilization is 41.4% against 62%. The upright 2048x39 banks set the die
   height of 171.45 um at 4:1, so the die is 685.8 x 171.45 um
   (signoff/pending).
-- Clock trees, routing, GDS and the full `signoff run`, with hold at FF,
-  IR drop, power, DRC and LVS.
+- Port registers: 18 of 1,535 sit 35.8 ps from the mean clock arrival
+  against 33.9 ps. They are the feature bank write words, loaded straight
+  from feat_tdata along the row (signoff/pending).
+- The GDS and the full `signoff run`, with gate-level simulation,
+  crossings, power, IR drop, DRC and LVS. Setup at SS has 0.27 ps in hand.
 - The scan shift simulation through every chain, which needs the routed
   netlist.
 - One mutant (box_prop.sv:146, the identity capture condition stuck at 1)
@@ -69,14 +81,17 @@ The test command is
 
 It runs the unit tests, checks the committed cases against the generator,
 runs the bench with coverage and mutants through the sign-off command, the
-bench at LANES 4 and 8, synthesis and placement at full size, the early
-sign-off on the placed design, the floorplan, chain, slice and Vt checks, and
-the equivalence checks of the synthesized and placed netlists. It ends
-with `check: N passed, N failed`. On a clean clone of 4cc1e48 it passed all
-ten steps in 6 minutes 3 seconds.
+bench in the four-state simulator and at LANES 4 and 8, synthesis and
+placement at full size, the early sign-off on the placed design, the
+floorplan, chain, slice and Vt checks, the equivalence checks of the
+synthesized and placed netlists, the clock trees and routing, the sign-off
+command's placement, macros, grid, routing, slack and electrical checks on
+the routed design, and the project's checks again on it. It ends with
+`check: N passed, N failed`.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make checks`, `make equiv`, `make equiv-place`, `make bench-four-state`,
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make early`, `make checks`, `make routed`, `make
+route-checks`, `make equiv`, `make equiv-place`, `make bench-four-state`,
 `make lanes`, `make xreset`. A stage is redone
 when the content of its inputs changes. Results go to `build/`.
 
