@@ -61,8 +61,9 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        half and group select come before the read register, so E1 to E2 is
        wire only.
      - testbench run test=edges (all four parities), and the
-       E1 to E2 paths in the placed timing report
-     - closed at placement
+       E1 to E2 paths in sign-off's slack check on the routed
+       design
+     - closed at routing
    * - R5
      - An 8 x 9 product and four-way sum in one cycle take about 660 ps of
        the 678 ps at SS before wires, and 64 such products could use most of
@@ -71,10 +72,10 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - Booth-recoded weights from the sampler, carry-save products at E3,
        one adder at E4, SLVT in synthesis only in roi_lane, a spare stage
        within the latency bound, SLVT counted on every run.
-     - one-lane trial synthesis (runs/lane_trial.rst), placed
-       timing at SS (runs/place_scan.rst), vt_share.py on every
-       placed run
-     - closed at placement
+     - one-lane trial synthesis (runs/lane_trial.rst), routed
+       timing at SS (runs/route_trial.rst), vt_share.py on every
+       placed and routed run
+     - closed at routing
    * - R6
      - Turned, the 2048x39 macros keep their 24 nm M4 pins under a full M4
        obstruction with no right-way M4 exit, so their 368 pins may have no
@@ -105,8 +106,9 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - medium
      - A strap pair in every SRAM channel, placed by querying the macro
        positions, and a grid check at the floorplan stage.
-     - the flow's grid check at the floorplan stage (passes);
-       sign-off's grid check not run yet
+     - the flow's grid check at the floorplan stage, and
+       sign-off's grid check on the routed design (both pass);
+       the IR drop is not measured yet
      - partly open
    * - R9
      - An SRAM clock 60 ps early at SS is only about 32 ps early at FF,
@@ -115,9 +117,10 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - medium
      - At least 45 ps early at FF (about 85 ps at SS), measured after the
        gate and reported for each SRAM after the tree.
-     - fast-corner hold in sign-off and the SRAM clock arrival
-       report, not run yet (no clock tree)
-     - open
+     - the per-SRAM clock report after routing (47.6 to 92.2
+       ps ahead at FF, runs/route_trial.rst), and sign-off's
+       hold check at FF (+7.7 ps)
+     - closed at routing
    * - R10
      - An unclipped box at x 1800 to 2047 puts samples at macroblock
        columns 122 and 126, which wrap into the next row or read words from
@@ -165,9 +168,9 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - low
      - Both clock ports carry the 100 MHz shift clock, and a lockup latch
        sits at each change of clock along a chain.
-     - scripts/check_chains on the placed design (lockup
-       latches present); scan shift simulation and shift-mode
-       hold not run yet
+     - scripts/check_chains on the routed design (lockup
+       latches present), sign-off's shift-mode hold at SS, TT
+       and FF (passes); the scan shift simulation not written yet
      - partly open
    * - R15
      - With the track table at the bottom of the east column, box_prop
