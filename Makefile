@@ -4,8 +4,8 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all floorplan place cts route early checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check routed route-checks
+.PHONY: all floorplan place cts route final early checks floorplan-check chains-check slices-check vt-check \
+  cases-check bench unit-tests check routed route-checks signoff
 all: place
 
 include tools/synth.mk
@@ -75,6 +75,7 @@ PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/sc
 CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \
   flow/report_corners.tcl tools/router_settings.tcl
 ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl
+FINAL_INPUTS := $(LAYOUT)/route.sha flow/final_report_pre.tcl
 
 $(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS))
@@ -87,6 +88,9 @@ $(LAYOUT)/cts.sha: $(CTS_INPUTS) FORCE
 
 $(LAYOUT)/route.sha: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$@,$(ROUTE_INPUTS))
+
+$(LAYOUT)/final.sha: $(FINAL_INPUTS) FORCE
+	$(call stamp,$@,$(FINAL_INPUTS))
 
 .PHONY: FORCE
 FORCE:
@@ -148,6 +152,16 @@ $(LAYOUT)/route.odb: $(LAYOUT)/route.sha $(LAYOUT)/cts.odb
 
 route: $(LAYOUT)/route.odb
 
+# FINAL
+# Metal fill, the flow's final report and the GDS merge
+$(LAYOUT)/final.odb: $(LAYOUT)/final.sha $(LAYOUT)/route.odb
+	$(call run_flow,final,do-finish do-gds BOTH_CORNERS=1)
+	cp $(RESULTS)/6_final.odb $@
+	cp $(RESULTS)/6_final.def $(LAYOUT)/final.def
+	cp $(RESULTS)/6_final.gds $(LAYOUT)/final.gds
+
+final: $(LAYOUT)/final.odb
+
 # EARLY SIGN-OFF
 # Constraints and taps of the placed DEF. Its best verdict is PARTIAL, and a
 # FAIL exits nonzero.
@@ -192,28 +206,34 @@ unit-tests:
 	python3 -m pytest -q tests
 
 # ROUTED DESIGN
-# Slack in every mode and corner, slew and load, routing rules, opens and
+# On the final DEF with its fill: slack in every mode and corner, slew and load, routing rules, opens and
 # shorts, placement, macros and the supply grid of the routed design, from
 # the sign-off command. An item listed in signoff/pending leaves it OPEN.
 ROUTED_CHECKS := placement,macros,grid,routing,slack,electrical
 
-routed: $(LAYOUT)/route.odb
+routed: $(LAYOUT)/final.odb
 	signoff run signoff/$(DESIGN).toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/routed 2>&1 | tee build/routed.log
 
 # The project's own checks again on the routed design: lane slices still in
 # place, chains, Vt share and the floorplan targets
-route-checks: $(LAYOUT)/route.odb
-	python3 scripts/check_slices $(LAYOUT)/route.def --record $(LAYOUT)/lane_slices.txt
-	python3 scripts/check_chains $(LAYOUT)/route.def
-	python3 scripts/vt_share.py $(LAYOUT)/route.def
-	python3 scripts/floorplan_check.py $(LAYOUT)/route.def --config flow/config.mk --pending signoff/pending
+route-checks: $(LAYOUT)/final.odb
+	python3 scripts/check_slices $(LAYOUT)/final.def --record $(LAYOUT)/lane_slices.txt
+	python3 scripts/check_chains $(LAYOUT)/final.def
+	python3 scripts/vt_share.py $(LAYOUT)/final.def
+	python3 scripts/floorplan_check.py $(LAYOUT)/final.def --config flow/config.mk --pending signoff/pending
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, with the project's own checks.
+# It runs outside CI and takes about half an hour.
+signoff: final route-checks
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff.log
 
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
 CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv equiv-place \
-  route routed route-checks
+  final routed route-checks
 
 check:
 	@mkdir -p build

@@ -5,8 +5,8 @@ related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
 synth = "build/synth/kingklip_roi.v"
-def = "build/kingklip_roi/route.def"
-gds = "build/flow/results/asap7/kingklip_roi/base/6_final.gds"
+def = "build/kingklip_roi/final.def"
+gds = "build/kingklip_roi/final.gds"
 
 # MODES
 [[mode]]

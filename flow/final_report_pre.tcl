@@ -1,0 +1,6 @@
+# SUPPLY LAYER RESISTANCE
+# The platform gives M8 and M9 no resistance, which stops the flow's own
+# static drop analysis. Their sheet resistance is taken from the kit's
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
