@@ -227,6 +227,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   if {$driven ne "NULL"} {
     $sink disconnect
+    # The tie net that held the port low keeps its other loads. It must not
+    # keep the port's name, or a netlist written from the layout joins it to
+    # the port again.
+    if {[$driven getName] eq [$scan_out getName]} {
+      $driven rename "scan_out_tie_$chain"
+    }
   }
   $sink connect $net
 

@@ -11,8 +11,9 @@ table, eight 256x256 feature banks and a 64x256 output buffer.
 ![Routed design](runs/route_trial.png)
 
 The block is **not signed off**. It has been taken at full size through
-synthesis, placement, clock trees and detailed routing; the GDS, the full
-sign-off run and the scan shift simulation are still to come.
+synthesis, placement, clock trees, detailed routing, fill and the GDS merge.
+The whole sign-off run has not passed, and the scan shift simulation is
+still to come.
 
 ## Targets
 
@@ -34,7 +35,7 @@ DEF with `--only placement,macros,grid,routing,slack,electrical,clocks`.
 | lane slices in place | in the routed database | all 3,952 slice registers in place and fixed | R2, `scripts/check_slices` |
 | bin latency | at most 12 cycles | 8 cycles, asserted on every bin of every bench run | bench |
 | throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | bench |
-| static IR drop | 3% per rail | not measured (no GDS and power run yet) | |
+| static IR drop | 3% per rail | the flow's own analysis, with its default sources and power, reads 5.5% on VDD and 6.3% on VSS; sign-off's figure is in the sign-off run below | 3cc7b21 |
 | port budgets and constraints | locked limits | early sign-off on the placed DEF: sdc, constrained, exceptions pass | P10 |
 | equivalence | netlist equals RTL | synthesized and placed netlists proved equal to the RTL (9 s and 13 s) | P10 |
 | size | about 78,000 placed cells | 44,531 synthesized cells at LANES 16, the largest legal value; 72,276 after the clock tree | R2 |
@@ -87,10 +88,12 @@ floorplan, chain, slice and Vt checks, the equivalence checks of the
 synthesized and placed netlists, the clock trees and routing, the sign-off
 command's placement, macros, grid, routing, slack and electrical checks on
 the routed design, and the project's checks again on it. It ends with
-`check: N passed, N failed`.
+`check: N passed, N failed`. On a clean clone of 3a4bd1c it passed all
+twelve steps in 16 minutes 26 seconds.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
-`make route`, `make early`, `make checks`, `make routed`, `make
+`make route`, `make final`, `make signoff` (the whole sign-off run, outside
+CI), `make early`, `make checks`, `make routed`, `make
 route-checks`, `make equiv`, `make equiv-place`, `make bench-four-state`,
 `make lanes`, `make xreset`. A stage is redone
 when the content of its inputs changes. Results go to `build/`.
