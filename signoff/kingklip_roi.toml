@@ -41,6 +41,17 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pin, synchronized on clk_core"
 
+# NETLIST STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk_cfg and clk_core registers"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_wstrb[2]", "cfg_wstrb[3]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "mv_tdata[30]", "mv_tdata[62]"]
+reason = "accesses are whole words, so address bits 1:0 are ignored; no register has bits above 15, so write data bits 31:16 and byte strobes 3:2 have no use; bit 30 of each motion vector is ignored by the stream format (doc/interface.rst)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
