@@ -39,9 +39,10 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - high
      - A track count register, reset to zero and set at the tlast of each
        complete list. A pass covers tracks 0 to count-1.
-     - testbench run test=tracks; sign-off's netlist simulation
-       from all ones not run yet
-     - partly open
+     - testbench run test=tracks, and sign-off's netlist
+       simulation from three random starts and all ones
+       (runs/signoff_first.rst)
+     - closed
    * - R3
      - Counted from the last point's displacement read, the bin latency is
        12 cycles at LANES = 16, 14 at 8 and 18 at 4, against the limit of
@@ -96,9 +97,10 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - Every SRAM clock gated on its access enable, only the addressed half
        of a bank pair clocked, the grid sized from a placed power run at
        Liberty power plus the estimates.
-     - sign-off power and ir checks on the workload's activity,
-       not run yet (no routed database)
-     - open
+     - sign-off's power and ir checks on the workload's activity:
+       108 mW, 2.93% drop on each rail (runs/signoff_first.rst,
+       an estimate resting on the macro figures)
+     - closed
    * - R8
      - A 12 to 16 um channel between two macros is fed only if a VDD and a
        VSS strap both cross it, which an M9 pitch of 30 to 40 um misses for
@@ -107,9 +109,8 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - A strap pair in every SRAM channel, placed by querying the macro
        positions, and a grid check at the floorplan stage.
      - the flow's grid check at the floorplan stage, and
-       sign-off's grid check on the routed design (both pass);
-       the IR drop is not measured yet
-     - partly open
+       sign-off's grid and ir checks on the final design (pass)
+     - closed
    * - R9
      - An SRAM clock 60 ps early at SS is only about 32 ps early at FF,
        against an SRAM hold of 50 ps, and the clock gate in front of the

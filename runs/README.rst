@@ -6,7 +6,8 @@ are setup at SS with 20 ps of setup uncertainty and the 5% derates, with
 ideal clocks before the clock tree. Hold is the worst hold slack at FF.
 Overflow and DRC count are the global router's and the detailed router's.
 R2's last column gives sign-off's setup slack at SS and hold slack at FF in
-ps.
+ps. S1's WNS and hold are sign-off's, and its DRC count is the deck's
+markers in the sampled windows.
 
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 run                     RTL       stage        WNS (ps)  TNS (ps)   hold    overflow   DRC count   area
@@ -31,11 +32,12 @@ C3, LVT clock buffers   working   clock tree   -37.62    -17,780    -68.68  n/a 
 C4, SRAM gates kept     working   clock tree   -31.56    -5,987     +1.01   n/a        n/a         P10
 R1, routed trial        working   detail route +1.42     0          +10.04  0          0           42%, 72,276 cells
 R2, committed flow      3a19eda   detail route +1.42     0          +10.04  0          0           42%, sign-off +0.27 / +7.7
+S1, whole sign-off      3cc7b21   GDS          +0.27     0          +7.7    0          426 deck    42.1%, 108 mW, IR 2.93%
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
 place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
-(C1 to C4, R1 and R2).
+(C1 to C4, R1 and R2), signoff_first.rst (S1).
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks

@@ -11,9 +11,11 @@ table, eight 256x256 feature banks and a 64x256 output buffer.
 ![Routed design](runs/route_trial.png)
 
 The block is **not signed off**. It has been taken at full size through
-synthesis, placement, clock trees, detailed routing, fill and the GDS merge.
-The whole sign-off run has not passed, and the scan shift simulation is
-still to come.
+synthesis, placement, clock trees, detailed routing, fill and the GDS merge,
+and through one whole sign-off run (runs/signoff_first.rst), which ended
+SIGNOFF FAIL with 23 checks passed. Of its misses, the netlist faults are
+fixed and rechecked, and two DRC rules, the port register skew and the
+figure record stay open. The scan shift simulation is still to come.
 
 ## Targets
 
@@ -35,7 +37,9 @@ DEF with `--only placement,macros,grid,routing,slack,electrical,clocks`.
 | lane slices in place | in the routed database | all 3,952 slice registers in place and fixed | R2, `scripts/check_slices` |
 | bin latency | at most 12 cycles | 8 cycles, asserted on every bin of every bench run | bench |
 | throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | bench |
-| static IR drop | 3% per rail | the flow's own analysis, with its default sources and power, reads 5.5% on VDD and 6.3% on VSS; sign-off's figure is in the sign-off run below | 3cc7b21 |
+| static IR drop | 3% per rail | 2.93% on VDD and on VSS at 108 mW (sign-off's ir check, an estimate resting on the macro figures) | S1 |
+| DRC | no class beyond a stock block's | M6.W.2 (345 markers) and V7.M7.EN.1 (81) in the sampled windows (open) | S1 |
+| LVS, crossings, gate-level simulation | pass | pass | S1 |
 | port budgets and constraints | locked limits | early sign-off on the placed DEF: sdc, constrained, exceptions pass | P10 |
 | equivalence | netlist equals RTL | synthesized and placed netlists proved equal to the RTL (9 s and 13 s) | P10 |
 | size | about 78,000 placed cells | 44,531 synthesized cells at LANES 16, the largest legal value; 72,276 after the clock tree | R2 |
@@ -66,8 +70,12 @@ Open:
 - Port registers: 18 of 1,535 sit 35.8 ps from the mean clock arrival
   against 33.9 ps. They are the feature bank write words, loaded straight
   from feat_tdata along the row (signoff/pending).
-- The GDS and the full `signoff run`, with gate-level simulation,
-  crossings, power, IR drop, DRC and LVS. Setup at SS has 0.27 ps in hand.
+- DRC: 345 markers of the M6 maximum width and 81 of V7 enclosure, near the
+  top edge of the feature row; their cause is not found yet.
+- runs/signoff.csv: the whole run is to be repeated with `--record` after
+  the fixes. Setup at SS has 0.27 ps in hand.
+- The locked limits give 156,000 cells as the planned size, twice the
+  specification's 78,000 (the design has 44,465, so nothing fails on it).
 - The scan shift simulation through every chain, which needs the routed
   netlist.
 - One mutant (box_prop.sv:146, the identity capture condition stuck at 1)
