@@ -96,8 +96,8 @@ floorplan, chain, slice and Vt checks, the equivalence checks of the
 synthesized and placed netlists, the clock trees and routing, the sign-off
 command's placement, macros, grid, routing, slack and electrical checks on
 the routed design, and the project's checks again on it. It ends with
-`check: N passed, N failed`. On a clean clone of 3a4bd1c it passed all
-twelve steps in 16 minutes 26 seconds.
+`check: N passed, N failed`. On a clean clone of 7893120 it passed all
+thirteen steps in 17 minutes 13 seconds.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make final`, `make signoff` (the whole sign-off run, outside
