@@ -5,7 +5,11 @@ read_def $::env(PICTURE_DEF)
 
 # Macros, pins and signal wires over the cell density, without the supply mesh.
 # Single cells are below a pixel at this width and are not drawn.
-save_image -width 1200 \
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {{Heat Maps/Placement Density} true} \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} \

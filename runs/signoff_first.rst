@@ -75,6 +75,9 @@ Causes and fixes
 - size: the locked limits give 156,000 cells as the planned size, twice the
   specification's 78,000. The design's 44,465 cells pass either way.
 
+signoff_first.png beside this record is the final layout that the run
+read, with fill, drawn at 600 pixels by flow/picture.tcl (PICTURE_WIDTH).
+
 Not run again
 -------------
 
