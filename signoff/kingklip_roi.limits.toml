@@ -101,3 +101,9 @@ macro_mw.fakeram7_64x256 = 1.5
 [[goal]]
 figure = "bench_track_cycles"
 max = 392
+
+# Outline at RTL freeze: a 4:1 die of about 568 x 142 um, whose core holds
+# the frozen design's cells, taps and macros at the specified 62% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 80700
