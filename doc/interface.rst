@@ -325,17 +325,22 @@ answers SLVERR, reads zero and ignores the write.
      - 0
      - 15:0 inference requests since reset, wrapping
 
-INTERVAL and INTRA_THRESHOLD read back the value written. The scheduler takes
-a copy of both at the end of every field (after the last write of the field
-into the displacement store), and only that copy is used. A write therefore
-takes effect at the first field end after its response, whether or not a
-pass is running at the time of the write.
+INTERVAL and INTRA_THRESHOLD read back the value written. Every setting
+reaches clk_core through a register of its own, one clk_core edge after the
+write. The scheduler takes a copy of INTERVAL and INTRA_THRESHOLD at the end
+of every field (after the last write of the field into the displacement
+store), and only that copy is used. A write therefore takes effect at the
+first field end after its response, whether or not a pass is running at the
+time of the write.
 
 STATUS, ERROR, CAUSE, FIELDS, PASSES and REQUESTS are clk_core registers read
-as levels. Writing ERROR with bit n set clears error n. The clear reaches
-clk_core as a toggle and a mask, and is applied on the clk_core edge after
-the toggle changes. An error event on the same clk_core edge as its clear
-leaves the bit set.
+as levels. Each is taken by a clk_cfg register on every clk_cfg edge, and a
+read returns that copy, so the value read is the one that the clk_core
+register held before the clk_cfg edge ahead of the edge that takes the read
+address. Writing ERROR with bit n set clears error n. The clear reaches
+clk_core as a toggle and a mask through a clk_core register, and is applied
+on the second clk_core edge after the write. An error event on the same
+clk_core edge as its clear leaves the bit set.
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~

@@ -301,7 +301,7 @@ unit instantiates a kit cell or macro itself.
 - sram_2048x39, sram_256x128, sram_256x256 and sram_64x256 each hold one
   macro and the clock gate of its clock, which opens only on the access
   enable.
-- clock_gate holds the kit's ICG (ICGx1_ASAP7_75t_R), with its test enable
+- clock_gate holds the kit's ICG (ICGx1_ASAP7_75t_L), with its test enable
   on scan_en. It is held open while its domain is in reset, so every
   register behind it sees the reset edge.
 - reset_sync holds the two synchronizer stages and the output register of
@@ -376,6 +376,12 @@ Clocking
   synchronizer between them. Status and sticky errors are clk_core
   registers read as levels, and an ERROR clear reaches clk_core as a toggle,
   so no one-cycle event can fall between clk_cfg edges.
+- Every path between the two domains runs from a register to a register with
+  no logic between them. Each setting is taken by a plain clk_core register
+  in the scheduler before any use, and each status field by a plain clk_cfg
+  register in cfg_regs ahead of the read multiplexer. The crossing paths then
+  carry the pin skew below on top of the uncertainty with most of their
+  period to spare, and their hold is met by buffers on short wires.
 - Clock gating is used throughout. Every SRAM clock is gated on its access
   enable, and in the feature store only the addressed half of a bank pair is
   clocked. Budgets gives the power figures behind this.
@@ -392,6 +398,36 @@ Clocking
   registers is reported at both corners.
 - Registers on port paths stay within 30 ps of the mean clock arrival,
   from which the port budgets count.
+
+Pin skew
+~~~~~~~~
+
+The SoC derives clk_cfg from clk_core with a divider and brings the two to the
+block's pins on separate branches. We allow 20 ps between the matching rising
+edges at the two pins, either way, which is what such a pair of branches can
+hold after balancing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Allowance (ps)
+   * - divider clock to output against the delay cell that matches it on
+       the clk_core branch, SS to FF
+     - 6
+   * - the unshared part of the two branches, about 200 ps of insertion at
+       the 5% derate
+     - 10
+   * - wire and load differences between the two pins
+     - 4
+   * - total, either way
+     - 20
+
+The constraints of both modes time every path between the domains with this
+skew on top of the clock uncertainty, in both directions and at every corner
+(40 ps for setup and 28 ps for hold in place of 20 ps and 8 ps). Paths inside
+either domain and the port budgets are unchanged. doc/integration.rst gives
+the limit to the SoC.
 
 Reset
 -----

@@ -166,6 +166,36 @@ module cfg_regs #(
     end
   end
 
+  // STATUS ON CLK_CFG
+  // Every status field comes from a clk_core register and is taken here by a
+  // plain clk_cfg register, so that the read multiplexer lies inside clk_cfg
+  // and no path between the two clock pins carries logic.
+  logic        keyframe_seen_cfg;
+  logic        pass_active_cfg;
+  logic        request_outstanding_cfg;
+  logic [3:0]  maps_pending_cfg;
+  logic [3:0]  lists_pending_cfg;
+  logic [8:0]  track_count_cfg;
+  logic [6:0]  errors_cfg;
+  logic [3:0]  cause_cfg;
+  logic [15:0] fields_cfg;
+  logic [15:0] passes_cfg;
+  logic [15:0] requests_cfg;
+
+  always_ff @(posedge clk) begin
+    keyframe_seen_cfg       <= keyframe_seen;
+    pass_active_cfg         <= pass_active;
+    request_outstanding_cfg <= request_outstanding;
+    maps_pending_cfg        <= maps_pending;
+    lists_pending_cfg       <= lists_pending;
+    track_count_cfg         <= track_count;
+    errors_cfg              <= errors;
+    cause_cfg               <= cause;
+    fields_cfg              <= fields;
+    passes_cfg              <= passes;
+    requests_cfg            <= requests;
+  end
+
   // READ CHANNEL
   logic [5:0]  read_word;
   logic [31:0] read_value;
@@ -189,27 +219,27 @@ module cfg_regs #(
         read_value[4:0] = intra_threshold;
       end
       WORD_STATUS: begin
-        read_value[0]     = keyframe_seen;
-        read_value[1]     = pass_active;
-        read_value[2]     = request_outstanding;
-        read_value[7:4]   = maps_pending;
-        read_value[11:8]  = lists_pending;
-        read_value[24:16] = track_count;
+        read_value[0]     = keyframe_seen_cfg;
+        read_value[1]     = pass_active_cfg;
+        read_value[2]     = request_outstanding_cfg;
+        read_value[7:4]   = maps_pending_cfg;
+        read_value[11:8]  = lists_pending_cfg;
+        read_value[24:16] = track_count_cfg;
       end
       WORD_ERROR: begin
-        read_value[6:0] = errors;
+        read_value[6:0] = errors_cfg;
       end
       WORD_CAUSE: begin
-        read_value[3:0] = cause;
+        read_value[3:0] = cause_cfg;
       end
       WORD_FIELDS: begin
-        read_value[15:0] = fields;
+        read_value[15:0] = fields_cfg;
       end
       WORD_PASSES: begin
-        read_value[15:0] = passes;
+        read_value[15:0] = passes_cfg;
       end
       WORD_REQUESTS: begin
-        read_value[15:0] = requests;
+        read_value[15:0] = requests_cfg;
       end
       default: begin
         read_value = 32'd0;

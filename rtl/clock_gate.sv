@@ -12,7 +12,7 @@ module clock_gate (
   // Open during reset so that every register behind the gate sees its reset edge
   assign gate_enable = enable | hold_open;
 
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (gate_enable),
     .SE   (scan_en),

@@ -14,7 +14,7 @@ module feature_store #(
 
   // SCHEDULER
   input  logic [3:0]           maps_pending,
-  input  logic                 pass_active,
+  input  logic                 loads_blocked,
   output logic                 map_done,
   output logic                 error_map_short,
   output logic                 error_map_long,
@@ -67,7 +67,7 @@ module feature_store #(
     end else begin
       // One idle cycle after tlast lets the pending count take the map
       // before the next map's first beat is judged
-      feat_tready <= !reset && !pass_active && !(take && feat_tlast);
+      feat_tready <= !reset && !loads_blocked && !(take && feat_tlast);
       map_done <= 1'b0;
       error_map_short <= 1'b0;
       error_map_long <= 1'b0;

@@ -101,7 +101,23 @@ module scheduler (
     end
   end
 
-  // SETTINGS COPY
+  // SETTINGS ON CLK_CORE
+  // The settings registers run on clk_cfg. Each field is first taken by a
+  // plain clk_core register, with no reset or enable ahead of it, so that no
+  // path between the two clock pins carries logic and the pin skew comes out
+  // of register-to-register paths only.
+  logic [15:0] interval_core;
+  logic [4:0]  intra_threshold_core;
+  logic        error_clear_toggle_core;
+  logic [6:0]  error_clear_mask_core;
+
+  always_ff @(posedge clk) begin
+    interval_core           <= interval;
+    intra_threshold_core    <= intra_threshold;
+    error_clear_toggle_core <= error_clear_toggle;
+    error_clear_mask_core   <= error_clear_mask;
+  end
+
   // INTERVAL is only used at field ends, on the edge that would take its copy,
   // so only the threshold needs a register of its own
   logic [4:0] intra_threshold_active;
@@ -110,7 +126,7 @@ module scheduler (
     if (reset_local) begin
       intra_threshold_active <= 5'd8;
     end else if (field_done) begin
-      intra_threshold_active <= intra_threshold;
+      intra_threshold_active <= intra_threshold_core;
     end
   end
 
@@ -148,8 +164,8 @@ module scheduler (
   logic [3:0] request_causes;
 
   assign trigger_start    = plain_done & !keyframe_seen & !request_outstanding;
-  assign trigger_interval = plain_done & !request_outstanding & (interval != 16'd0) & (fields_next >= interval);
-  assign trigger_repeat   = field_done & request_outstanding & (interval != 16'd0) & (since_request_next >= interval);
+  assign trigger_interval = plain_done & !request_outstanding & (interval_core != 16'd0) & (fields_next >= interval_core);
+  assign trigger_repeat   = field_done & request_outstanding & (interval_core != 16'd0) & (since_request_next >= interval_core);
   assign trigger_intra    = intra_valid & !request_outstanding & (intra_threshold_active != 5'd0) & (intra_share >= intra_threshold_active);
 
   assign request_causes = {trigger_repeat, trigger_intra, trigger_interval, trigger_start};
@@ -249,7 +265,7 @@ module scheduler (
     end
   end
 
-  assign error_clear  = (error_clear_toggle != clear_toggle_previous) ? error_clear_mask : 7'd0;
+  assign error_clear  = (error_clear_toggle_core != clear_toggle_previous) ? error_clear_mask_core : 7'd0;
 
   // An event on the clear edge wins
   always_ff @(posedge clk) begin
@@ -257,7 +273,7 @@ module scheduler (
       clear_toggle_previous <= 1'b0;
       errors                <= 7'd0;
     end else begin
-      clear_toggle_previous <= error_clear_toggle;
+      clear_toggle_previous <= error_clear_toggle_core;
       errors                <= (errors & ~error_clear) | error_events;
     end
   end

@@ -12,7 +12,7 @@ module track_table (
 
   // SCHEDULER
   input  logic [3:0]   lists_pending,
-  input  logic         pass_active,
+  input  logic         loads_blocked,
   output logic         list_done,
   output logic         error_list_long,
   output logic         error_list_unexpected,
@@ -74,7 +74,7 @@ module track_table (
     if (reset) begin
       det_tready <= 1'b0;
     end else begin
-      det_tready <= !pass_active & !(accept & det_tlast);
+      det_tready <= !loads_blocked & !(accept & det_tlast);
     end
   end
 
