@@ -71,7 +71,10 @@ set_design_rules -same_polarity
 set_reset_inputs rst_n
 
 # CLOCK GATES
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# LVT like the tree's buffers, so that gated and free branches scale alike
+# from FF to SS. With RVT gates, free port registers came out 64 ps early at
+# SS and 56 ps late at FF against the gated majority.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 # CONSTRAINTS
 # The port budgets count from the registers' mean clock arrival. gatesyn adds
