@@ -5,6 +5,15 @@ create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 [
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# PIN SKEW
+# The SoC may bring the two clock pins up to 20 ps apart either way
+# (doc/specification.rst, Pin skew). Paths between the domains carry that skew
+# on top of the uncertainty, in both directions and at every corner.
+foreach {from to} {clk_core clk_cfg clk_cfg clk_core} {
+  set_clock_uncertainty -setup 40 -from [get_clocks $from] -to [get_clocks $to]
+  set_clock_uncertainty -hold 28 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
