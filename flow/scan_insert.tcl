@@ -92,8 +92,28 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
+# SCAN OUTPUT BUFFERS
+# Synthesis gives each scan_out port a buffer of its own on the tie net. They
+# are kept from the buffer removal ahead of global placement, so that the
+# stitch always finds one to put the end of its chain through.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+      || [llength [$net getITerms]] != 1} {
+    error "[$port getName] has no buffer of its own"
+  }
+  [$driver getInst] setDoNotTouch 1
+  incr port_buffers
+}
+
 # REPORT
 puts "Scan insertion: $swapped flops rebuilt as scan flops, $inverters output inverters added"
+puts "Scan insertion: $port_buffers scan_out buffers kept for the stitch"
 puts "Scan insertion: $gates clock gate test enables moved to scan_en"
 foreach name $kept {
   puts "Scan insertion: $name kept out of the chains"

@@ -139,12 +139,15 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
 
   # The chain runs away from its pins along the lower half of the stripe and
   # back along the upper half. Within each pass the flops of one clock come
-  # together, so a chain changes clock at most twice.
+  # together, so a chain changes clock at most twice. The scan ports are timed
+  # on clk_core, so clk_core flops lead the outward pass and close the return
+  # pass, and no port path crosses between the domains.
   set half [expr {([llength $members] + 1) / 2}]
   set passes [list [lrange $members 0 $half-1] [lrange $members $half end]]
   set outward [expr {$pin_x <= $core_center ? "-increasing" : "-decreasing"}]
   set order {}
-  foreach pass $passes direction [list $outward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]] {
+  foreach pass $passes direction [list $outward [expr {$outward eq "-increasing" ? "-decreasing" : "-increasing"}]] \
+      port_clock_at {0 end} {
     set sum [dict create]
     set count [dict create]
     foreach flop $pass {
@@ -154,6 +157,11 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
     set clocks [lsort -real -index 1 $direction [lmap clock [dict keys $count] {
       list $clock [expr {double([dict get $sum $clock]) / [dict get $count $clock]}]
     }]]
+    set core_group [lsearch -exact -index 0 $clocks clk_core]
+    if {$core_group >= 0} {
+      set entry [lindex $clocks $core_group]
+      set clocks [linsert [lreplace $clocks $core_group $core_group] $port_clock_at $entry]
+    }
     foreach clock $clocks {
       set group [lmap flop $pass {expr {[lindex $flop 3] eq [lindex $clock 0] ? $flop : [continue]}}]
       lappend order {*}[lsort -integer -index 1 $direction $group]
@@ -213,28 +221,26 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   incr lockups $chain_lockups
 
-  # scan_out, behind the buffers that drive it from the tie cell
+  # scan_out, through the buffer that synthesis gave the port and any port
+  # buffer placed after it. The kept buffer leaves its tie net here and stays
+  # fixed, so that no repair removes it.
   set last_inst [lindex $previous 0]
   set net [scan_output_net $last_inst QN "scan_chain_${chain}_end"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set sink $scan_out
-  set driven [$scan_out getNet]
-  while {$driven ne "NULL" && [set driver [$driven getFirstOutput]] ne "NULL"
-         && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]
-         && [scan_load_count $driven] == 1} {
-    set sink [[$driver getInst] findITerm A]
-    set driven [$sink getNet]
+  set driver [[$scan_out getNet] getFirstOutput]
+  while {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]
+         && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
   }
-  if {$driven ne "NULL"} {
-    $sink disconnect
-    # The tie net that held the port low keeps its other loads. It must not
-    # keep the port's name, or a netlist written from the layout joins it to
-    # the port again.
-    if {[$driven getName] eq [$scan_out getName]} {
-      $driven rename "scan_out_tie_$chain"
-    }
+  if {$driver eq "NULL" || ![[$driver getInst] isDoNotTouch]} {
+    error "scan_out\[$chain\] has lost the buffer kept for it"
   }
+  set port_buffer [$driver getInst]
+  set sink [$port_buffer findITerm A]
+  $port_buffer setDoNotTouch 0
+  $sink disconnect
   $sink connect $net
+  $port_buffer setDoNotTouch 1
 
   lappend report [list $chain [llength $order] $chain_lockups [[lindex $order 0 0] getName] [$last_inst getName]]
 }
