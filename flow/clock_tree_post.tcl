@@ -35,21 +35,23 @@ proc tap_distance {net inst} {
 }
 
 # The registers that launch into an SRAM get a buffer ahead of their clock
-# pins on each leaf net, one level a round, until the SRAM is early enough
+# pins on each leaf net, one level a round, until the SRAM is early enough.
+# Returns the advance and the number of levels added.
 proc delay_launch {macro sram_pin early_needed} {
+  estimate_parasitics -placement
   for {set round 0} {1} {incr round} {
     set launch [sram_launch_pins $macro]
     set advance [expr {[mean_clock_rise $launch fast] - [clock_rise_arrival $sram_pin fast]}]
     puts [format "%-52s launch delayed by %d buffers  early by %6.1f ps" $macro $round $advance]
     if {$advance >= $early_needed || $round >= 3} {
-      return $advance
+      return [list $advance $round]
     }
     set groups [dict create]
     foreach pin $launch {
       dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
     }
     dict for {net pins} $groups {
-      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -load_pins_on_diff_nets \
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
         -buffer_name sram_launch_delay -net_name sram_launch_delay]
       set_dont_touch $buffer
     }
@@ -67,7 +69,7 @@ proc delay_launch {macro sram_pin early_needed} {
 # sized up first.
 set block [ord::get_db_block]
 set early_needed $::env(SRAM_EARLY_CLOCK)
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set taps [tree_tap_nets]
 puts "clk_core tree nets: [llength $taps]"
 
@@ -125,7 +127,7 @@ foreach entry $::sram_clock_gates {
     lassign $best net advance
     $gate_clock disconnect
     $gate_clock connect $net
-    set advance [delay_launch $macro $sram_pin $early_needed]
+    lassign [delay_launch $macro $sram_pin $early_needed] advance
   }
   if {$advance < $early_needed} {
     puts "Warning: $macro is clocked only [format %.1f $advance] ps ahead of its registers, on [$net getName]"
@@ -137,6 +139,9 @@ foreach entry $::sram_clock_gates {
 # relation between them and gave clk_cfg 80 ps of latency against over
 # 500 ps for clk_core. Buffers at the root of clk_cfg delay its tree until
 # its registers' mean arrival meets clk_core's, taken over both corners.
+# They are LVT like the clk_core tree, so that the two scale alike from FF
+# to SS. With RVT buffers, clk_cfg came out 90 ps late at SS after routing
+# while it met clk_core at FF.
 estimate_parasitics -placement
 set core_pins [all_registers -rise_clock clk_core -edge_triggered -clock_pins]
 set cfg_pins [all_registers -rise_clock clk_cfg -edge_triggered -clock_pins]
@@ -156,7 +161,7 @@ while {1} {
   if {$gap < 15.0 || $delays >= 40} {
     break
   }
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$root getName]] \
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$root getName]] \
     -buffer_name clk_cfg_delay_$delays -net_name clk_cfg_delay_$delays]
   set_dont_touch $buffer
   incr delays
@@ -183,13 +188,8 @@ estimate_parasitics -placement
 set delayed 0
 foreach entry $::sram_clock_gates {
   lassign $entry gate_name macro
-  set sram_pin [get_pins $macro/clk]
-  set advance [expr {[mean_clock_rise [sram_launch_pins $macro] fast] - [clock_rise_arrival $sram_pin fast]}]
-  if {$advance < $early_needed} {
-    puts [format "%-52s early by %6.1f ps after the repair" $macro $advance]
-    delay_launch $macro $sram_pin $early_needed
-    incr delayed
-  }
+  lassign [delay_launch $macro [get_pins $macro/clk] $early_needed] advance levels
+  incr delayed $levels
 }
 if {$delayed} {
   estimate_parasitics -placement

@@ -29,6 +29,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
 export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))grid_check.tcl
 
+# BARRED CELLS
+# The floorplan and the repair after placement run with the barred list too.
+export PRE_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(dir $(DESIGN_CONFIG))dont_use.tcl
+
 # SCAN INSERTION
 # Plain flops become scan flops before the macros are placed.
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))scan_insert.tcl
@@ -65,9 +70,10 @@ export LANE_BAND_Y0 = 94.88
 export LANE_BAND_X1 = 570.928
 export LANE_BAND_Y1 = 129.88
 
-# SCAN STITCHING
-# Chains are stitched by location after global placement, before repair.
-export PRE_RESIZE_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+# SCAN STITCHING AND PORT BUFFERS
+# Chains are stitched by location after global placement, before repair, and
+# the port buffers are moved next to their pins.
+export PRE_RESIZE_TCL = $(dir $(DESIGN_CONFIG))resize_pre.tcl
 
 # CORNERS
 # Placement repairs and reports the slow corner alone. From the clock tree on,

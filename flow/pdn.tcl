@@ -17,9 +17,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
 
 # CHANNEL STRAPS
-# Each channel between two macros gets its own VDD and VSS pair on M5,
-# centred between the macros found in the database, so that its rows are fed
-# whatever the phase of the regular straps.
+# A channel between two macros that is too narrow to hold a regular M5 pair
+# whatever its phase (one pitch and a pair's width, inside the 1 um macro
+# halos) gets its own VDD and VSS pair, centred between the macros found in
+# the database. Wider channels are fed by the regular straps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [[$block getCoreArea] xMin]
@@ -31,7 +32,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_boxes [lsort -integer -index 0 $macro_boxes]
-set widest_channel [expr {round(21.6 * $dbu)}]
+set widest_channel [expr {round((5.4 + 0.312 + 2 * 1.0) * $dbu)}]
 foreach west $macro_boxes {
   lassign $west west_left west_bottom west_right west_top
   set nearest {}
