@@ -1,3 +1,20 @@
+# BARRED CELLS
+# The stock flow does not bar DONT_USE_CELLS in this stage.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS AND CONSTRAINTS
+# Each corner reads the extracted parasitics, and the constraints are read
+# again on them, so that the port budgets count from the routed layout's mean
+# clock arrival, as sign-off counts them. With the references chosen at the
+# clock tree, port hold at FF read 6 to 9 ps better here than at sign-off.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_repair.spef
+}
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC_FILE)
+
 # REPAIR ON EXTRACTED WIRES
 # Setup and hold are repaired on the routed design at both corners. The
 # command extracts, repairs, routes the changed nets again and takes back a
