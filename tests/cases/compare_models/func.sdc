@@ -1,0 +1,31 @@
+current_design tiny
+create_clock -name clk_core -period 678.0000 [get_ports {clk_core}]
+set_clock_uncertainty -setup 20.0000 clk_core
+set_propagated_clock [get_clocks {clk_core}]
+create_generated_clock -name clk_cfg -source [get_ports {clk_core}] -divide_by 2 [get_ports {clk_cfg}]
+set_propagated_clock [get_clocks {clk_cfg}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {valid_reg/CLK}] [get_ports {mv_tdata[0]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {valid_reg/CLK}] [get_ports {mv_tdata[0]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay -reference_pin [get_pins {valid_reg/CLK}] [get_ports {mv_tdata[1]}]
+set_input_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay -reference_pin [get_pins {valid_reg/CLK}] [get_ports {mv_tdata[1]}]
+set_input_delay 0.0000 -clock [get_clocks {clk_cfg}] -min -add_delay [get_ports {cfg_wdata}]
+set_input_delay 745.0000 -clock [get_clocks {clk_cfg}] -max -add_delay [get_ports {cfg_wdata}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {mv_tready}]
+set_output_delay 305.0000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {mv_tready}]
+set_output_delay 0.0000 -clock [get_clocks {clk_core}] -min -add_delay [get_ports {infer_req}]
+set_output_delay 370.0000 -clock [get_clocks {clk_core}] -max -add_delay [get_ports {infer_req}]
+set_output_delay 0.0000 -clock [get_clocks {clk_cfg}] -min -add_delay [get_ports {cfg_rdata}]
+set_output_delay 745.0000 -clock [get_clocks {clk_cfg}] -max -add_delay [get_ports {cfg_rdata}]
+set_max_delay -ignore_clock_latency\
+    -from [get_ports {rst_n}] 678.0000
+set_false_path -hold\
+    -from [get_ports {rst_n}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {clk_cfg}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {clk_core}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {mv_tdata[0]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {mv_tdata[1]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {cfg_wdata}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {rst_n}]
+set_load -pin_load 10.0000 [get_ports {mv_tready}]
+set_load -pin_load 10.0000 [get_ports {infer_req}]
+set_load -pin_load 10.0000 [get_ports {cfg_rdata}]

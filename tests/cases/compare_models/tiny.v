@@ -1,0 +1,30 @@
+module tiny (clk_core, clk_cfg, rst_n, mv_tdata, mv_tready, cfg_wdata, cfg_rdata, infer_req);
+  input clk_core;
+  input clk_cfg;
+  input rst_n;
+  input [1:0] mv_tdata;
+  output mv_tready;
+  input cfg_wdata;
+  output cfg_rdata;
+  output infer_req;
+  wire core_clock;
+  wire cfg_clock;
+  wire both_valid;
+  wire valid_n;
+  wire valid;
+  wire request_n;
+  wire word_n;
+  wire word;
+
+  BUFx4_ASAP7_75t_R clock_buffer (.A(clk_core), .Y(core_clock));
+  BUFx2_ASAP7_75t_R cfg_clock_buffer (.A(clk_cfg), .Y(cfg_clock));
+  AND2x2_ASAP7_75t_R both (.A(mv_tdata[0]), .B(mv_tdata[1]), .Y(both_valid));
+  DFFHQNx1_ASAP7_75t_R valid_reg (.CLK(core_clock), .D(both_valid), .QN(valid_n));
+  INVx1_ASAP7_75t_R valid_inverter (.A(valid_n), .Y(valid));
+  BUFx2_ASAP7_75t_R ready_buffer (.A(valid), .Y(mv_tready));
+  DFFHQNx1_ASAP7_75t_R request_reg (.CLK(core_clock), .D(valid), .QN(request_n));
+  BUFx2_ASAP7_75t_R request_buffer (.A(request_n), .Y(infer_req));
+  AND2x2_ASAP7_75t_R word_enable (.A(cfg_wdata), .B(rst_n), .Y(word));
+  DFFHQNx1_ASAP7_75t_R word_reg (.CLK(cfg_clock), .D(word), .QN(word_n));
+  BUFx2_ASAP7_75t_R word_buffer (.A(word_n), .Y(cfg_rdata));
+endmodule
