@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all floorplan place cts route final early checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check routed route-checks signoff
+  cases-check bench unit-tests check routed route-checks signoff port-drivers correlation
 all: place
 
 include tools/synth.mk
@@ -43,6 +43,10 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
+# The views for the SoC: GDS, LEF abstract, Liberty at SS and FF, netlist,
+# parasitics and constraints, from the final layout
+include flow/views.mk
+
 # Stock flow targets $(2), logged in $(LAYOUT)/$(1).log
 define run_flow
 	@echo "$(1): $(2)"
@@ -70,8 +74,9 @@ endef
 
 FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc flow/config.mk \
   flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl \
-  tools/flow.mk
+  flow/dont_use.tcl tools/flow.mk
 PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/scan_stitch.tcl \
+  flow/port_buffers.tcl flow/resize_pre.tcl \
   flow/report_timing.tcl
 
 CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \
@@ -162,13 +167,46 @@ $(LAYOUT)/final.odb: $(LAYOUT)/final.sha $(LAYOUT)/route.odb
 	cp $(RESULTS)/6_final.def $(LAYOUT)/final.def
 	cp $(RESULTS)/6_final.gds $(LAYOUT)/final.gds
 
-final: $(LAYOUT)/final.odb
+# ROUTED TIMING
+# The final layout extracted on sign-off's engine and rules, and timed in a
+# session for each corner and mode, as sign-off times it
+ROUTED_CORNERS := WC TC BC
+ROUTED_MODES := func shift
+
+$(LAYOUT)/final.spef: $(LAYOUT)/final.odb flow/extract.tcl
+	@echo "final: parasitics"
+	@EXTRACT_LEFS='$(LEFS)' EXTRACT_DEF=$(LAYOUT)/final.def EXTRACT_SPEF=$@.new PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules openroad -no_init -no_splash -threads 1 -exit flow/extract.tcl \
+	  > $(LAYOUT)/final.spef.log 2>&1 || { tail -n 20 $(LAYOUT)/final.spef.log; exit 1; }
+	@mv $@.new $@
+
+$(LAYOUT)/final_timing.txt: $(LAYOUT)/final.spef flow/report_routed.tcl constraints/func.sdc constraints/shift.sdc
+	@rm -f $@.new
+	@for corner in $(ROUTED_CORNERS); do for mode in $(ROUTED_MODES); do \
+	  echo "final: timing at $$corner in $$mode mode"; \
+	  $(FLOW) run RUN_SCRIPT=$(abspath flow/report_routed.tcl) RUN_LOG_NAME_STEM=6_timing_$${corner}_$$mode \
+	    REPORT_STAGE=6_final REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) REPORT_SDC=$(abspath constraints/$$mode.sdc) \
+	    CORNER=$$corner > $(LAYOUT)/final_timing_$${corner}_$$mode.log 2>&1 \
+	    || { tail -n 30 $(LAYOUT)/final_timing_$${corner}_$$mode.log; exit 1; }; \
+	  grep -h '^routed timing:' $(LAYOUT)/final_timing_$${corner}_$$mode.log >> $@.new || exit 1; \
+	done; done
+	@mv $@.new $@
+	@cat $@
+
+final: $(LAYOUT)/final.odb $(LAYOUT)/final_timing.txt
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed DEF. Its best verdict is PARTIAL, and a
 # FAIL exits nonzero.
 early: $(LAYOUT)/place.odb
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT)/place.def 2>&1 | tee $(LAYOUT)/early.log
+
+# OUTPUT PORT DRIVERS
+# Every output port of the synthesized netlist has a driver of its own, and
+# every scan_out port a buffer of its own for the stitch to keep
+port-drivers: $(SYNTH_NETLIST)
+	python3 scripts/check_port_drivers.py $(SYNTH_NETLIST) --top $(DESIGN) --lef $(LEFS) \
+	  --own-buffer 'scan_out\[\d+\]' | tee build/port_drivers.log
 
 # CHECKS OF THE PLACED DESIGN
 checks: floorplan-check chains-check slices-check vt-check
@@ -239,14 +277,20 @@ route-checks: $(LAYOUT)/final.odb
 # writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final route-checks scan-shift
+signoff: final route-checks scan-shift views views-compare
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
+	$(MAKE) --no-print-directory correlation
+
+# The flow's routed slacks against those of the last sign-off run, within 1 ps
+correlation:
+	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(DESIGN)/report.json \
+	  | tee build/flow_vs_signoff.log
 
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
-CHECK_STEPS := unit-tests cases-check bench bench-four-state lanes place early checks equiv equiv-place \
-  final routed route-checks scan-shift
+CHECK_STEPS := unit-tests cases-check port-drivers bench bench-four-state lanes place early checks equiv \
+  equiv-place final routed route-checks scan-shift
 
 check:
 	@mkdir -p build

@@ -1,0 +1,23 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ONE CORNER, ONE MODE
+# As sign-off does, each corner and mode is timed in a session of its own,
+# with the extracted parasitics read before the constraints, so that the
+# port budgets count from this layout's mean clock arrival at this corner.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(REPORT_STAGE).odb
+read_spef $::env(REPORT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "\nrouted timing: corner %s mode %s setup %.2f hold %.2f" \
+  $::env(CORNER) [file rootname [file tail $::env(REPORT_SDC)]] $setup $hold]
+
+puts "\n=== worst setup paths"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+puts "\n=== worst hold paths"
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -fields {slew cap fanout}
