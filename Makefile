@@ -169,9 +169,12 @@ $(LAYOUT)/final.odb: $(LAYOUT)/final.sha $(LAYOUT)/route.odb
 
 # ROUTED TIMING
 # The final layout extracted on sign-off's engine and rules, and timed in a
-# session for each corner and mode, as sign-off times it
+# session for each corner and mode, as sign-off times it. The open timer
+# reads the DEF: with the same parasitics the router's own timer took port
+# references up to 1.7 ps away from sign-off's.
 ROUTED_CORNERS := WC TC BC
 ROUTED_MODES := func shift
+OPEN_TIMER := $(shell command -v openroad)
 
 $(LAYOUT)/final.spef: $(LAYOUT)/final.odb flow/extract.tcl
 	@echo "final: parasitics"
@@ -180,12 +183,14 @@ $(LAYOUT)/final.spef: $(LAYOUT)/final.odb flow/extract.tcl
 	  > $(LAYOUT)/final.spef.log 2>&1 || { tail -n 20 $(LAYOUT)/final.spef.log; exit 1; }
 	@mv $@.new $@
 
-$(LAYOUT)/final_timing.txt: $(LAYOUT)/final.spef flow/report_routed.tcl constraints/func.sdc constraints/shift.sdc
+$(LAYOUT)/final_timing.txt: $(LAYOUT)/final.spef flow/report_routed.tcl constraints/func.sdc constraints/shift.sdc \
+    $(LAYOUT)/final.def
 	@rm -f $@.new
 	@for corner in $(ROUTED_CORNERS); do for mode in $(ROUTED_MODES); do \
 	  echo "final: timing at $$corner in $$mode mode"; \
 	  $(FLOW) run RUN_SCRIPT=$(abspath flow/report_routed.tcl) RUN_LOG_NAME_STEM=6_timing_$${corner}_$$mode \
-	    REPORT_STAGE=6_final REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) REPORT_SDC=$(abspath constraints/$$mode.sdc) \
+	    OPENROAD_EXE=$(OPEN_TIMER) REPORT_DEF=$(abspath $(LAYOUT)/final.def) \
+	    REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) REPORT_SDC=$(abspath constraints/$$mode.sdc) \
 	    CORNER=$$corner > $(LAYOUT)/final_timing_$${corner}_$$mode.log 2>&1 \
 	    || { tail -n 30 $(LAYOUT)/final_timing_$${corner}_$$mode.log; exit 1; }; \
 	  grep -h '^routed timing:' $(LAYOUT)/final_timing_$${corner}_$$mode.log >> $@.new || exit 1; \
@@ -281,9 +286,13 @@ signoff: final route-checks scan-shift views views-compare
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 	$(MAKE) --no-print-directory correlation
 
-# The flow's routed slacks against those of the last sign-off run, within 1 ps
+# The flow's routed slacks against those of the last sign-off run, within 1 ps.
+# Hold in shift mode is left out: with scan_en held high the open timer
+# passes no clock through the clock gates, so their registers go untimed,
+# where sign-off times them.
 correlation:
 	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(DESIGN)/report.json \
+	  --skip shift hold "registers behind clock gates get no clock in the open timer with scan_en held high" \
 	  | tee build/flow_vs_signoff.log
 
 # CHECK

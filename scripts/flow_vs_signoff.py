@@ -45,10 +45,12 @@ def read_signoff(path):
     return figures
 
 
-def compare(flow, signoff, tolerance):
+def compare(flow, signoff, tolerance, skipped=()):
     rows = []
     problems = []
     for (mode, corner, check), value in sorted(flow.items()):
+        if (mode, check) in skipped:
+            continue
         key = f"{check}_slack_{mode}_{corner}_ns"
         if key not in signoff:
             problems.append(f"{key} is not in the sign-off report")
@@ -66,12 +68,21 @@ def main():
     parser.add_argument("flow", help="routed timing lines of the flow")
     parser.add_argument("signoff", help="report.json of a sign-off run")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    parser.add_argument("--skip", nargs=3, action="append", default=[], metavar=("MODE", "CHECK", "REASON"),
+                        help="a mode's setup or hold left out of the comparison, with its reason")
     args = parser.parse_args()
+    skipped = {(mode, check): reason for mode, check, reason in args.skip}
     try:
-        rows, problems = compare(read_flow(args.flow), read_signoff(args.signoff), args.tolerance)
+        flow = read_flow(args.flow)
+        rows, problems = compare(flow, read_signoff(args.signoff), args.tolerance, skipped)
     except (OSError, ValueError) as error:
         print(f"flow against sign-off: FAIL: {error}")
         return 1
+    for (mode, check), reason in sorted(skipped.items()):
+        if not any(key[0] == mode and key[2] == check for key in flow):
+            print(f"flow against sign-off: FAIL: nothing to skip for {mode} {check}")
+            return 1
+        print(f"flow against sign-off: {mode} {check} not compared: {reason}")
     print(f"{'mode':6} {'corner':6} {'check':6} {'flow ps':>9} {'sign-off ps':>12} {'difference':>11}")
     for mode, corner, check, value, reference, difference in rows:
         print(f"{mode:6} {corner:6} {check:6} {value:9.2f} {reference:12.2f} {difference:11.2f}")

@@ -41,5 +41,22 @@ class FlowVsSignoffTest(unittest.TestCase):
         self.assertIn("hold_slack_shift_SS_ns is not in the sign-off report", result.stdout)
 
 
+    def test_skipped_check_is_named_with_its_reason(self):
+        result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "timing_off.txt"),
+                                 str(CASES / "report.json"), "--skip", "func", "hold", "a stated reason",
+                                 "--skip", "func", "setup", "another reason"],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("func hold not compared: a stated reason", result.stdout)
+        self.assertIn("PASS, 0 figures", result.stdout)
+
+    def test_skip_of_an_absent_check_fails(self):
+        result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "timing.txt"),
+                                 str(CASES / "report.json"), "--skip", "shift", "hold", "no such rows"],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("nothing to skip for shift hold", result.stdout)
+
+
 if __name__ == "__main__":
     unittest.main()
