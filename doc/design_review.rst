@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths.
 
 .. list-table::
    :header-rows: 1
@@ -235,10 +235,9 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        scheduler or clk_cfg a tree balanced to the crossing registers.
      - timing of the crossings on the layout of ae1f12a with
        sign-off's parasitics (setup 10.2 ps at SS, hold 18.8 ps at SS
-       in the worse direction), and a trial with 20 ps of inter-clock
-       uncertainty in the constraints, which missed setup at SS by
-       74.8 ps
-     - open (signoff/pending)
+       in the worse direction), a trial with 20 ps of inter-clock
+       uncertainty, which missed setup at SS by 74.8 ps, and R21
+     - closed by R21
    * - R20
      - The plan does not say whether a feature position sits at pel 32n or
        at the centre of its cell, half a position apart. RTL and model
@@ -253,3 +252,96 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        and 1), and every testbench run, which compares the RTL's samples
        with the model's
      - closed, NPU convention to be confirmed at integration
+
+   * - R21
+     - The constraints timed the two clock pins as aligned, and the
+       integration limit of 10 ps was taken from the crossing paths'
+       slack, the wrong way round. A settings path with a compare
+       (INTERVAL into the request counter) was the worst setup path at
+       SS in S5.
+     - high
+     - The SoC's allowed pin skew is derived in the specification
+       (Pin skew, 20 ps either way) and both modes' constraints add it
+       to the uncertainty of every crossing. Settings are taken by plain
+       clk_core registers and status by plain clk_cfg registers, so no
+       crossing carries logic (this closes R19).
+     - constraints/func.sdc and constraints/shift.sdc; sign-off run S6
+       (slack and crossings); bench, coverage, mutants and both
+       equivalence checks on the changed RTL
+     - closed
+   * - R22
+     - The flow's routed figures were up to 8 ps off sign-off's (setup
+       +1.9 against +10.2 ps at SS, hold +9.5 against +3.8 ps at FF in
+       S5). The routed repair kept port budgets against references
+       chosen at the clock tree, read its own extraction, and the final
+       report read a different extraction once for both corners.
+     - high
+     - The routed repair reads its extraction for each corner and reads
+       the constraints again on it. The final layout is extracted on
+       sign-off's engine and timed in a session for each corner and
+       mode, and scripts/flow_vs_signoff.py compares the figures with
+       sign-off's.
+     - make final (final_timing.txt) and make correlation after run S6
+     - closed
+   * - R23
+     - Input port registers on free branches of the tree came out 54 to
+       64 ps early at SS and 46 to 56 ps late at FF against the gated
+       majority, whose RVT clock gates scale more from FF to SS. The hold
+       buffers that FF needed then took SS setup down to +3.6 ps.
+     - medium
+     - LVT clock gates, inferred and instantiated, so that gated and free
+       branches scale alike. The flow's SS setup went from +3.6 to
+       +7.8 ps on otherwise equal inputs.
+     - flow runs before and after (runs/signoff_sixth.rst)
+     - closed, class still the worst at SS
+   * - R24
+     - The clk_cfg delay chain in RVT met clk_core at FF and came out
+       90 ps late at SS after routing (S5 references 589.8 against
+       500.5 ps), which loaded every crossing and the scan lockups.
+     - medium
+     - The chain uses LVT buffers like the clk_core tree.
+     - flow run of runs/signoff_sixth.rst (clock latencies) and run S6
+     - closed
+   * - R25
+     - The buffer removal ahead of global placement took the synthesized
+       scan_out buffers, so scan_out[0] had no port buffer (S4, S5).
+     - medium
+     - The scan_out buffers are fixed from the floorplan on, the stitch
+       puts each chain end through its own, and the synthesized netlist
+       is checked for a driver of its own on every output port.
+     - make port-drivers, the stitch's own stop, sign-off run S6
+       (electrical)
+     - closed
+   * - R26
+     - Chains that ended on clk_cfg flops made their scan_out path a
+       crossing, 47 ps short of setup under the pin skew.
+     - medium
+     - Each chain starts and ends on clk_core flops.
+     - make chains-check, route-checks, scan-shift; sign-off run S6
+     - closed
+   * - R27
+     - Port buffers left tens of microns inside the core put a wire
+       between pin and buffer that a timing model lumps into the pin's
+       capacitance (mv\_ setup of the models 2 to 4 ps off the block).
+     - low
+     - Port buffers are moved next to their pins after the first global
+       placement.
+     - make views-compare (52 figures within 1 ps or 1%)
+     - closed
+   * - R28
+     - Repair in the floorplan, after placement and on routed wires used
+       the fractional-drive cells that the barred list names (3,868 in
+       the layout of S5).
+     - low
+     - Each of those stages bars the list itself.
+     - cell count of the final layout of run S6 (none outside fillers)
+     - closed
+   * - R29
+     - Hold on shift paths into lane registers (SI pins) and on mv\_ port
+       paths is the worst at FF, and the flow's repair margin of 10 ps
+       reads about 1.5 ps lower on sign-off's extraction.
+     - low
+     - Left as it is. The margin is the flow's, and the difference is
+       the extraction engine's.
+     - run S6 and the correlation table of runs/signoff_sixth.rst
+     - listed

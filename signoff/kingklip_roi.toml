@@ -88,3 +88,18 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# VIEWS FOR THE SOC
+# The abstract and the timing models are committed for the SoC team, and
+# must equal those that make views builds from the signed layout.
+[[rebuilt]]
+committed = "views/kingklip_roi.lef"
+built = "build/views/kingklip_roi.lef"
+
+[[rebuilt]]
+committed = "views/kingklip_roi_ss.lib"
+built = "build/views/kingklip_roi_ss.lib"
+
+[[rebuilt]]
+committed = "views/kingklip_roi_ff.lib"
+built = "build/views/kingklip_roi_ff.lib"
