@@ -278,9 +278,11 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - high
      - The routed repair reads its extraction for each corner and reads
        the constraints again on it. The final layout is extracted on
-       sign-off's engine and timed in a session for each corner and
-       mode, and scripts/flow_vs_signoff.py compares the figures with
-       sign-off's.
+       sign-off's engine and timed by the open timer in a session for
+       each corner and mode, and scripts/flow_vs_signoff.py compares the
+       figures with sign-off's. Hold in shift mode is not compared,
+       because the open timer passes no clock through a clock gate whose
+       test enable is held high.
      - make final (final_timing.txt) and make correlation after run S6
      - closed
    * - R23
