@@ -298,12 +298,14 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - closed, class still the worst at SS
    * - R24
      - The clk_cfg delay chain in RVT met clk_core at FF and came out
-       90 ps late at SS after routing (S5 references 589.8 against
+       91 ps late at SS after routing (S5 mean arrivals 591.5 against
        500.5 ps), which loaded every crossing and the scan lockups.
      - medium
-     - The chain uses LVT buffers like the clk_core tree.
-     - flow run of runs/signoff_sixth.rst (clock latencies) and run S6
-     - closed
+     - The chain uses LVT buffers like the clk_core tree. In S6 clk_cfg
+       is 48.5 ps late at SS and 9.8 ps at FF, which the register
+       crossings carry (setup +128.9 ps, hold +14.8 ps).
+     - run S6 (clock arrivals, crossing slack)
+     - closed, 48.5 ps left at SS
    * - R25
      - The buffer removal ahead of global placement took the synthesized
        scan_out buffers, so scan_out[0] had no port buffer (S4, S5).

@@ -1,149 +1,260 @@
 kingklip_roi integration notes
 ==============================
 
-kingklip_roi is a flat ASAP7 block of about 78,000 standard cells and 14
-SRAM macros. The SoC carries two instances, one per image sensor, each
-between the video decoder on its north edge and the NPU on its south edge.
-Both run on the NPU clock, so the streams cross no clock domain. Ports,
-stream formats and registers are specified in doc/interface.rst, and the
-block's plan in doc/specification.rst.
+kingklip_roi is a flat ASAP7 block with 14 SRAM macros. It runs on the NPU
+clock at 1.475 GHz and its settings on clk_cfg, which is clk_core divided by
+two. The SoC carries two identical instances, one per image sensor, each
+between the video decoder and the NPU. Both run on the NPU clock, so the
+streams cross no clock domain. Ports, stream formats and registers are
+specified in doc/interface.rst, and the block's plan in
+doc/specification.rst.
 
-Views
+The sign-off figures below come from the whole run S6 (commit 75e7780),
+recorded in runs/signoff_sixth.rst and runs/signoff.csv. Each figure names
+its run where it is given. Run S6 ended SIGNOFF OPEN, open only on the
+specification's die-area goal (Open items), so the block is not signed
+off.
+
+Outline and orientation
+-----------------------
+
+The die is 685.8 x 171.45 um and the core is inset by 1.35 um on each side
+(flow/config.mk). The upright 2048x39 banks set the height. Pins lie on the
+west, north and south edges, and the east edge has none.
+
+The west edge pins are on M4, which is horizontal, and the north and south
+pins on M5, which is vertical. An orientation is allowed when it keeps both
+on their preferred directions. Mirroring about either axis does that. A
+quarter turn does not, because it would turn the M4 pins, the M5 pins and the
+M9 supply straps across their layers' directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation (DEF name)
+     - Decoder edge
+     - NPU edge
+     - Configuration, clocks and scan
+     - Free edge
+   * - R0 (N)
+     - north
+     - south
+     - west
+     - east
+   * - MX (FS)
+     - south
+     - north
+     - west
+     - east
+   * - MY (FN)
+     - north
+     - south
+     - east
+     - west
+   * - R180 (S)
+     - south
+     - north
+     - east
+     - west
+   * - R90, R270, MXR90, MYR90
+     - not allowed
+     -
+     -
+     -
+
+Where both instances face one NPU, one from the north and one from the
+south, the southern instance takes MX or R180 so that its det\_, feat\_ and
+roi\_ pins face the NPU. The free edge can face the other instance or another
+block.
+
+The pins of an edge stand on one 48 nm track pitch, and a mirrored copy keeps
+them on one pitch. The die is not a whole number of pitches high or wide
+(171.45 um is 3,571.875 M4 pitches and 685.8 um is 14,287.5 M5 pitches), so
+the origin that puts the pins on the SoC's tracks differs between
+orientations. The SoC takes it for each instance from the pin positions in
+the LEF abstract.
+
+Pins
+----
+
+Spans are given in R0, measured from the west die edge. Exact positions are
+in the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge in R0
+     - Layer
+     - Pins
+     - Span
+   * - mv\_ (decoder)
+     - north
+     - M5
+     - 68
+     - over the motion column, about 31 to 151 um
+   * - det\_ (NPU)
+     - south
+     - M5
+     - 67
+     - under the track table, reaching 10 um past each side of it
+   * - feat\_ (NPU)
+     - south
+     - M5
+     - 131
+     - under the feature row, 230.9 to 570.9 um
+   * - roi\_ (NPU)
+     - south
+     - M5
+     - 132
+     - from 570.9 um to the east end of the core
+   * - cfg\_ (AXI4-Lite)
+     - west
+     - M4
+     - 98
+     - anywhere on the edge
+   * - clk_core, clk_cfg, rst_n, scan_en, infer_req
+     - west
+     - M4
+     - 5
+     - anywhere on the edge
+   * - scan_in[n], scan_out[n]
+     - west
+     - M4
+     - 32
+     - both pins of chain n in the n-th sixteenth of the edge, counted
+       from the south
+   * - none
+     - east
+     -
+     - 0
+     -
+
+The edges carry 68 pins on the north, 330 on the south and 135 on the west.
+
+Routing over the block
+----------------------
+
+- Signals and clocks inside the block use M1 to M7. The router's top layer
+  is M7, and clocks route from M4 up.
+- M8 carries the block's horizontal supply straps, 1.6 um wide at a 10.8 um
+  pitch over the whole core. M9 carries its vertical straps, which are the
+  supply pins (next section).
+- The LEF abstract blocks M1 to M8 over the whole die. The SoC may route over
+  the block on M9 only, north to south between the strap pairs and with the
+  deck's spacing to them. A pair takes 4.2 um of each 43.2 um pitch, which
+  leaves about 39 um open.
+- No layer up to M9 is open from west to east over the block, so such routes
+  go round it.
+
+Supply pins and the SoC grid
+----------------------------
+
+The supply pins are the block's M9 straps, set in flow/pdn.tcl.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - nets
+     - VDD and VSS, in pairs
+   * - layer and direction
+     - M9, vertical, over the full core height
+   * - width
+     - 1.6 um, with 1.0 um between the two straps of a pair
+   * - pitch
+     - 43.2 um, the first pair 10.8 um from the west core edge in R0
+   * - count
+     - 16 pairs across the core
+
+Below them the block joins its M8 mesh, the M5 straps at 5.4 um, the M1 and
+M2 rails and the SRAM supply pins on M4.
+
+Sign-off feeds each rail over the whole of its M9 pins, so the block's drop
+assumes that each strap is held at the SoC grid's voltage along its length.
+The SoC grid should therefore reach all 32 straps and cross each of them,
+for example with horizontal straps on the layer above M9 joined by V9 at
+the crossings. A strap fed only at its ends adds the drop along the
+168 um of the core to the SoC's share. Under MY and R180 the straps keep
+their pitch, and their offset from the west edge is read from the LEF.
+
+IR drop
+-------
+
+The specification's limit is 3% of the supply on each rail
+(ir_drop_pct in signoff/kingklip_roi.limits.toml). The drop of the SoC grid
+up to the block's M9 pins and the drop inside the block add, so the 3% is
+divided between them. signoff/kingklip_roi.toml sets no source points, so
+sign-off feeds each rail at the block's M9 supply pins and measures the
+block's part from them, at the power of the workload (test=workload) in the
+func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block, run S6
+     - Left to the SoC grid, run S6
+   * - VDD
+     - 1.85%
+     - 1.15%
+   * - VSS
+     - 1.55%
+     - 1.45%
+
+The share left to the SoC grid is 3% less the block's drop, and it must be
+worked out again from each new run. Both columns are estimates (see
+Estimates). In run S2, before the grid was made denser, the worst points lay
+at the top of a channel between two feature banks and along the lane band.
+We therefore expect the straps over the feature row (230.9 to 570.9 um in
+R0) to carry the most current.
+
+Power
 -----
 
-The Makefile builds every view from the project's own checkout. None has
-been delivered yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-     - State
-   * - GDS
-     - layout of the routed block
-     - open
-   * - LEF
-     - abstract with pins, obstructions and the M9 supply pins
-     - open
-   * - Liberty, SS and FF
-     - timing models, each written in a session of its own corner, from
-       constraints without driving cells
-     - open
-   * - netlist
-     - final Verilog netlist with scan chains
-     - open
-   * - SPEF
-     - parasitics of the final layout
-     - open
-   * - SDC
-     - constraints of the func and shift modes
-     - open
-   * - lane slice placement script
-     - places each lane's pipeline and accumulator registers as a bit slice
-       in its region and fixes them, for a rebuild of the layout from the
-       netlist
-     - open
-   * - sign-off results
-     - the sign-off report and the results of the project's own checks
-     - open
-
-Every figure that rests on the SRAMs' typical-only Liberty views is an
-estimate.
-
-Outline and pins
-----------------
-
-The outline is 4:1, planned at about 571 x 143 um and set from the measured
-area at RTL freeze. If the 2048x39 macros cannot be placed turned, the
-block keeps 4:1 at about 684 x 171 um. The choice stays open until the
-turned-macro trial has run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Ports
-     - Pins
-   * - north
-     - mv\_ (decoder)
-     - 68
-   * - south
-     - feat\_ under the feature row, det\_ under the track table west of it, roi\_ under the east column
-     - 330
-   * - west
-     - cfg\_, infer_req, clk_core, clk_cfg, rst_n, scan_en, scan_in,
-       scan_out
-     - 135
-   * - east
-     - none
-     - 0
-
-Signals use M1 to M7 inside the block. M8 and M9 carry its power mesh, and
-its VDD and VSS pins are on M9.
-
-Port timing
------------
-
-Budgets count from the mean clock arrival at the block's registers, and
-every output except scan_out comes straight from a register. The block
-assumes a BUFx2_ASAP7_75t_R driving each input and 10 fF on each output.
-Hold is checked with no delay outside the block.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Budget outside the block
-   * - mv\_
-     - clk_core
-     - 305 ps each way
-   * - det\_, feat\_, roi\_
-     - clk_core
-     - 270 ps each way
-   * - infer_req
-     - clk_core
-     - 370 ps
-   * - cfg\_
-     - clk_cfg
-     - 745 ps of 1,356
-   * - scan_in, scan_out
-     - shift clock
-     - 4 ns of 10
+Run S6 gives 105.8 mW for each instance on the workload's activity
+(power_mw in runs/signoff.csv). It rests on Liberty power at that activity
+and on the specification's 39 mW of SRAM estimates, so it is an estimate.
+The specification expected 100 to 130 mW.
 
 Clocks
 ------
 
 - clk_core is the NPU clock, 678 ps (1.475 GHz).
-- clk_cfg must be clk_core divided by two, with its rising edges on rising
-  edges of clk_core at the block's pins. The block has no synchronizer
-  between the two. Paths between them are timed as synchronous, the
-  tightest in one clk_core period, so any phase error between the two pins
-  comes out of those paths. We recommend that the SoC derive clk_cfg from
-  clk_core with a divider clocked by clk_core and balance the two to the
-  pins.
-- The rising edges of clk_cfg must reach its pin within 10 ps of the
-  matching clk_core edge at its pin, either way. The constraints time the
-  two pins as aligned. On the layout of ae1f12a the crossing paths keep
-  10.2 ps of setup at SS (clk_cfg to clk_core) and 18.8 ps of hold at SS
-  (clk_core to clk_cfg) in the worse direction, so a 10 ps skew just fits.
-  Closing the crossings with a 20 ps skew written into the constraints
-  missed setup at SS by 74.8 ps in a trial, and stays open
-  (signoff/pending, clock_port_skew).
+- clk_cfg must be clk_core divided by two (1,356 ps, with the 50% duty that
+  the constraints assume), with its rising edges on rising edges of
+  clk_core at the block's pins. The divider may start on either clk_core
+  edge. The block has no synchronizer between
+  the two. Paths between them are timed as synchronous, the tightest in one
+  clk_core period, so any phase error between the two pins comes out of
+  those paths. We recommend that the SoC derive clk_cfg from clk_core with a
+  divider clocked by clk_core and balance the two to the pins.
+- The rising edges of clk_cfg must reach its pin within 20 ps of the
+  matching clk_core edge at its pin, either way, at each instance. The
+  derivation of this limit is in doc/specification.rst, section Pin skew.
+  The constraints of both modes time every path between the two domains
+  with this skew on top of the clock uncertainty (40 ps for setup and 28 ps
+  for hold in place of 20 ps and 8 ps), and every such path runs from a
+  register to a register with no logic between them.
+- The constraints carry 20 ps of setup and 8 ps of hold uncertainty on each
+  clock. The jitter of the SoC's clocks must fit within them.
 - In shift mode both clock ports must carry the same 100 MHz shift clock,
-  with scan_en high. There are 16 chains, from scan_in[n] to scan_out[n].
-  Each chain inverts at every scan flop, so its output polarity follows its
-  length. The chain lengths are open until the chains are stitched.
+  in phase within the same 20 ps, with scan_en high. The clk_cfg branch
+  must therefore bypass the divider in shift mode.
 
 Reset
 -----
 
-- rst_n is active low and asynchronous at the pin. It must stay low for at
-  least 16 clk_core cycles, with both clocks running.
+- rst_n is active low and asynchronous at the pin. The block synchronizes
+  it to clk_core with two flip-flops, so the SoC can drive it from any
+  source. It has no hold requirement at the pin.
+- rst_n must stay low for at least 16 clk_core cycles, with both clocks
+  running.
 - There is one reset for both clock domains. The block is in reset at most
   six clk_core edges after rst_n falls and out of it at most six edges after
-  rst_n rises. No port accepts a transfer in between.
+  rst_n rises. No port accepts a transfer in between, and the handshake
+  outputs are low.
 - A stream partner that is not reset with the block realigns on its own
   tlast. After reset no keyframe has been seen and both pending counts are
   zero, so the beats that it sends up to that tlast are taken and dropped,
@@ -157,54 +268,297 @@ Reset
 - After reset the block requests a keyframe at the end of the first field.
   No pass runs until a keyframe field and its map and list have arrived.
 
-NPU and decoder
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, and
+every output except scan_out comes straight from a register. The block
+assumes a BUFx2_ASAP7_75t_R driving each input and 10 fF on each output.
+Hold is checked with no delay outside the block. The values are those of
+constraints/func.sdc and constraints/shift.sdc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clock
+     - Budget outside the block, func
+     - Budget outside the block, shift
+   * - mv\_
+     - clk_core
+     - 305 ps of 678, each way
+     - 4 ns of 10
+   * - det\_, feat\_, roi\_
+     - clk_core
+     - 270 ps of 678, each way
+     - 4 ns of 10
+   * - infer_req
+     - clk_core
+     - 370 ps of 678
+     - 4 ns of 10
+   * - cfg\_
+     - clk_cfg
+     - 745 ps of 1,356, each way
+     - 4 ns of 10
+   * - scan_in, scan_out
+     - clk_core
+     - 339 ps of 678
+     - 4 ns of 10
+   * - rst_n
+     - none
+     - asynchronous
+     - asynchronous
+
+In functional mode the chains carry no data, but their end registers are
+clocked, so the scan ports keep half a clk_core period outside the block.
+Inside the block the rst_n wire to the first synchronizer stage is held
+within 678 ps, which keeps the six-edge reset latency. In run S6 the
+registers on port paths stood within 21.1 ps of the mean clock arrival.
+
+Hold margin
+-----------
+
+A flat SoC run can find hold inside the block a few ps worse than the block's
+own run, and 4 to 6 ps has been seen on this platform. The flow repairs hold
+at both corners with a margin of 10 ps after the clock tree and again after
+routing (HOLD_SLACK_MARGIN in flow/config.mk). On sign-off's parasitics
+about 8 ps of it is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, run S6
+     - Slack (ps)
+   * - setup at SS, func
+     - +5.8
+   * - hold at SS / TT / FF, func
+     - +22.2 / +14.7 / +8.2
+   * - setup at SS, shift
+     - +631.8
+   * - hold at FF, shift
+     - +8.2
+
+The worst hold path of run S6 is a scan path inside clk_core, into the SI
+pin of g_lane[9].u_lane.input_weights[11]. The flow's routed report read
+the same +8.2 ps at FF. The block therefore keeps 8.2 ps of hold at FF for
+the 4 to 6 ps that a flat run can take, about 2 ps to spare.
+
+Scan
+----
+
+- There are 16 chains, from scan_in[n] to scan_out[n]. In shift mode both
+  clock ports carry the same 100 MHz shift clock in phase (Clocks) and
+  scan_en is high.
+- scan_en selects the scan input of the scan flops and is the test enable
+  of the clock gates, so all gates are open during the shift. It is
+  buffered inside the block. The constraints hold it constant in each mode,
+  so its changes are not timed, and the SoC should change it only while
+  both clocks are stopped.
+- Where a chain passes between clk_cfg and clk_core registers, a lockup
+  latch (DLLx1_ASAP7_75t_R, named scan_lockup\_*) sits at the change.
+- The kit's scan flop has only QN, so each chain inverts at every flop and
+  the polarity at scan_out follows the chain's length.
+- In the RTL scan_out is tied low. The chains are stitched by location after
+  placement, so their lengths belong to a layout.
+
+``make place`` copies the chain report of the current layout to
+build/kingklip_roi/scan_chains.rpt, and scripts/check_chains reads the
+chains from the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains, run S6
+     - Value
+   * - length
+     - 718 to 719 flops each, 0.14% apart
+   * - lockup latches
+     - 2, in chain 15, the only chain that changes clock
+   * - polarity at scan_out
+     - 14 chains true (718 flops), 2 inverting (719 flops)
+
+Decoder and NPU
 ---------------
 
 - The NPU's credit count assumes that a bin is written into the output
   buffer at most 12 cycles after the feature SRAMs capture the address of
   its last sample. The block takes 8 cycles at every LANES, and an RTL
   assertion checks the bound in every testbench run.
-- The output buffer holds 64 words, so roi_tready may stay low for any
-  time. The pass pauses and no result is lost.
-- During a pass mv_tready, det_tready and feat_tready stay low. At
-  LANES = 16 and with roi_tready high, a pass of 256 tracks takes
-  256 x 392 = 100,352 clk_core cycles, about 68 us, and the decoder and the
-  NPU must be able to wait that long.
-- Each keyframe field expects one feature map and one detection list. A
-  map cut short (error 2) ends that wait but loads nothing valid, so no pass
-  runs until the map of a later keyframe arrives complete. The next request
-  comes at the programmed interval. STATUS shows the maps and lists pending.
-- The NPU must take ROI output independently of its own feature and
-  detection sends. A pass holds feat_tready and det_tready low until its
-  last bin is in the output buffer, so an NPU that waits to finish a map
-  before it drains roi_ data stops both sides.
+- The output buffer holds 64 words, so roi_tready may stay low for any time.
+  The pass pauses and no result is lost.
+- During a pass mv_tready, det_tready and feat_tready stay low. A pass of
+  256 tracks at 392 cycles a track (bench_track_cycles, run S6) takes
+  100,352 clk_core cycles, about 68 us, and the decoder and the NPU must be
+  able to wait that long.
+- Each keyframe field expects one feature map and one detection list. A map
+  cut short (error 2) ends that wait but loads nothing valid, so no pass runs
+  until the map of a later keyframe arrives complete. The next request comes
+  at the programmed interval. STATUS shows the maps and lists pending.
 - A keyframe's map and list must not start before the decoder has sent that
-  keyframe field's first beat. A map whose first beat comes before it finds
-  a count of zero and is dropped (error 4), and the keyframe then waits for
-  a map that never comes. When a pass ends with a field, a map and a list
-  all waiting, the block takes the field's first beat and counts it before
-  it takes any beat of the map or the list.
-- After a reset of this block alone, the NPU must cancel every inference
-  requested before the reset and drop its map and list. The block cannot
-  tell them from the loads of the keyframe that it next sees, and would
-  pool that keyframe's displacements with the older boxes and features.
-- A map or list that arrives when none is expected is taken and dropped
-  with error 4 or 6, so the NPU never stalls.
+  keyframe field's first beat. A map whose first beat comes before it finds a
+  count of zero and is dropped (error 4), and the keyframe then waits for a
+  map that does not come.
+- A map or list that arrives when none is expected is taken and dropped with
+  error 4 or 6, so the NPU does not stall.
 - infer_req is a one-cycle pulse on clk_core, and CAUSE gives its cause.
 
-Power and IR drop
------------------
+Review findings R17, R18 and R20 (doc/design_review.rst) leave three rules
+that no test inside the block can show, and the SoC must keep them:
 
-The block holds its static drop to 3% of the supply on each rail, measured
-from its M9 supply pins. The drop is judged at Liberty power on the
-workload's activity plus the specification's 39 mW of SRAM estimates. We
-expect 100 to 130 mW for each instance, about 2 W/mm2 over the feature row
-along the south edge. These figures are estimates until sign-off has run.
+- R17. After a reset of this block alone, the NPU must cancel every
+  inference requested before the reset and drop its map and list. The block
+  cannot tell them from the loads of the keyframe that it next sees, and
+  would pool that keyframe's displacements with the older boxes and
+  features.
+- R18. The NPU must take ROI output independently of its own feature and
+  detection sends. A pass holds feat_tready and det_tready low until its last
+  bin is in the output buffer, so an NPU that waits to finish a map before it
+  drains roi\_ data stops both sides. When a pass ends with a field, a map
+  and a list all waiting, the block takes the field's first beat and counts
+  it before it takes any beat of the map or the list.
+- R20. Feature position (x, y) is the centre of its 32 x 32 pel cell, at pel
+  (32x + 16, 32y + 16), as doc/interface.rst states for the feature map. The
+  network on the NPU must be trained with the same half-position offset,
+  and this must be confirmed at integration.
 
-The drops of the SoC grid and of the block add. The SoC must therefore
-share out its IR drop limit so that the block's 3% is left for the drop
-inside it, and hold its own drop to the block's M9 pins within the rest.
-The most current is drawn through the pins over the feature row.
+Lane slice placement
+--------------------
+
+flow/lane_slices.tcl is handed over with the layout, so that a rebuild from
+the netlist keeps the lane datapath as bit slices. It runs as the flow's
+PRE_GLOBAL_PLACE_TCL hook.
+
+- It reads the lane band from LANE_BAND_X0, LANE_BAND_Y0, LANE_BAND_X1 and
+  LANE_BAND_Y1 in flow/config.mk (230.904, 94.88, 570.928 and 129.88 um),
+  as Tcl globals or from the environment. Without them it takes the band
+  from the placed feature row. flow/floorplan.tcl stops when the band no
+  longer matches the feature row, so a change that moves the row must move
+  the band too.
+- It finds the slice registers by name, the flops under
+  ``g_lane[N].u_lane``, and takes each one's stage column from its base name
+  (input\_*, product\_*, corner\_*, accumulator and bin\_*, result) and its
+  bit from its last index, counted within the corner's word for the packed
+  lane inputs. A lane register with any other base name stops the script.
+- On a database without lane regions it cuts the band into one fenced region
+  a lane (lane_0 to lane_15), places each lane's registers in its region with
+  one row group a bit and the stages in columns, and fixes them. It then
+  fences the lane's other logic to the region and writes the record
+  lane_slices.txt, which ``make place`` copies to build/kingklip_roi/.
+- On a database that already holds the regions it places nothing. It only
+  adds to each fence the cells that repair put into the lane.
+
+After an ECO that moves or renames slice registers, the placement stage is
+run again (``make place`` and the stages after it). It starts from the
+floorplan database, which holds no regions, so every slice register is placed
+again and a new record is written. The script can instead be sourced on the
+ECO database before legalization only if that database holds no lane
+regions. Otherwise it places nothing, and check_slices reports each moved
+or renamed register.
+
+scripts/check_slices confirms the slices in a placed or routed DEF against
+the record. ``make route-checks`` runs it on the final layout as
+
+::
+
+    python3 scripts/check_slices build/kingklip_roi/final.def \
+        --record build/kingklip_roi/lane_slices.txt
+
+and ``make slices-check`` runs it on place.def. The record defaults to
+lane_slices.txt beside the DEF. It checks that
+
+- each recorded region is in the DEF with the recorded box and is a fence,
+- each recorded register is in the DEF, fixed, at the recorded position and
+  orientation, inside its lane's region and in its lane's group,
+- each flop under ``g_lane[N].u_lane`` in the DEF has a recorded position.
+
+It prints the register count of each lane and a PASS line, or the failures.
+It exits with 1 on any failure and with 2 when the DEF or the record cannot
+be read or the record is empty. In run S3 all 3,952 slice registers were in
+place and fixed.
+
+Estimates
+---------
+
+The kit gives each SRAM a single typical Liberty view, used at every corner
+and derated by 10% in place of 5%. The figures below rest on it and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Why it is an estimate
+   * - power (Power)
+     - the SRAMs' power is the specification's estimate, not a corner view
+   * - IR drop and the SoC grid's share (IR drop)
+     - judged at that power
+   * - slack of the paths that start or end at an SRAM (Hold margin)
+     - the SRAM access, setup and hold are the typical view's at SS and FF
+   * - SRAM input hold met by the early SRAM clocks
+     - the 50 ps SRAM hold is the typical view's
+
+What the timing models cannot carry
+-----------------------------------
+
+The Liberty models at SS and FF describe the block at its pins. They cannot
+carry
+
+- the paths inside the block, from register to register,
+- the paths between clk_core and clk_cfg registers, whose slack depends on
+  the skew between the two clock pins,
+- the timing inside the SRAMs, which rests on the typical view.
+
+The SoC therefore keeps the 20 ps pin skew limit with its clock tree and
+the port budgets at the pins. It keeps the hold margin (Hold margin) by
+timing the block flat at FF, with its netlist and SPEF.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final layout under build/views/,
+and ``make signoff`` builds them before the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made by
+   * - merged GDS with fill
+     - kingklip_roi.gds
+     - the flow's GDS merge, copied
+   * - LEF abstract
+     - kingklip_roi.lef (also in views/)
+     - the router's abstract writer, with pins where they are placed, the
+       M9 supply straps as pins and obstructions over M1 to M8
+   * - Liberty at SS and FF
+     - kingklip_roi_ss.lib, kingklip_roi_ff.lib (also in views/)
+     - the timer's model writer, in a session of its corner alone, with
+       that corner's parasitics and no driving cell on the clock ports
+   * - netlist
+     - kingklip_roi.v
+     - written from the final database, with the scan chains
+   * - parasitics of SS and FF
+     - kingklip_roi_ss.spef, kingklip_roi_ff.spef
+     - the open extraction engine with the platform's rules, a session
+       for each corner
+   * - constraints of func and shift
+     - kingklip_roi_func.sdc, kingklip_roi_shift.sdc
+     - each mode read behind the routed tree and written back, with no
+       source of another file, no path of this machine and every reference
+       resolved
+   * - slice placement script
+     - flow/lane_slices.tcl
+     - see Lane slice placement
+
+The abstract and the two models are committed in views/ because the SoC
+team reads them most, and they are small (84 kB and 1.4 MB each). Sign-off's
+rebuilt check shows them equal to the ones built from the signed layout.
+The GDS, netlist and parasitics stay in the build folder. ``make
+views-compare`` times each model in a one-instance wrapper against the
+routed netlist with its parasitics under the same port constraints, and in
+run S6 all 52 figures (setup, hold and clock-to-output of each port group
+at SS and FF) agreed within 1 ps or 1%.
 
 Open items
 ----------
@@ -214,13 +568,13 @@ Open items
 
    * - Item
      - State
-   * - every view in the table above, and the sign-off results
-     - open
-   * - outline, turned or upright macros
-     - open
-   * - chain lengths and polarities
-     - open
-   * - measured power and static IR drop
-     - open
-   * - measured throughput (cycles per track)
-     - open
+   * - outline
+     - the specification's goal is a die of at most 80,700 um2. Run S6's
+       die is 117,580 um2 (685.8 x 171.45 um), 42.2% utilized, because the
+       upright 2048x39 banks set its height. Turned, they have no pin
+       access with the kit's vias or with a via of our own
+   * - hold margin for a flat SoC run
+     - +8.2 ps at FF in run S6, about 2 ps above the 4 to 6 ps that a flat
+       run can take
+   * - R17 and R20
+     - NPU rules, to be confirmed at integration

@@ -6,8 +6,9 @@ are setup at SS with 20 ps of setup uncertainty and the 5% derates, with
 ideal clocks before the clock tree. Hold is the worst hold slack at FF.
 Overflow and DRC count are the global router's and the detailed router's.
 R2's last column gives sign-off's setup slack at SS and hold slack at FF in
-ps. The WNS and hold of S1 to S3 are sign-off's, and their DRC count is the
-deck's markers of judged rules in the sampled windows.
+ps. The WNS and hold of S1 to S3, S5 and S6 are sign-off's, and their DRC
+count is the deck's markers of judged rules in the sampled windows. F1 to
+F4 are flow runs timed after routing (setup at SS, hold at FF, func mode).
 
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 run                     RTL       stage        WNS (ps)  TNS (ps)   hold    overflow   DRC count   area
@@ -16,6 +17,7 @@ lane trial              working   synthesis    -9.4      n/a        n/a     n/a 
 lane trial, fixed       working   synthesis    -0.9      n/a        n/a     n/a        n/a         1,254 cells, one lane
 turned-macro trial      working   routing      n/a       n/a        n/a     0          796         motion_acc alone
 upright control         working   routing      n/a       n/a        n/a     0          0           motion_acc alone
+own-via trial           c60e891   pin access   n/a       n/a        n/a     n/a        n/a         368 of 368 pins without access
 first synthesis         7bc6639   synthesis    -87       n/a        n/a     n/a        n/a         40,405 cells
 P2, table east          7bc6639   placement    -37.87    -596.28    n/a     n/a        n/a         40.3%
 P3, table west          7bc6639   placement    -14.55    -49        n/a     n/a        n/a         40%
@@ -37,11 +39,17 @@ S2, whole sign-off      fbe3774   GDS          +3.7      0          +10.1   0   
 S3, whole sign-off      cab8a9e   GDS          +4.1      0          +9.2    0          0 deck      42.4%, 109 mW, IR 2.00%, PASS
 S4, stopped after 21    ae1f12a   GDS          n/a       n/a        n/a     0          n/a         electrical fails: scan_out[0] unbuffered
 S5, whole sign-off      7b22933   GDS          +10.2     0          +3.8    0          0 deck      42.5%, 109 mW, IR 1.78%, OPEN
+F1, skew and buffers    working   GDS          -47.35    n/a        +12.30  0          0           flow's own report
+F2, chain order         working   GDS          +3.58     0          +9.98   0          0           flow, open extraction
+F3, LVT clock gates     working   GDS          +7.80     0          +10.38  0          0           flow, open extraction
+F4, port buffers        75e7780   GDS          +5.80     0          +8.22   0          0           flow, open timer
+S6, whole sign-off      75e7780   GDS          +5.80     0          +8.22   0          0 deck      42.2%, 106 mW, IR 1.85%, OPEN
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
 place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
-(C1 to C4, R1 and R2), signoff_first.rst (S1), signoff_second.rst (S2 to S5).
+(C1 to C4, R1 and R2), signoff_first.rst (S1), signoff_second.rst (S2 to S5),
+turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6).
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks
