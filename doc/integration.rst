@@ -473,7 +473,7 @@ lane_slices.txt beside the DEF. It checks that
 
 It prints the register count of each lane and a PASS line, or the failures.
 It exits with 1 on any failure and with 2 when the DEF or the record cannot
-be read or the record is empty. In run S3 all 3,952 slice registers were in
+be read or the record is empty. In run S6 all 3,952 slice registers were in
 place and fixed.
 
 Estimates

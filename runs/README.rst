@@ -44,12 +44,14 @@ F2, chain order         working   GDS          +3.58     0          +9.98   0   
 F3, LVT clock gates     working   GDS          +7.80     0          +10.38  0          0           flow, open extraction
 F4, port buffers        75e7780   GDS          +5.80     0          +8.22   0          0           flow, open timer
 S6, whole sign-off      75e7780   GDS          +5.80     0          +8.22   0          0 deck      42.2%, 106 mW, IR 1.85%, OPEN
+S7, clean clone         fb7359a   GDS          +5.80     0          +8.22   0          0 deck      as S6, record 16 of 16, OPEN
+release run             fb7359a   GDS          +5.80     0          +8.22   0          0 deck      --release: FAIL on the die-area goal
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
 place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
 (C1 to C4, R1 and R2), signoff_first.rst (S1), signoff_second.rst (S2 to S5),
-turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6).
+turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run).
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks

@@ -171,6 +171,39 @@ verdict                     OPEN        OPEN
 The 16 chains hold 718 or 719 flops each, and only chain 15 changes clock,
 through two lockup latches.
 
+S7 and the release run
+----------------------
+
+After the documents of S6 were committed, fb7359a (tagged 1.0) was cloned
+afresh and built as a new user would, with an empty HOME:
+
+- ``.ci/run`` (``make check``) passed 15 of 15 steps in 20 minutes 23
+  seconds. Its final DEF was byte for byte the one of S6.
+- ``make views views-compare`` in that clone took 1 minute 19 seconds. The
+  LEF abstract and both models equalled the committed ones, and the 52
+  model figures agreed within 1 ps or 1%.
+- ``make signoff`` in a second clone took 47 minutes 26 seconds (run S7).
+  Its final DEF was again the one of S6::
+
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF OPEN kingklip_roi (not signed off): 29 passed; open: goals;
+            not applicable: frozen, antenna, levels, faults
+      flow against sign-off: PASS, 9 figures within 1.0 ps
+
+  The record check compared S7's figures with S6's runs/signoff.csv.
+
+Then ``signoff run signoff/kingklip_roi.toml --release`` ran once on S7's
+layout (38 minutes with ``-j 8``). The release bars allow nothing open, so
+the listed goal fails there::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+          fail die_area_um2: 1.1758e+05 (at most 80700) [open: ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL kingklip_roi (not signed off): 29 passed; failed: goals;
+          not applicable: frozen, antenna, levels, faults
+
+Every other check passed in the release run too.
+
 Cleanups
 --------
 

@@ -15,9 +15,14 @@ in a clean clone of 75e7780, ended SIGNOFF OPEN: 28 checks passed and the
 only open item is the specification's die-area goal (117,580 um2 against
 at most 80,700 um2), listed in signoff/pending with its reasons. Every
 other figure below meets its target, except utilization, which follows
-from the same outline. Release 1.0 is this layout: the commit that carries
-this README is tagged `1.0`, and against 75e7780 it changes only documents,
-records and the pending list's wording, so its layout is the one of S6.
+from the same outline. Release 1.0 is commit fb7359a (tag `1.0`), which
+against 75e7780 changes only documents, records and the pending list's
+wording. `make signoff` in a clean clone of fb7359a with an empty HOME
+(run S7, 47 minutes 26 seconds) built the same final DEF byte for byte and
+ended SIGNOFF OPEN, 29 checks passed, its figures equal to S6's (record 16
+of 16). `signoff run signoff/kingklip_roi.toml --release` on that layout
+ended SIGNOFF FAIL on the same listed goal, 29 passed. Later commits change
+only documents.
 
 `make signoff` builds the block from a clean checkout to GDS, runs the
 project's own checks, builds the views for the SoC and checks the timing
@@ -156,6 +161,11 @@ project's checks again on it (router violations, SRAM clock arrivals,
 slices, chains, Vt share, floorplan), and the scan shift simulation. A
 router violation or a negative slack that signoff/pending does not list
 fails it. It ends with `check: N passed, N failed`.
+
+On a clean clone of fb7359a with an empty HOME, `.ci/run` passed all 15
+steps in 20 minutes 23 seconds, and its final DEF was the one of S6; `make
+views views-compare` then took 1 minute 19 seconds and rebuilt the
+committed abstract and models unchanged.
 
 `make signoff` rebuilds everything from a clean checkout, runs the
 project's checks, builds the views and compares the timing models with the
