@@ -107,7 +107,7 @@ def write_def(design, chains, separate_sync=True):
             index += 1
         nets.append(net(f"scan_out[{chain}]", [f"( out_buffer_{chain} Y )", f"( PIN scan_out[{chain}] )"]))
 
-    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
+    lines = ["# Test case written by tests/gen_chain_cases.py", "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {design} ;",
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 40000 24000 ) ;",
              f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
              f"PINS {len(pins)} ;", *pins, "END PINS",

@@ -1,3 +1,4 @@
+# Test case written by tests/gen_chain_cases.py
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
