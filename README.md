@@ -22,7 +22,8 @@ wording. `make signoff` in a clean clone of fb7359a with an empty HOME
 ended SIGNOFF OPEN, 29 checks passed, its figures equal to S6's (record 16
 of 16). `signoff run signoff/kingklip_roi.toml --release` on that layout
 ended SIGNOFF FAIL on the same listed goal, 29 passed. Later commits change
-only documents.
+only documents and the first line of the five chain DEF test cases, which
+now names their generator (unit tests and cases-check pass).
 
 `make signoff` builds the block from a clean checkout to GDS, runs the
 project's own checks, builds the views for the SoC and checks the timing
