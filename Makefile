@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all floorplan place cts route final early checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check routed route-checks signoff port-drivers correlation
+  cases-check bench unit-tests check routed route-checks signoff port-drivers correlation power-report
 all: place
 
 include tools/synth.mk
@@ -294,6 +294,28 @@ correlation:
 	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(DESIGN)/report.json \
 	  --skip shift hold "registers behind clock gates get no clock in the open timer with scan_en held high" \
 	  | tee build/flow_vs_signoff.log
+
+# POWER BREAKDOWN
+# Sign-off's power of a final layout on the workload, by group and by unit.
+# The clock pin part of every register comes from a second analysis in the
+# open timer, about two minutes on one thread. SIGNOFF_DIR and LAYOUT_DIR
+# can point at the folders of another run.
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+LAYOUT_DIR ?= $(LAYOUT)
+POWER_DIR ?= build/power
+
+power-report:
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/registers.tsv
+	@echo "power: clock pins of the registers"
+	@POWER_SCRIPT=$(SIGNOFF_DIR)/power/power.tcl POWER_LEFS='$(LEFS)' POWER_DEF=$(LAYOUT_DIR)/final.def \
+	  POWER_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef POWER_PORTS=$(SIGNOFF_DIR)/power/ports.sdc \
+	  POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl POWER_REGISTERS=$(POWER_DIR)/registers.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit flow/register_power.tcl > $(POWER_DIR)/registers.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/registers.log; exit 1; }
+	python3 scripts/power_breakdown.py --instances $(SIGNOFF_DIR)/power/instances.tsv \
+	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --netlist $(LAYOUT_DIR)/final.v \
+	  --registers $(POWER_DIR)/registers.tsv --limits signoff/$(DESIGN).limits.toml --out $(POWER_DIR)/breakdown.rst
 
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
