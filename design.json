@@ -57,7 +57,8 @@
       "+test=config +seed=8",
       "+test=random_start +seed=9",
       "+test=stress +seed=10",
-      "+test=stress +seed=11"
+      "+test=stress +seed=11",
+      "+test=reload +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -187,6 +187,18 @@ index 0 to 255 in half 0 and 256 to 509 in half 1 at index - 256. A word holds
 the 32 channels of a position, channel c in bits 8c+7:8c. The four neighbours
 of a point are in four different banks and are read on one edge.
 
+A macro keeps its last read word on its outputs while its clock is closed. A
+read whose {half, index} equals the previous read of the same bank is
+therefore not sent to the macro, and the word that the macro holds is used,
+unless that macro was written or reset since its last access. Both groups of a
+point read the same four words, and neighbouring points mostly share
+corners, so 81.3% of feature reads are repeats in test=workload (652,929
+of 802,816 reads). The sampler compares each bank's
+next address with its previous one and passes the result to the feature store
+as a registered flag beside the address, so the compare adds no logic to the
+path from the long address wires to the SRAM clock gates. Which reads are
+repeats is not visible at the ports.
+
 Lanes and groups
 ~~~~~~~~~~~~~~~~
 
@@ -383,8 +395,9 @@ Clocking
   carry the pin skew below on top of the uncertainty with most of their
   period to spare, and their hold is met by buffers on short wires.
 - Clock gating is used throughout. Every SRAM clock is gated on its access
-  enable, and in the feature store only the addressed half of a bank pair is
-  clocked. Budgets gives the power figures behind this.
+  enable, in the feature store only the addressed half of a bank pair is
+  clocked, and a repeated feature read (Feature store) does not clock the
+  macro at all. Budgets gives the power figures behind this.
 - Both clocks enter on the west edge. The clk_core tree runs as a spine
   along the long axis, west to east, and feeds each region from it.
 - The clk_cfg registers stay in the west strip. Their tree is balanced to

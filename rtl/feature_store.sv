@@ -24,6 +24,7 @@ module feature_store #(
   input  logic                 read_valid,
   input  logic [35:0]          read_address,  // bank k in bits 9k+8:9k as {half, address}
   input  logic [2:0]           read_group,
+  input  logic [3:0]           read_repeat,   // bank k reads {half, address} of its previous read
   output logic [4*8*LANES-1:0] read_data      // bank k, lane l in bits (k*LANES+l)*8+7:(k*LANES+l)*8
 );
 
@@ -167,11 +168,22 @@ module feature_store #(
     for (genvar h = 0; h < 2; h++) begin : g_half
       logic       write_here;
       logic       read_here;
+      logic       output_stale;                 // written or reset since its last read
       logic [7:0] address;
 
+      // A macro holds its last read word while its clock is closed, so a
+      // repeated read needs no access unless the macro was written since.
       assign write_here = write_valid && write_bank == 2'(k) && write_index[8] == 1'(h);
-      assign read_here = read_valid && read_address[9*k + 8] == 1'(h);
+      assign read_here = read_valid && read_address[9*k + 8] == 1'(h) && !(read_repeat[k] && !output_stale);
       assign address = write_here ? write_index[7:0] : read_address[9*k +: 8];
+
+      always_ff @(posedge clk) begin
+        if (reset_local || write_here) begin
+          output_stale <= 1'b1;
+        end else if (read_here) begin
+          output_stale <= 1'b0;
+        end
+      end
 
       sram_256x256 u_sram (
         .clk        (clk),

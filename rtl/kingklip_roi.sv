@@ -307,6 +307,7 @@ module kingklip_roi #(
   logic                   feature_read_valid;
   logic [4*9-1:0]         feature_read_address;
   logic [2:0]             feature_read_group;
+  logic [3:0]             feature_read_repeat;
   logic [4*8*LANES-1:0]   feature_data;
 
   feature_store #(
@@ -328,6 +329,7 @@ module kingklip_roi #(
     .read_valid           (feature_read_valid),
     .read_address         (feature_read_address),
     .read_group           (feature_read_group),
+    .read_repeat          (feature_read_repeat),
     .read_data            (feature_data)
   );
 
@@ -364,6 +366,7 @@ module kingklip_roi #(
     .feature_read_valid   (feature_read_valid),
     .feature_read_address (feature_read_address),
     .feature_read_group   (feature_read_group),
+    .feature_read_repeat  (feature_read_repeat),
     .lane_valid           (lane_valid),
     .lane_group           (lane_group),
     .lane_first           (lane_first),

@@ -23,6 +23,7 @@ module roi_sampler #(
   output logic        feature_read_valid,
   output logic [35:0] feature_read_address,
   output logic [2:0]  feature_read_group,
+  output logic [3:0]  feature_read_repeat,  // bank k reads the address of its previous read
 
   // LANES
   output logic        lane_valid,
@@ -576,6 +577,18 @@ module roi_sampler #(
     end else begin
       feature_read_valid <= issue;
       issue_header <= issue && issue_group == 3'd0 && head_flags[FLAG_TRACK_FIRST];
+    end
+  end
+
+  // Both groups of a point read the same words, and neighbouring points
+  // mostly share their corners. The feature store leaves a macro's clock
+  // closed for a read that repeats the bank's previous address, unless the
+  // macro was written or reset since.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      for (int k = 0; k < 4; k++) begin
+        feature_read_repeat[k] <= head[9*k +: 9] == feature_read_address[9*k +: 9];
+      end
     end
   end
 

@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from kingklip_roi import (  # noqa: E402
-    BLOCK_COLUMNS, BLOCKS, FIELD_BEATS, MAP_BEATS, REG_CAUSE, REG_ERROR, REG_FIELDS, REG_ID, REG_INTERVAL,
+    BINS, BLOCK_COLUMNS, BLOCKS, FIELD_BEATS, MAP_BEATS, REG_CAUSE, REG_ERROR, REG_FIELDS, REG_ID, REG_INTERVAL,
     REG_INTRA_THRESHOLD, REG_PASSES, REG_REQUESTS, REG_STATUS, KingklipRoi, detection_beat, feature_beats,
     motion_beat, motion_half)
 
@@ -1097,8 +1097,70 @@ def stress():
     return case
 
 
+def spot_cell(box):
+    """The feature cell that every point of a still box reads, or None when the points read more than one
+    cell or leave a corner without weight."""
+    probe = KingklipRoi()
+    current = tuple(16 * value for value in box[:4])
+    cells = set()
+    for v in range(2 * BINS):
+        for u in range(2 * BINS):
+            x0, y0, weights = probe.sample_point(current, u, v)
+            if 0 in weights:
+                return None
+            cells.add((x0, y0))
+    return cells.pop() if len(cells) == 1 else None
+
+
+def spot_boxes(rng, count):
+    found = []
+    while len(found) < count:
+        width, height = (int(size) for size in rng.integers(0, 3, size=2))
+        x0 = int(rng.integers(0, 1920 - width))
+        y0 = int(rng.integers(0, 1088 - height))
+        box = (x0, y0, x0 + width, y0 + height)
+        if spot_cell(box) is not None:
+            found.append(box + (int(rng.integers(0, 256)), int(rng.integers(0, 4096))))
+    return found
+
+
+def reload():
+    """Passes on a new map that begin on the feature words that the pass before it read last."""
+    case = Case("reload", 1212)
+    rng = case.rng
+    case.all_gaps(10, 20, 10)
+    case.reset()
+    maps = [random_map(rng) for _ in range(3)]
+    epochs = 16
+    bridges = spot_boxes(rng, epochs + 1)
+    others = spot_boxes(rng, 24)
+
+    # Each list ends on the spot with which the next list begins. Every point
+    # of a spot reads the same four words, so the next pass starts by reading
+    # again, from a map written in between, what the last pass read last.
+    for epoch in range(epochs):
+        features = maps[epoch % len(maps)]
+        # the new map differs in the four words read again
+        if epoch > 0:
+            x, y = spot_cell(bridges[epoch])
+            before = maps[(epoch - 1) % len(maps)]
+            assert all((features[y + dy, x + dx] != before[y + dy, x + dx]).any() for dy in (0, 1) for dx in (0, 1))
+        # halfway, a reset as well
+        if epoch == epochs // 2:
+            case.reset()
+        middle = [others[int(index)] for index in rng.choice(len(others), size=int(rng.integers(1, 4)), replace=False)]
+        case.short_field(key=True)
+        case.loads(features, [bridges[epoch]] + middle + [bridges[epoch + 1]])
+        assert case.short_field()
+        case.check_requests()
+    case.read_all()
+    case.finish()
+    return case
+
+
 RUNS = {function.__name__: function for function in
-        (workload, requests, tracks, edges, framing, reset_roi, errors, config, random_start, stress)}
+        (workload, requests, tracks, edges, framing, reset_roi, errors, config, random_start, stress,
+         reload)}
 
 # plusargs of the testbench runs; a case folder may serve several timing seeds
 PLUSARGS = [
@@ -1113,6 +1175,7 @@ PLUSARGS = [
     "+test=random_start +seed=9",
     "+test=stress +seed=10",
     "+test=stress +seed=11",
+    "+test=reload +seed=12",
 ]
 
 
