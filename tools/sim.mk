@@ -5,7 +5,7 @@ XRESET_DIR ?= build/xreset
 XRESET_SEED ?= 1
 SIM_THREADS ?= 4
 
-.PHONY: lanes xreset bench-four-state
+.PHONY: lanes xreset bench-four-state read-clocks
 
 lanes:
 	python3 scripts/run_lanes.py 4 8
@@ -34,3 +34,22 @@ bench-four-state:
 	  verdict=$$(tail -n 1 $(BENCH_DIR)/$$name.log); echo "$$name: $$verdict"; \
 	  [ "$$verdict" = "BENCH PASS" ] || exit 1; \
 	done
+
+# Feature macro clocks against the reads that need an access, with the monitor as a second top.
+# READ_CLOCKS_RTL names another copy of the RTL. Both runs go ahead even when the first fails.
+READ_CLOCKS_RTL ?= rtl
+READ_CLOCKS_DIR ?= build/read_clocks
+
+read-clocks:
+	mkdir -p $(READ_CLOCKS_DIR)
+	printf '%s\n' $(wildcard tb/models/*.v) $(wildcard $(READ_CLOCKS_RTL)/*.sv) tb/kingklip_roi_tb.sv \
+	  tests/monitors/feature_clock_monitor.sv > $(READ_CLOCKS_DIR)/files.f
+	status=0; for plusargs in '+test=workload' '+test=reload +seed=12'; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); log=$(READ_CLOCKS_DIR)/$$name.log; \
+	  poppy sim -f $(READ_CLOCKS_DIR)/files.f --top kingklip_roi_tb --top feature_clock_monitor --seed 1 \
+	    --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=0.678 \
+	    > $$log 2>&1; run=$$?; \
+	  grep -E '^(BENCH|MONITOR) (PASS|FAIL)|^MONITOR [0-9]' $$log | sed "s/^/$$name: /"; \
+	  if [ $$run -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^MONITOR PASS' $$log; then \
+	    echo "$$name: exit $$run, read-clocks FAIL"; status=1; fi; \
+	done; exit $$status
