@@ -320,7 +320,7 @@ power-report:
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
-CHECK_STEPS := unit-tests cases-check port-drivers bench bench-four-state lanes place early checks equiv \
+CHECK_STEPS := unit-tests cases-check port-drivers bench bench-four-state read-clocks lanes place early checks equiv \
   equiv-place final routed route-checks scan-shift
 
 check:
