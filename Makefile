@@ -304,7 +304,7 @@ SIGNOFF_DIR ?= build/signoff/$(DESIGN)
 LAYOUT_DIR ?= $(LAYOUT)
 POWER_DIR ?= build/power
 
-power-report:
+power-report: $(LAYOUT_DIR)/final.v
 	@mkdir -p $(POWER_DIR)
 	@rm -f $(POWER_DIR)/registers.tsv
 	@echo "power: clock pins of the registers"
