@@ -74,7 +74,11 @@ set_reset_inputs rst_n
 # LVT like the tree's buffers, so that gated and free branches scale alike
 # from FF to SS. With RVT gates, free port registers came out 64 ps early at
 # SS and 56 ps late at FF against the gated majority.
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# A gate's clock pin loads the tree like four or five register clock pins,
+# and ICGx1 left to itself took seven registers, each gate with a buffer of
+# the tree behind it. ICGx2 with up to 16 registers drives them itself and
+# took the tree from 15.2 to 9.9 mW (runs/power_recovery.rst).
+set_clock_gating -cells ICGx2_ASAP7_75t_L -max_bits 16
 
 # CONSTRAINTS
 # The port budgets count from the registers' mean clock arrival. gatesyn adds
