@@ -320,7 +320,10 @@ unit instantiates a kit cell or macro itself.
   the reset.
 
 Register clock gates elsewhere are inferred by synthesis from the register
-enables.
+enables, as ICGx2 (LVT) gates of at most 16 registers. A gate's clock pin
+(2.27 fF) loads the tree like four or five register clock pins (0.49 fF), so
+gates of about seven registers, with a tree buffer behind each, cost the
+tree more than they saved.
 
 Memories
 --------

@@ -63,6 +63,12 @@ reason = "scan chains are stitched after placement"
 mode = "func"
 workload = "test=workload"
 
+# Power on the workload, 7.8 mW below release 1.0's 105.8 mW, about a sixth
+# of the standard cells' share
+[[goal]]
+figure = "power_mw"
+max = 98.0
+
 # PORTS THE LIMITS LEAVE OPEN
 [[timing.port]]
 name = "clk_*"
