@@ -349,3 +349,31 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        the extraction engine's.
      - run S6 and the correlation table of runs/signoff_sixth.rst
      - listed
+   * - R30
+     - Feature macros were clocked on every read, though 81.3% of the
+       workload's reads repeat the bank's previous address (14.4 mW of
+       Liberty power in release 1.0).
+     - medium
+     - A repeated read leaves the macro's clock closed and uses the word
+       it holds, unless the macro was written or reset since.
+     - bench case reload, make read-clocks, make power-report on flow run
+       F5 and on the whole run of release 1.1
+     - closed
+   * - R31
+     - Register clock gates of seven registers loaded the full-rate tree
+       like 7,000 registers and each took a tree buffer behind it (clock
+       tree and gates 18.0 mW in release 1.0).
+     - medium
+     - Synthesis infers ICGx2 gates of up to 16 registers, which drive
+       their registers directly.
+     - flow runs B1, B2 and F6, make power-report, whole run of release 1.1
+     - closed
+   * - R32
+     - Two mutants that only change power (a feature macro's gate held
+       open, the written flag set in every cycle) survive every bench
+       run, since no output differs.
+     - low
+     - make read-clocks counts the macros' clock edges against the reads
+       that need an access and fails on both.
+     - make read-clocks and its unit test
+     - closed
