@@ -9,9 +9,10 @@ streams cross no clock domain. Ports, stream formats and registers are
 specified in doc/interface.rst, and the block's plan in
 doc/specification.rst.
 
-The sign-off figures below come from the whole run S6 (commit 75e7780),
-recorded in runs/signoff_sixth.rst and runs/signoff.csv. Each figure names
-its run where it is given. Run S6 ended SIGNOFF OPEN, open only on the
+The sign-off figures below come from the whole run S8 (commit 469a3c7,
+release 1.1), recorded in runs/power_recovery.rst and runs/signoff.csv.
+Each figure names its run where it is given. Run S8 ended SIGNOFF OPEN,
+open only on the
 specification's die-area goal (Open items), so the block is not signed
 off.
 
@@ -194,14 +195,14 @@ func mode.
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block, run S6
-     - Left to the SoC grid, run S6
+     - Drop inside the block, run S8
+     - Left to the SoC grid, run S8
    * - VDD
-     - 1.85%
-     - 1.15%
+     - 1.82%
+     - 1.18%
    * - VSS
-     - 1.55%
-     - 1.45%
+     - 1.63%
+     - 1.37%
 
 The share left to the SoC grid is 3% less the block's drop, and it must be
 worked out again from each new run. Both columns are estimates (see
@@ -213,10 +214,55 @@ R0) to carry the most current.
 Power
 -----
 
-Run S6 gives 105.8 mW for each instance on the workload's activity
-(power_mw in runs/signoff.csv). It rests on Liberty power at that activity
-and on the specification's 39 mW of SRAM estimates, so it is an estimate.
-The specification expected 100 to 130 mW.
+Release 1.1 draws 87.8 mW for each instance on the workload's activity
+(run S8, power_mw in runs/signoff.csv), against 105.8 mW for release 1.0
+(S6). It rests on Liberty power at that activity and on the specification's
+39 mW of SRAM estimates, so it is an estimate. ``make power-report`` gives
+the breakdown of a run. The groups, in mW on the workload at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 1.0 (S7)
+     - 1.1 (S8)
+   * - clock tree buffers
+     - 15.18
+     - 9.87
+   * - clock gates
+     - 2.86
+     - 1.71
+   * - register clock pins
+     - 11.78
+     - 11.69
+   * - register data
+     - 3.51
+     - 3.16
+   * - combinational logic
+     - 9.99
+     - 9.89
+   * - repair buffers
+     - 3.33
+     - 3.51
+   * - hold buffers
+     - 0.75
+     - 0.76
+   * - port buffers
+     - 0.08
+     - 0.08
+   * - SRAM Liberty power
+     - 19.34
+     - 8.10
+   * - SRAM estimates
+     - 39.00
+     - 39.00
+   * - total
+     - 105.83
+     - 87.77
+
+Leakage is 1.84 mW in both, almost all of it the SRAMs'. The two changes
+are that a repeated feature read leaves its macro's clock closed, and that
+register clock gates serve up to 16 registers each (runs/power_recovery.rst).
 
 Clocks
 ------
@@ -312,8 +358,8 @@ constraints/func.sdc and constraints/shift.sdc.
 In functional mode the chains carry no data, but their end registers are
 clocked, so the scan ports keep half a clk_core period outside the block.
 Inside the block the rst_n wire to the first synchronizer stage is held
-within 678 ps, which keeps the six-edge reset latency. In run S6 the
-registers on port paths stood within 21.1 ps of the mean clock arrival.
+within 678 ps, which keeps the six-edge reset latency. In run S8 the
+registers on port paths stood within 15.5 ps of the mean clock arrival.
 
 Hold margin
 -----------
@@ -327,21 +373,22 @@ about 8 ps of it is kept.
 .. list-table::
    :header-rows: 1
 
-   * - Check, run S6
+   * - Check, run S8
      - Slack (ps)
    * - setup at SS, func
-     - +5.8
+     - +10.4
    * - hold at SS / TT / FF, func
-     - +22.2 / +14.7 / +8.2
+     - +24.4 / +17.4 / +9.8
    * - setup at SS, shift
-     - +631.8
+     - +634.2
    * - hold at FF, shift
-     - +8.2
+     - +9.8
 
-The worst hold path of run S6 is a scan path inside clk_core, into the SI
-pin of g_lane[9].u_lane.input_weights[11]. The flow's routed report read
-the same +8.2 ps at FF. The block therefore keeps 8.2 ps of hold at FF for
-the 4 to 6 ps that a flat run can take, about 2 ps to spare.
+The worst hold path of run S8 is a scan path inside clk_core, from
+g_lane[1].u_lane.input_weights[41] into the SI pin of
+g_lane[0].u_lane.accumulator[0][11]. The flow's routed report read the same
++9.8 ps at FF. The block therefore keeps 9.8 ps of hold at FF for the 4 to
+6 ps that a flat run can take, about 4 ps to spare.
 
 Scan
 ----
@@ -368,14 +415,14 @@ chains from the DEF.
 .. list-table::
    :header-rows: 1
 
-   * - Chains, run S6
+   * - Chains, run S8
      - Value
    * - length
      - 718 to 719 flops each, 0.14% apart
    * - lockup latches
      - 2, in chain 15, the only chain that changes clock
    * - polarity at scan_out
-     - 14 chains true (718 flops), 2 inverting (719 flops)
+     - 2 chains true (718 flops), 14 inverting (719 flops)
 
 Decoder and NPU
 ---------------
@@ -387,7 +434,7 @@ Decoder and NPU
 - The output buffer holds 64 words, so roi_tready may stay low for any time.
   The pass pauses and no result is lost.
 - During a pass mv_tready, det_tready and feat_tready stay low. A pass of
-  256 tracks at 392 cycles a track (bench_track_cycles, run S6) takes
+  256 tracks at 392 cycles a track (bench_track_cycles, run S8) takes
   100,352 clk_core cycles, about 68 us, and the decoder and the NPU must be
   able to wait that long.
 - Each keyframe field expects one feature map and one detection list. A map
@@ -473,7 +520,7 @@ lane_slices.txt beside the DEF. It checks that
 
 It prints the register count of each lane and a PASS line, or the failures.
 It exits with 1 on any failure and with 2 when the DEF or the record cannot
-be read or the record is empty. In run S6 all 3,952 slice registers were in
+be read or the record is empty. In run S8 all 3,952 slice registers were in
 place and fixed.
 
 Estimates
@@ -557,7 +604,7 @@ rebuilt check shows them equal to the ones built from the signed layout.
 The GDS, netlist and parasitics stay in the build folder. ``make
 views-compare`` times each model in a one-instance wrapper against the
 routed netlist with its parasitics under the same port constraints, and in
-run S6 all 52 figures (setup, hold and clock-to-output of each port group
+run S8 all 52 figures (setup, hold and clock-to-output of each port group
 at SS and FF) agreed within 1 ps or 1%.
 
 Open items
@@ -569,12 +616,12 @@ Open items
    * - Item
      - State
    * - outline
-     - the specification's goal is a die of at most 80,700 um2. Run S6's
-       die is 117,580 um2 (685.8 x 171.45 um), 42.2% utilized, because the
+     - the specification's goal is a die of at most 80,700 um2. Run S8's
+       die is 117,580 um2 (685.8 x 171.45 um), 42.0% utilized, because the
        upright 2048x39 banks set its height. Turned, they have no pin
        access with the kit's vias or with a via of our own
    * - hold margin for a flat SoC run
-     - +8.2 ps at FF in run S6, about 2 ps above the 4 to 6 ps that a flat
+     - +9.8 ps at FF in run S8, about 4 ps above the 4 to 6 ps that a flat
        run can take
    * - R17 and R20
      - NPU rules, to be confirmed at integration

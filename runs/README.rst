@@ -8,7 +8,8 @@ Overflow and DRC count are the global router's and the detailed router's.
 R2's last column gives sign-off's setup slack at SS and hold slack at FF in
 ps. The WNS and hold of S1 to S3, S5 and S6 are sign-off's, and their DRC
 count is the deck's markers of judged rules in the sampled windows. F1 to
-F4 are flow runs timed after routing (setup at SS, hold at FF, func mode).
+F6 are flow runs timed after routing (setup at SS, hold at FF, func mode), as
+are the trials B1 and B2.
 
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 run                     RTL       stage        WNS (ps)  TNS (ps)   hold    overflow   DRC count   area
@@ -46,12 +47,19 @@ F4, port buffers        75e7780   GDS          +5.80     0          +8.22   0   
 S6, whole sign-off      75e7780   GDS          +5.80     0          +8.22   0          0 deck      42.2%, 106 mW, IR 1.85%, OPEN
 S7, clean clone         fb7359a   GDS          +5.80     0          +8.22   0          0 deck      as S6, record 16 of 16, OPEN
 release run             fb7359a   GDS          +5.80     0          +8.22   0          0 deck      --release: FAIL on the die-area goal
+F5, repeated reads      6a46d45   GDS          -1.65     n/a        -3.43   0          0           96.1 mW, flow, open timer
+T1, gates as leaves     working   clock tree   n/a       n/a        n/a     n/a        n/a         stopped: 260 ps skew, 1,095 ps slew
+B1, ICGx4 up to 32      working   GDS          +7.16     0          +7.93   0          0           86.3 mW, 406 register gates
+B2, ICGx2 up to 16      working   GDS          +10.42    0          +9.75   0          0           87.8 mW, 717 register gates
+F6, committed flow      2bbbd0c   GDS          +10.42    0          +9.75   0          0           final DEF equal to B2's
+S8, whole sign-off      469a3c7   GDS          +10.42    0          +9.75   0          0 deck      42.0%, 87.8 mW, IR 1.82%, OPEN
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
 place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
 (C1 to C4, R1 and R2), signoff_first.rst (S1), signoff_second.rst (S2 to S5),
-turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run).
+turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run),
+power_recovery.rst (F5, T1, B1, B2, F6 and S8).
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks

@@ -168,3 +168,55 @@ clock gates (gate size)                2.863   1.707  -1.156
 everything else                       68.439  68.091  -0.348
 total                                105.829  87.768 -18.061
 ==================================== ======= ======= =======
+
+Whole run S8 and release 1.1
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of 469a3c7 with an
+empty HOME took 49 minutes 55 seconds with ``SIGNOFF_JOBS=8``. Its final
+DEF was F6's, and its power table gave F6's breakdown above to the
+microwatt. Lines from its report::
+
+    PASS  slack        36 of 36 items passed, 196 s
+    PASS  power        4 of 4 items passed, 1452 s
+    PASS  ir           2 of 2 items passed, 1962 s
+    PASS  mutants      2 of 2 items passed, 2262 s
+            note: survivor 9 (all): rtl/clock_gate.sv:15: u_feature_store.g_bank[0].g_half[0].u_sram.u_gate.enable stuck at 1 at pin ENA of u_feature_store.g_bank[0].g_half[0].u_sram.u_gate.u_icg
+            note: survivor 94 (control): rtl/box_prop.sv:146: 'state == STATE_WAIT && track_read_data_valid' stuck at 1, in the logic of u_box_prop.identity
+            note: survivor 97 (control): rtl/feature_store.sv:181: u_feature_store.reset_local inverted in 'reset_local || write_here', in the logic of u_feature_store.g_bank[3].g_half[0].output_stale
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 1.1758e+05 (at most 80700) [open: ...]
+    SIGNOFF OPEN kingklip_roi (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock check was not applicable in the clone, because the locked copies
+lie beside the working repository and not beside the clone; in the working
+repository ``signoff run --only lock`` passes on the same files. Survivors 9
+and 97 change power alone and fail ``make read-clocks``; survivor 94 is the
+one of release 1.0.
+
+=================================== ============= =============
+Figure                              1.0 (S6)      1.1 (S8)
+=================================== ============= =============
+power on the workload (mW)          105.8         87.8
+setup at SS, TT, FF (ps)            +5.8, +109.2, +10.4, +108.1,
+                                    +145.9        +164.3
+hold at SS, TT, FF (ps)             +22.2, +14.7, +24.4, +17.4,
+                                    +8.2          +9.8
+shift setup at SS (ps)              +631.8        +634.2
+port registers from the mean (ps)   21.1          15.5
+clock slew at TT (ps)               43            46.0
+static IR drop, VDD and VSS         1.85%, 1.55%  1.82%, 1.63%
+placed cells                        56,557        55,092
+standard cell area (um2)            9,316         9,041
+utilization                         42.2%         42.0%
+scan chains                         718 to 719    718 to 719
+SRAM clock ahead at FF after route  58.1 to 79.4  54.4 to 118.9
+mutants, all and control            100%, 95%     96.7%, 90%
+=================================== ============= =============
+
+Every target of 1.0 holds, and the power goal of 98 mW passes with
+10.2 mW to spare. The die-area goal stays open as in 1.0. The flow's
+routed figures equal sign-off's in all 9 compared figures (``make
+correlation``) and the models all 52 (``make views-compare``). A run with
+``--release`` was not made for 1.1; on 1.0 it failed only on the same
+die-area goal.
