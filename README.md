@@ -177,10 +177,11 @@ slices, chains, Vt share, floorplan), and the scan shift simulation. A
 router violation or a negative slack that signoff/pending does not list
 fails it. It ends with `check: N passed, N failed`.
 
-On a clean clone of fb7359a with an empty HOME, `.ci/run` passed all 15
-steps in 20 minutes 23 seconds, and its final DEF was the one of S6; `make
-views views-compare` then took 1 minute 19 seconds and rebuilt the
-committed abstract and models unchanged.
+On a clean clone of e104488 (tag 1.1) with an empty HOME, `.ci/run`
+passed all 16 steps in 26 minutes 10 seconds, and its final DEF was the one
+of S8. For release 1.0 (fb7359a) it passed 15 steps in 20 minutes 23
+seconds; the new step is read-clocks, and the unit tests now include the
+power breakdown's and the clock monitor's.
 
 `make signoff` rebuilds everything from a clean checkout, runs the
 project's checks, builds the views and compares the timing models with the
