@@ -377,3 +377,27 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        that need an access and fails on both.
      - make read-clocks and its unit test
      - closed
+   * - R33
+     - The lanes' 3,952 registers draw most of the 11.7 mW of register
+       clock pin power, and their gates block only 19% of clock edges on
+       the workload.
+     - low
+     - Left as it is. The lane input is valid in 87.4% of the workload's
+       cycles, so the edges are needed.
+     - make power-report on run S8 (runs/power_recovery.rst)
+     - listed
+   * - R34
+     - Repair buffers (3.5 mW, 4,524 cells) and hold buffers (0.8 mW,
+       6,644 cells) in release 1.1.
+     - low
+     - Left as they are. Repair buffers follow the placement draw (6,229
+       in flow run F5), and hold buffers draw under 1% of the power.
+     - make power-report on runs F5 and S8
+     - listed
+   * - R35
+     - Threshold voltage by slack as a power measure.
+     - low
+     - Not run. The standard cells leak 0.03 mW of the 1.83 mW at TT,
+       sign-off's power corner, and the SRAMs the rest.
+     - make power-report on run S8
+     - listed
