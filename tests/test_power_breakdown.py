@@ -23,6 +23,26 @@ def run(*extra, **changed):
     return subprocess.run([sys.executable, str(SCRIPT), *options], capture_output=True, text=True)
 
 
+# A bad input is a good one with a single edit, written to a scratch folder
+def variant(folder, source, name, edit):
+    text = (CASES / source).read_text()
+    changed = edit(text)
+    assert changed != text, f"the edit leaves {source} unchanged"
+    path = pathlib.Path(folder) / name
+    path.write_text(changed)
+    return str(path)
+
+
+def without_column(text, column):
+    rows = [line.split("\t") for line in text.splitlines()]
+    index = rows[0].index(column)
+    return "".join("\t".join(row[:index] + row[index + 1:]) + "\n" for row in rows)
+
+
+def without_line(text, start):
+    return "".join(line for line in text.splitlines(keepends=True) if not line.startswith(start))
+
+
 class PowerBreakdownTest(unittest.TestCase):
 
     def test_good_inputs_reconcile(self):
@@ -63,27 +83,42 @@ class PowerBreakdownTest(unittest.TestCase):
             self.assertEqual(out.read_text(), result.stdout.split("PASS")[0])
 
     def test_missing_column_fails(self):
-        result = run(instances="instances_no_leakage.tsv")
+        with tempfile.TemporaryDirectory() as folder:
+            bad = variant(folder, "instances.tsv", "instances_no_leakage.tsv",
+                          lambda text: without_column(text, "leakage_w"))
+            result = run(instances=bad)
         self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
         self.assertIn("no column leakage_w", result.stderr)
 
     def test_instance_outside_the_netlist_fails(self):
-        result = run(instances="instances_extra.tsv")
+        with tempfile.TemporaryDirectory() as folder:
+            bad = variant(folder, "instances.tsv", "instances_extra.tsv",
+                          lambda text: text + "u_gamma.spare\tBUFx2_ASAP7_75t_R\t1e-05\t1e-05\t1e-06\t2.1e-05\n")
+            result = run(instances=bad)
         self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
         self.assertIn("u_gamma.spare (BUFx2_ASAP7_75t_R) of the power table is not in the netlist", result.stderr)
 
     def test_unparsed_activity_line_fails(self):
-        result = run(activity="activity_garbled.tcl")
+        with tempfile.TemporaryDirectory() as folder:
+            bad = variant(folder, "activity.tcl", "activity_garbled.tcl",
+                          lambda text: text.replace('activity(clk_cfg)" {1e+09 0.5}', 'activity(clk_cfg)" {1e+09}'))
+            result = run(activity=bad)
         self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
         self.assertIn("activity_garbled.tcl:3: unparsed line", result.stderr)
 
     def test_unknown_cell_kind_fails(self):
-        result = run(netlist="final_unknown_cell.v")
+        with tempfile.TemporaryDirectory() as folder:
+            bad = variant(folder, "final.v", "final_unknown_cell.v",
+                          lambda text: text.replace(" INVx1_ASAP7_75t_R _20_ ", " LVLSHIFTx1_ASAP7_75t_R _20_ "))
+            result = run(netlist=bad)
         self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
         self.assertIn("unknown cell kind LVLSHIFTx1_ASAP7_75t_R", result.stderr)
 
     def test_register_without_clock_part_fails(self):
-        result = run(registers="registers_short.tsv")
+        with tempfile.TemporaryDirectory() as folder:
+            bad = variant(folder, "registers.tsv", "registers_short.tsv",
+                          lambda text: without_line(text, "u_cfg.mode$_DFF_P_\t"))
+            result = run(registers=bad)
         self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
         self.assertIn("register u_cfg.mode$_DFF_P_ is not in the register table", result.stderr)
 
