@@ -1,8 +1,3 @@
-# REGISTER CLOCK PIN POWER
-# Every register at the typical corner on the workload's activity, once as
-# sign-off sees it and once with its clock pin held still. The difference is
-# the power of the clock pin.
-
 # LIBRARIES
 # The Liberty files are the ones that sign-off's power script read, the
 # SRAM models it wrote for the workload included.
@@ -36,6 +31,8 @@ namespace eval ::so {}
 source $::env(POWER_ACTIVITY)
 
 # BOTH ANALYSES
+# Each register's power on the workload, then again with its clock pin held
+# still. The difference is the clock pin's part.
 set scene [sta::cmd_scene]
 set registers [all_registers -cells]
 if {![llength $registers]} {
