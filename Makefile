@@ -76,7 +76,7 @@ FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc flow/co
   flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl \
   flow/dont_use.tcl tools/flow.mk
 PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/scan_stitch.tcl \
-  flow/port_buffers.tcl flow/resize_pre.tcl \
+  flow/port_buffers.tcl flow/resize_pre.tcl flow/spares.tcl \
   flow/report_timing.tcl
 
 CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \

@@ -75,6 +75,22 @@ export LANE_BAND_Y1 = 129.88
 # the port buffers are moved next to their pins.
 export PRE_RESIZE_TCL = $(dir $(DESIGN_CONFIG))resize_pre.tcl
 
+# SPARE CELLS
+# Groups of spare cells for metal-only changes, made after global placement
+# (flow/spares.tcl). Groups stand on a grid over the rows, one in each lane's
+# region, and flops in groups west of SPARE_CFG_WEST (um) are clocked by
+# clk_cfg. The plan and its figures are in the specification (Spare cells).
+export SPARE_PITCH = 38
+export SPARE_MARGIN = 3
+export SPARE_CELLS = INVx2_ASAP7_75t_L:2 BUFx4_ASAP7_75t_L:1 NAND2x2_ASAP7_75t_L:1 NOR2x2_ASAP7_75t_L:1 \
+  AND2x2_ASAP7_75t_L:2 OR2x2_ASAP7_75t_L:2 XOR2x2_ASAP7_75t_L:1 XNOR2x2_ASAP7_75t_L:1 \
+  AO21x2_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 AO22x2_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:1
+export SPARE_TIE_HIGH = TIEHIx1_ASAP7_75t_L
+export SPARE_TIE_LOW = TIELOx1_ASAP7_75t_L
+export SPARE_CFG_WEST = 30
+export SPARE_LEGAL_DISTANCE = 25
+export SPARE_REACH = 30
+
 # CORNERS
 # Placement repairs and reports the slow corner alone. From the clock tree on,
 # the stages read both corners, so that hold is repaired at FF too. The
