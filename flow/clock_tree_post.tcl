@@ -101,6 +101,7 @@ foreach entry $::sram_clock_gates {
   }
   set net [lindex $nearest 0]
   set best ""
+  set short ""
   while {1} {
     $gate_clock connect $net
     estimate_parasitics -placement
@@ -109,6 +110,9 @@ foreach entry $::sram_clock_gates {
       [tap_distance $net $gate] $advance]
     if {$best eq "" || $advance > [lindex $best 1]} {
       set best [list $net $advance]
+    }
+    if {$advance < $early_needed && ($short eq "" || $advance > [lindex $short 1])} {
+      set short [list $net $advance]
     }
     set parent [[[$net getFirstOutput] getInst] findITerm A]
     if {$advance >= $early_needed || [llength [$net getBTerms]] || [[$parent getNet] getBTerms] ne ""} {
@@ -125,6 +129,19 @@ foreach entry $::sram_clock_gates {
   # and the registers that launch into the SRAM are clocked later instead.
   if {$advance < $early_needed} {
     lassign $best net advance
+    $gate_clock disconnect
+    $gate_clock connect $net
+    lassign [delay_launch $macro $sram_pin $early_needed] advance
+  }
+
+  # One level up can also jump from just short to far ahead, where the next
+  # net lies near the root. The SRAM's address and its gate's enable lose
+  # that time from their setup (one motion bank came out 165 ps ahead at FF
+  # and 10 ps short at SS), so a net within SRAM_EARLY_CLOSE of the target
+  # is taken instead and the launching registers are clocked later.
+  if {$advance > $early_needed + $::env(SRAM_EARLY_SPAN) && $short ne "" &&
+      [lindex $short 1] >= $early_needed - $::env(SRAM_EARLY_CLOSE)} {
+    lassign $short net advance
     $gate_clock disconnect
     $gate_clock connect $net
     lassign [delay_launch $macro $sram_pin $early_needed] advance

@@ -107,14 +107,18 @@ endif
 # constraints are read again with the tree's arrivals (LAYOUT_SDC_FILE) and
 # the SRAM clock gates hang on the tree. Each SRAM is clocked at least
 # SRAM_EARLY_CLOCK ps ahead of its launching registers at FF, the plan's 45 ps
-# and 5 ps for routing. LVT buffers took the registers' latency at SS from
-# about 640 to 520 ps and halved the hold buffers (runs/route_trial.rst).
+# and 5 ps for routing, and no more than SRAM_EARLY_SPAN beyond that where a
+# net short of it by at most SRAM_EARLY_CLOSE can be taken instead. LVT
+# buffers took the registers' latency at SS from about 640 to 520 ps and
+# halved the hold buffers (runs/route_trial.rst).
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))clock_tree_pre.tcl
 export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))clock_tree_post.tcl
 export LAYOUT_SDC_FILE = $(SDC_FILE)
 export SRAM_EARLY_CLOCK = 50
+export SRAM_EARLY_SPAN = 60
+export SRAM_EARLY_CLOSE = 20
 export HOLD_SLACK_MARGIN = 10
 
 # DETAILED ROUTING
