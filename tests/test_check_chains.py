@@ -1,6 +1,7 @@
 import pathlib
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -11,6 +12,17 @@ CASES = ROOT / "tests" / "cases"
 def run(case, *options):
     return subprocess.run([sys.executable, str(SCRIPT), str(CASES / case), *options],
                           capture_output=True, text=True)
+
+
+def run_text(text, *options):
+    with tempfile.TemporaryDirectory() as folder:
+        path = pathlib.Path(folder) / "case.def"
+        path.write_text(text)
+        return run(path, *options)
+
+
+def data_name(chain, index):
+    return f"u_unit.data\\[{chain}\\]\\[{index}\\]$_DFF_P_"
 
 
 class CheckChainsTest(unittest.TestCase):
@@ -50,6 +62,25 @@ class CheckChainsTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("FAIL chain 5: ends on synchronizer first stage u_reset_sync.first_stage$_DFF_P_",
                       result.stdout)
+
+    # A spare flop with its inputs on the data tie, outside every chain
+    def test_spare_flop_off_the_chains_passes(self):
+        text = (CASES / "chains_good.def").read_text()
+        spare = "    - spare_r0c00_14 SDFHx1_ASAP7_75t_L + PLACED ( 34000 2000 ) N ;\n"
+        edited = text.replace("END COMPONENTS", spare + "END COMPONENTS", 1)
+        edited = edited.replace("( data_tie L )", "( data_tie L ) ( spare_r0c00_14 D ) ( spare_r0c00_14 SI )", 1)
+        self.assertNotEqual(edited, text)
+        result = run_text(edited)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("1 spare flops off the chains", result.stdout)
+
+    def test_spare_flop_on_a_chain_fails(self):
+        text = (CASES / "chains_good.def").read_text()
+        edited = text.replace(data_name(4, 1), "spare_r0c00_14")
+        self.assertNotEqual(edited, text)
+        result = run_text(edited)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL spare flop spare_r0c00_14 is on a chain", result.stdout)
 
     def test_missing_file_cannot_pass(self):
         result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "no_such.def")],
