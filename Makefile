@@ -5,7 +5,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all floorplan place cts route final early checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check routed route-checks signoff port-drivers correlation power-report
+  cases-check bench unit-tests check routed route-checks signoff port-drivers correlation power-report \
+  spares-check
 all: place
 
 include tools/synth.mk
@@ -214,7 +215,7 @@ port-drivers: $(SYNTH_NETLIST)
 	  --own-buffer 'scan_out\[\d+\]' | tee build/port_drivers.log
 
 # CHECKS OF THE PLACED DESIGN
-checks: floorplan-check chains-check slices-check vt-check
+checks: floorplan-check chains-check slices-check vt-check spares-check
 
 # Placed design and flow settings against the floorplan targets
 floorplan-check: $(LAYOUT)/place.odb
@@ -229,6 +230,11 @@ chains-check: $(LAYOUT)/place.odb
 slices-check: $(LAYOUT)/place.odb
 	python3 scripts/check_slices $(LAYOUT)/place.def --record $(LAYOUT)/lane_slices.txt \
 	  | tee $(LAYOUT)/check_slices.log
+
+# Spare groups by type and place, with tied inputs, open outputs, their
+# clocks, off the chains, and the distance from any cell to a group
+spares-check: $(LAYOUT)/place.odb
+	python3 scripts/check_spares.py $(LAYOUT)/place.def --config flow/config.mk | tee $(LAYOUT)/check_spares.log
 
 vt-check: $(LAYOUT)/place.odb
 	python3 scripts/vt_share.py $(LAYOUT)/place.def | tee $(LAYOUT)/vt_share.log
@@ -264,9 +270,9 @@ routed: $(LAYOUT)/final.odb
 	  --out build/signoff/routed 2>&1 | tee build/routed.log
 
 # The project's own checks again on the routed design: no violation left by
-# the router, lane slices still in
-# place, chains, Vt share, the floorplan targets, and the SRAM clock advance
-# after the tree and after routing
+# the router, lane slices still in place, chains, Vt share, spare cells, the
+# floorplan targets, and the SRAM clock advance after the tree and after
+# routing
 route-checks: $(LAYOUT)/final.odb
 	python3 scripts/router_drc_check.py $(FLOW_LOGS)/5_2_route.log $(REPORTS)/5_route_drc.rpt
 	python3 scripts/sram_clock_check.py $(FLOW_LOGS)/4_timing.log
@@ -274,6 +280,7 @@ route-checks: $(LAYOUT)/final.odb
 	python3 scripts/check_slices $(LAYOUT)/final.def --record $(LAYOUT)/lane_slices.txt
 	python3 scripts/check_chains $(LAYOUT)/final.def
 	python3 scripts/vt_share.py $(LAYOUT)/final.def
+	python3 scripts/check_spares.py $(LAYOUT)/final.def --config flow/config.mk
 	python3 scripts/floorplan_check.py $(LAYOUT)/final.def --config flow/config.mk --pending signoff/pending
 
 # SIGN-OFF
