@@ -6,7 +6,7 @@ export FLOW_HOME
 
 .PHONY: all floorplan place cts route final early checks floorplan-check chains-check slices-check vt-check \
   cases-check bench unit-tests check routed route-checks signoff port-drivers correlation power-report \
-  spares-check
+  spares-check spares-picture
 all: place
 
 include tools/synth.mk
@@ -235,6 +235,10 @@ slices-check: $(LAYOUT)/place.odb
 # clocks, off the chains, and the distance from any cell to a group
 spares-check: $(LAYOUT)/place.odb
 	python3 scripts/check_spares.py $(LAYOUT)/place.def --config flow/config.mk | tee $(LAYOUT)/check_spares.log
+
+# Picture of the final layout with each spare group in red
+spares-picture: $(LAYOUT)/final.odb
+	python3 scripts/spare_picture.py $(LAYOUT)/final.def $(LAYOUT)/spares.png $(addprefix --lef ,$(LEFS))
 
 vt-check: $(LAYOUT)/place.odb
 	python3 scripts/vt_share.py $(LAYOUT)/place.def | tee $(LAYOUT)/vt_share.log
