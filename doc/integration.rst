@@ -607,6 +607,56 @@ routed netlist with its parasitics under the same port constraints, and in
 run S8 all 52 figures (setup, hold and clock-to-output of each port group
 at SS and FF) agreed within 1 ps or 1%.
 
+Metal-only changes
+------------------
+
+From release 1.2 the block carries 94 groups of spare cells, so that a
+functional change found after the base layers are fixed can be made in the
+metal layers alone. The specification (Spare cells) gives the plan. Every
+cell of the design has a group within 30 um (``make spares-check`` gives
+the figure of each run), and every lane's region has a group of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In each group
+     - In the block
+   * - 2 INVx2, 1 BUFx4
+     - 188, 94
+   * - 1 each of NAND2x2, NOR2x2, XOR2x2, XNOR2x2, AO21x2, OA21x2, AO22x2
+     - 94 each
+   * - 2 each of AND2x2, OR2x2
+     - 188 each
+   * - 1 SDFHx1 scan flop, on an ungated leaf of clk_cfg in the five west
+       groups and of clk_core in the others
+     - 5 on clk_cfg, 89 on clk_core
+   * - 1 TIEHIx1, 1 TIELOx1
+     - 94 each
+
+What the spares allow:
+
+- A settings bit in cfg_regs with its read-back, or a change to a decode
+  or an enable, in the west groups.
+- A term of the sampler's address arithmetic, a lane's control, or a
+  scheduler compare, from the groups beside that logic, a few bits wide.
+- A new state bit, as a flop that loads through an AO22 and holds its
+  value. The spare flops are ungated, so a register that must keep its
+  value uses the AO22 as its enable.
+
+What they do not allow: a new port, memory or clock gate, a change to a
+datapath wider than the neighbouring groups can take, or a change that
+needs a cell the mix does not hold. Such a change needs a new layout.
+
+A change is asked for as an RTL change against the released RTL, with a
+test that fails without it. We apply it as a patch to a copy of the
+release, map the changed logic onto the nearest spares in the routed
+database, take their inputs off the tie nets and route the changed nets
+on M1 to M7. Every cell, fill cell and tap stays where it is, and M8 and
+M9 are not touched, so the new GDS differs from the release in the signal
+metals and their vias alone. The change then has a sign-off run of its own
+with the block's limits and a list of what must stay frozen, and the views
+are delivered again.
+
 Open items
 ----------
 

@@ -605,6 +605,115 @@ Power grid
   21.6 um dropped 3.96%, and these drop 2.00% (runs/signoff_second.rst).
 - The flow checks the grid for unconnected supplies at the floorplan stage.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a later functional change
+can be made in the signal metals alone. A group is a small set of gates, a
+scan flop and its own pair of tie cells. Every spare input is tied, every
+output is left open, and the groups are spread so that any cell of the
+design has one nearby. The flow adds them after global placement
+(flow/spares.tcl), and ``make spares-check`` holds every placed and final
+layout to this plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - In a group
+     - Area (um2)
+     - Serves
+   * - INVx2
+     - 2
+     - 0.117
+     - inversions, and the select of a 2:1 mux
+   * - BUFx4
+     - 1
+     - 0.102
+     - driving a changed net that runs to the next group
+   * - NAND2x2, NOR2x2
+     - 1 each
+     - 0.292
+     - enables and decodes of a lane's control or the scheduler
+   * - AND2x2, OR2x2
+     - 2 each
+     - 0.350
+     - a register's read select and its term in the read-back OR, a
+       carry term of the sampler's address
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - 0.321
+     - a sum bit of the address arithmetic, an equality bit of a compare
+   * - AO21x2, OA21x2
+     - 1 each
+     - 0.204
+     - a carry or a magnitude compare bit, a set or clear term of a
+       control flop
+   * - AO22x2
+     - 1
+     - 0.146
+     - the 2:1 mux function (with an INVx2 as select), such as a settings
+       bit's write
+   * - SDFHx1
+     - 1
+     - 0.365
+     - a settings bit, a pipeline stage or a state bit
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - 0.087
+     - the group's ties, which also give a change its constants
+   * - group
+     - 17 cells
+     - 1.983
+     -
+
+The mix covers the four changes that we expect in the field. A settings
+bit in cfg_regs with its read-back takes a flop, an AO22 and an inverter
+for the write, and an AND and an OR into the read multiplexer. A term in
+the sampler's address arithmetic takes an XOR, an AND and an AO21 for each
+bit, over two or three neighbouring groups. A lane's control takes NAND,
+NOR or inverter terms and sometimes a flop, and a scheduler compare takes
+an XNOR and an AND for each bit of an equality, or an XOR and an AO21 for a
+magnitude bit. ASAP7 has no mux cell, so the AO22 with an inverter serves.
+
+- Vt and drive. Every spare is LVT, one of the design's two flavors, and
+  sized at x2 (BUFx4 for long nets), so that a change on a control path at
+  678 ps is not lost to a weak driver. The flop is SDFHx1, the design's own
+  scan flop. No spare is SLVT, and the SLVT share stays at 0%.
+- Amount. 94 groups of 1.983 um2 are 186.4 um2, 2.06% of release 1.1's
+  9,041 um2 of standard cells, in 1,598 cells.
+- Places. The core (683.1 x 168.75 um) is cut into a grid of pitch at most
+  38 um, 18 x 5 points 37.95 x 33.75 um apart, so that a point in open
+  rows is at most 25.4 um from the nearest group. Each point moves to the
+  nearest place in a row, at least 3 um inside the row's ends where the
+  row is that long, so that points on a macro land in the channel or along
+  the edge beside it. A point that lands within 19 um of a group already
+  planned is dropped. The lane band is left to one group at the centre of
+  each lane's region, which joins that lane's group, so the regions and the
+  slices stay as they are. This gives 16 lane groups and 78 grid groups,
+  with the west column's five beside cfg_regs and the scheduler. A group's
+  cells must lie within 25 um of its place. In the release layout 93
+  groups lie within 5 um, and the group in the 2 um rows between the first
+  two bank pairs of the feature row, where the gap is full, is spread over
+  22 um of it. ``make spares-check`` measures the
+  largest distance from any cell to the nearest group, against a bar of
+  30 um, and gives it for each unit.
+- Flops. Each spare flop's clock pin joins the root of its clock before
+  the tree is built, and the tree builder gives it a leaf like any
+  register, ungated. A change then needs no clock wiring, for about 1 uW a
+  flop at TT. The five groups west of x = 30 um clock their flop on
+  clk_cfg, for a settings bit, and the rest on clk_core. The flop's data,
+  scan input and scan enable are tied low, and it stays out of the scan
+  chains, which keep their 16 lengths.
+- Protection. Gates and ties are dont_touch, and so are the tie nets, so
+  that no repair resizes a spare, removes one or takes one for its own use.
+  The flops are left free, because a dont_touch flop stops the tree
+  builder. Nothing loads them, so no repair touches them either.
+- Use. A metal-only change may rewire M1 to M7. M8 and M9 carry power and
+  stay as they are, and so does every cell, fill cell and tap. A change
+  takes a spare's input off its tie net and onto the new logic, and its
+  output to the new loads.
+
 Budgets
 -------
 
