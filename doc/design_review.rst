@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -400,4 +400,70 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - Not run. The standard cells leak 0.03 mW of the 1.83 mW at TT,
        sign-off's power corner, and the SRAMs the rest.
      - make power-report on run S8
+     - listed
+   * - R36
+     - With the spares in place, one motion bank's SRAM gate climbed from
+       a net 45.5 ps ahead of its launching registers at FF to one 124 ps
+       ahead (165 ps after repair), and the bank's address and gate enable
+       missed setup at SS by 10.2 ps (flow run SP1).
+     - high
+     - A climb that passes the 50 ps target by more than 60 ps takes the
+       visited net within 20 ps short of it, and the launching registers
+       are clocked later (SRAM_EARLY_SPAN, SRAM_EARLY_CLOSE).
+     - flow runs SP2 and SP6 (+8.7 ps, every SRAM 52.8 to 90.9 ps ahead at
+       FF), whole run of release 1.2
+     - closed
+   * - R37
+     - Spare flops taken off the clock for the tree and hung on the
+       nearest leaf after it: a spare flop's clock pin reached 69.1 ps of
+       slew at TT (limit 60) and the port registers stood 39.5 ps from
+       the mean arrival (limit 33.9) (flow run SP3).
+     - medium
+     - The spare flops join the clock root before the tree, and the tree
+       builder gives them leaves like any register.
+     - sign-off's clocks check on SP3 (failed) and SP2 (passed), whole run
+       of release 1.2
+     - closed
+   * - R38
+     - Setup at SS moves by several ps between layouts that differ only
+       in where the spares are legalized and how their flops are clocked:
+       +8.7 (SP2), +9.4 (SP3), +5.4 (SP4) and +4.2 ps (SP5), against
+       +10.4 ps in release 1.1. The worst paths are ports into registers
+       that the tree clocks 40 to 70 ps before the mean arrival, whose
+       hold buffers at FF cost setup at SS.
+     - medium
+     - Release 1.2 takes SP2's scheme, the only one that met every target
+       (+8.7 ps setup at SS, +8.8 ps hold at FF). The +5 ps margin rests
+       on one draw of the tree, and the hold margin at FF is 0.8 ps above
+       its +8 ps bar.
+     - flow runs SP1 to SP6, whole run of release 1.2
+     - listed
+   * - R39
+     - A group planted in the 2 um rows between the first two bank pairs
+       of the feature row, where the gap is full, is spread over 22 um by
+       legalization, so a 10 um bar on a spare's distance from its place
+       failed on a correct layout.
+     - low
+     - The bar is 25 um (SPARE_LEGAL_DISTANCE). The other 93 groups lie
+       within 5 um of their places.
+     - make spares-check on SP2 and the release layout
+     - closed
+   * - R40
+     - A repair that resized a spare, drove a spare input from logic,
+       loaded a spare output or took a tie net, or a lane region left
+       without its group, would go unseen, since no sign-off check knows
+       the plan.
+     - medium
+     - make spares-check plans the groups from the layout on its own and
+       checks each of these on every placed and final layout, in CI.
+     - tests/test_check_spares.py (sixteen cases, each bad input derived
+       from a good layout)
+     - closed
+   * - R41
+     - The spare flops are ungated, so a new register that must hold its
+       value needs an AO22 from the same group as its enable, and a change
+       that needs a clock gate cannot be made in metal.
+     - low
+     - Said where a change is asked for.
+     - doc/integration.rst (Metal-only changes)
      - listed
