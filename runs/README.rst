@@ -9,7 +9,7 @@ R2's last column gives sign-off's setup slack at SS and hold slack at FF in
 ps. The WNS and hold of S1 to S3, S5 and S6 are sign-off's, and their DRC
 count is the deck's markers of judged rules in the sampled windows. F1 to
 F6 are flow runs timed after routing (setup at SS, hold at FF, func mode), as
-are the trials B1 and B2.
+are the trials B1 and B2 and the spare runs SP1 to SP6.
 
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 run                     RTL       stage        WNS (ps)  TNS (ps)   hold    overflow   DRC count   area
@@ -53,13 +53,21 @@ B1, ICGx4 up to 32      working   GDS          +7.16     0          +7.93   0   
 B2, ICGx2 up to 16      working   GDS          +10.42    0          +9.75   0          0           87.8 mW, 717 register gates
 F6, committed flow      2bbbd0c   GDS          +10.42    0          +9.75   0          0           final DEF equal to B2's
 S8, whole sign-off      469a3c7   GDS          +10.42    0          +9.75   0          0 deck      42.0%, 87.8 mW, IR 1.82%, OPEN
+SP1, spares             working   GDS          -10.17    n/a        +8.63   0          0           42%, one SRAM 165 ps early
+SP2, SRAM advance cap   working   GDS          +8.66     0          +8.84   0          0           87.9 mW, 18 checks pass
+SP3, flops hung late    working   GDS          +9.35     0          +9.11   0          0           88.2 mW, clocks check fails
+SP4, after legal place  working   GDS          +5.37     0          +9.60   0          0           87.9 mW, port skew fails
+SP5, after legal, tree  working   GDS          +4.21     0          +9.83   0          0           under the +5 ps margin
+SP6, committed flow     36f6367   GDS          +8.66     0          +8.84   0          0           final DEF equal to SP2's
+S9, whole sign-off      352a826   GDS          +8.66     0          +8.84   0          0 deck      42.1%, 87.9 mW, IR 1.61%, OPEN
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
 place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
 (C1 to C4, R1 and R2), signoff_first.rst (S1), signoff_second.rst (S2 to S5),
 turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run),
-power_recovery.rst (F5, T1, B1, B2, F6 and S8).
+power_recovery.rst (F5, T1, B1, B2, F6 and S8), spare_cells.rst (SP1 to
+SP6 and S9).
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks

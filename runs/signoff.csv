@@ -1,15 +1,15 @@
 name,figure,value
 kingklip_roi,bench_track_cycles,392
-kingklip_roi,cell_area_um2,9041.15
+kingklip_roi,cell_area_um2,9209.7
 kingklip_roi,core_area_um2,115273
 kingklip_roi,die_area_um2,117580
 kingklip_roi,excepted_endpoints,4
 kingklip_roi,exceptions,6
-kingklip_roi,hold_slack_ns,0.009751
+kingklip_roi,hold_slack_ns,0.008835
 kingklip_roi,max_delays_ns,0.678
 kingklip_roi,period_ns,0.678
-kingklip_roi,power_mw,87.7678
-kingklip_roi,setup_slack_ns,0.010419
+kingklip_roi,power_mw,87.8965
+kingklip_roi,setup_slack_ns,0.008664
 kingklip_roi,synth_cells,42572
 kingklip_roi,timed_endpoints,53198
-kingklip_roi,wire_length_um,678141
+kingklip_roi,wire_length_um,675874
