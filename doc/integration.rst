@@ -9,9 +9,9 @@ streams cross no clock domain. Ports, stream formats and registers are
 specified in doc/interface.rst, and the block's plan in
 doc/specification.rst.
 
-The sign-off figures below come from the whole run S8 (commit 469a3c7,
-release 1.1), recorded in runs/power_recovery.rst and runs/signoff.csv.
-Each figure names its run where it is given. Run S8 ended SIGNOFF OPEN,
+The sign-off figures below come from the whole run S9 (commit 352a826,
+release 1.2), recorded in runs/spare_cells.rst and runs/signoff.csv.
+Each figure names its run where it is given. Run S9 ended SIGNOFF OPEN,
 open only on the
 specification's die-area goal (Open items), so the block is not signed
 off.
@@ -195,14 +195,14 @@ func mode.
    :header-rows: 1
 
    * - Rail
-     - Drop inside the block, run S8
-     - Left to the SoC grid, run S8
+     - Drop inside the block, run S9
+     - Left to the SoC grid, run S9
    * - VDD
-     - 1.82%
-     - 1.18%
+     - 1.61%
+     - 1.39%
    * - VSS
-     - 1.63%
-     - 1.37%
+     - 1.51%
+     - 1.49%
 
 The share left to the SoC grid is 3% less the block's drop, and it must be
 worked out again from each new run. Both columns are estimates (see
@@ -214,10 +214,11 @@ R0) to carry the most current.
 Power
 -----
 
-Release 1.1 draws 87.8 mW for each instance on the workload's activity
-(run S8, power_mw in runs/signoff.csv), against 105.8 mW for release 1.0
-(S6). It rests on Liberty power at that activity and on the specification's
-39 mW of SRAM estimates, so it is an estimate. ``make power-report`` gives
+Release 1.2 draws 87.9 mW for each instance on the workload's activity
+(run S9, power_mw in runs/signoff.csv), against 87.8 mW for release 1.1
+(S8) and 105.8 mW for release 1.0 (S6). It rests on Liberty power at that
+activity and on the specification's 39 mW of SRAM estimates, so it is an
+estimate. ``make power-report`` gives
 the breakdown of a run. The groups, in mW on the workload at TT:
 
 .. list-table::
@@ -226,43 +227,58 @@ the breakdown of a run. The groups, in mW on the workload at TT:
    * - Group
      - 1.0 (S7)
      - 1.1 (S8)
+     - 1.2 (S9)
    * - clock tree buffers
      - 15.18
      - 9.87
+     - 10.14
    * - clock gates
      - 2.86
      - 1.71
+     - 1.68
    * - register clock pins
      - 11.78
      - 11.69
+     - 11.86
    * - register data
      - 3.51
      - 3.16
+     - 3.03
    * - combinational logic
      - 9.99
      - 9.89
+     - 9.73
    * - repair buffers
      - 3.33
+     - 3.51
      - 3.51
    * - hold buffers
      - 0.75
      - 0.76
+     - 0.79
    * - port buffers
+     - 0.08
      - 0.08
      - 0.08
    * - SRAM Liberty power
      - 19.34
      - 8.10
+     - 8.10
    * - SRAM estimates
+     - 39.00
      - 39.00
      - 39.00
    * - total
      - 105.83
      - 87.77
+     - 87.90
 
-Leakage is 1.84 mW in both, almost all of it the SRAMs'. The two changes
-are that a repeated feature read leaves its macro's clock closed, and that
-register clock gates serve up to 16 registers each (runs/power_recovery.rst).
+Leakage is 1.84 mW in each, almost all of it the SRAMs'. From 1.0 to 1.1,
+a repeated feature read leaves its macro's clock closed, and register clock
+gates serve up to 16 registers each (runs/power_recovery.rst). In 1.2 the
+spare cells draw 0.17 mW, nearly all of it the 94 spare flops' clock pins,
+and the clock tree, rebuilt round them, 0.27 mW more
+(runs/spare_cells.rst).
 
 Clocks
 ------
@@ -358,8 +374,9 @@ constraints/func.sdc and constraints/shift.sdc.
 In functional mode the chains carry no data, but their end registers are
 clocked, so the scan ports keep half a clk_core period outside the block.
 Inside the block the rst_n wire to the first synchronizer stage is held
-within 678 ps, which keeps the six-edge reset latency. In run S8 the
-registers on port paths stood within 15.5 ps of the mean clock arrival.
+within 678 ps, which keeps the six-edge reset latency. In run S9 the
+registers on port paths stood within 30.4 ps of the mean clock arrival
+(15.5 ps in S8), against sign-off's 33.9 ps.
 
 Hold margin
 -----------
@@ -373,22 +390,22 @@ about 8 ps of it is kept.
 .. list-table::
    :header-rows: 1
 
-   * - Check, run S8
+   * - Check, run S9
      - Slack (ps)
    * - setup at SS, func
-     - +10.4
+     - +8.7
    * - hold at SS / TT / FF, func
-     - +24.4 / +17.4 / +9.8
+     - +17.1 / +13.5 / +8.8
    * - setup at SS, shift
-     - +634.2
+     - +633.2
    * - hold at FF, shift
-     - +9.8
+     - +8.8
 
-The worst hold path of run S8 is a scan path inside clk_core, from
-g_lane[1].u_lane.input_weights[41] into the SI pin of
-g_lane[0].u_lane.accumulator[0][11]. The flow's routed report read the same
-+9.8 ps at FF. The block therefore keeps 9.8 ps of hold at FF for the 4 to
-6 ps that a flat run can take, about 4 ps to spare.
+The worst hold path of run S9 is a scan path inside clk_core, from
+g_lane[1].u_lane.product_vector_two[13] into the SI pin of
+g_lane[1].u_lane.product_vector_zero[13]. The flow's routed report read the
+same +8.8 ps at FF. The block therefore keeps 8.8 ps of hold at FF for the
+4 to 6 ps that a flat run can take, about 3 ps to spare (9.8 ps in S8).
 
 Scan
 ----
@@ -415,7 +432,7 @@ chains from the DEF.
 .. list-table::
    :header-rows: 1
 
-   * - Chains, run S8
+   * - Chains, run S9
      - Value
    * - length
      - 718 to 719 flops each, 0.14% apart
@@ -434,7 +451,7 @@ Decoder and NPU
 - The output buffer holds 64 words, so roi_tready may stay low for any time.
   The pass pauses and no result is lost.
 - During a pass mv_tready, det_tready and feat_tready stay low. A pass of
-  256 tracks at 392 cycles a track (bench_track_cycles, run S8) takes
+  256 tracks at 392 cycles a track (bench_track_cycles, run S9) takes
   100,352 clk_core cycles, about 68 us, and the decoder and the NPU must be
   able to wait that long.
 - Each keyframe field expects one feature map and one detection list. A map
@@ -520,7 +537,7 @@ lane_slices.txt beside the DEF. It checks that
 
 It prints the register count of each lane and a PASS line, or the failures.
 It exits with 1 on any failure and with 2 when the DEF or the record cannot
-be read or the record is empty. In run S8 all 3,952 slice registers were in
+be read or the record is empty. In run S9 all 3,952 slice registers were in
 place and fixed.
 
 Estimates
@@ -604,7 +621,7 @@ rebuilt check shows them equal to the ones built from the signed layout.
 The GDS, netlist and parasitics stay in the build folder. ``make
 views-compare`` times each model in a one-instance wrapper against the
 routed netlist with its parasitics under the same port constraints, and in
-run S8 all 52 figures (setup, hold and clock-to-output of each port group
+run S9 all 52 figures (setup, hold and clock-to-output of each port group
 at SS and FF) agreed within 1 ps or 1%.
 
 Metal-only changes
@@ -666,12 +683,12 @@ Open items
    * - Item
      - State
    * - outline
-     - the specification's goal is a die of at most 80,700 um2. Run S8's
-       die is 117,580 um2 (685.8 x 171.45 um), 42.0% utilized, because the
+     - the specification's goal is a die of at most 80,700 um2. Run S9's
+       die is 117,580 um2 (685.8 x 171.45 um), 42.1% utilized, because the
        upright 2048x39 banks set its height. Turned, they have no pin
        access with the kit's vias or with a via of our own
    * - hold margin for a flat SoC run
-     - +9.8 ps at FF in run S8, about 4 ps above the 4 to 6 ps that a flat
+     - +8.8 ps at FF in run S9, about 3 ps above the 4 to 6 ps that a flat
        run can take
    * - R17 and R20
      - NPU rules, to be confirmed at integration

@@ -700,8 +700,9 @@ magnitude bit. ASAP7 has no mux cell, so the AO22 with an inverter serves.
   30 um, and gives it for each unit.
 - Flops. Each spare flop's clock pin joins the root of its clock before
   the tree is built, and the tree builder gives it a leaf like any
-  register, ungated. A change then needs no clock wiring, for about 1 uW a
-  flop at TT. The five groups west of x = 30 um clock their flop on
+  register, ungated. A change then needs no clock wiring, for 1.8 uW a
+  flop on clk_core and 0.9 uW on clk_cfg at TT (0.17 mW for the 94 in
+  release 1.2). The five groups west of x = 30 um clock their flop on
   clk_cfg, for a settings bit, and the rest on clk_core. The flop's data,
   scan input and scan enable are tied low, and it stays out of the scan
   chains, which keep their 16 lengths.
