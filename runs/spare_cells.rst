@@ -86,9 +86,11 @@ SP5 detailed place.   tree      +4.21     +9.83    -      423 to 452 ps  under t
 
 Setup in ps, power in mW on the workload (sign-off's power check alone),
 tree latency at SS from the tree builder's report. The worst setup paths
-of SP3 to SP5 and of 1.1 are all of one class: a port into a register
-that the tree clocks 40 to 70 ps before the mean arrival, whose hold
-buffers at FF cost setup at SS. In SP5:
+of SP2, SP3 and SP5 are of one class: a port into a register that the
+tree clocks 41 to 68 ps before the mean arrival, whose hold buffers at FF
+cost setup at SS. SP4's worst path also starts at a port (scan_in[15]
+into the first flop of chain 15), and its clock offset was not read. In
+SP5:
 
 ::
 
