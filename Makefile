@@ -48,6 +48,9 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # parasitics and constraints, from the final layout
 include flow/views.mk
 
+# Release 1.2.1, a metal-only change on the routed database of 1.2
+include eco/eco.mk
+
 # Stock flow targets $(2), logged in $(LAYOUT)/$(1).log
 define run_flow
 	@echo "$(1): $(2)"
