@@ -20,3 +20,20 @@ equiv: $(SYNTH_NETLIST)
 	cp $(SYNTH_DIR)/equiv.yaml build/equiv/job.yaml
 	cd "$$(cd build/equiv && pwd -P)" && eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 3 equiv.log; exit $$status
+
+# RELEASE 1.2.1
+# The patched copy is synthesized by the same script with the same settings,
+# run inside the copy so that its rtl/ is read
+ECO_SYNTH_DIR := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kingklip_roi.v
+
+$(ECO_SYNTH_NETLIST): build/eco/src/stamp tools/synth.tcl tools/equiv.yaml constraints/func.sdc
+	rm -rf $(ECO_SYNTH_DIR) build/eco/src/tools build/eco/src/constraints
+	mkdir -p $(ECO_SYNTH_DIR) build/eco/src/tools
+	cp -r constraints build/eco/src/
+	cp tools/synth.tcl tools/equiv.yaml build/eco/src/tools/
+	cd build/eco/src && gatesyn --run-record ../synth/synth.run.json tools/synth.tcl $(LANES) ../synth \
+	  $(SYNTH_THREADS) > ../synth/synth.log 2>&1 || { tail -n 30 ../synth/synth.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
