@@ -30,7 +30,7 @@ CheckError = chains.CheckError
 SETTINGS = ("SPARE_PITCH", "SPARE_MARGIN", "SPARE_CELLS", "SPARE_TIE_HIGH", "SPARE_TIE_LOW", "SPARE_CFG_WEST",
             "SPARE_LEGAL_DISTANCE", "SPARE_REACH", "CORE_AREA",
             "LANE_BAND_X0", "LANE_BAND_Y0", "LANE_BAND_X1", "LANE_BAND_Y1")
-CHECKS = ("counts", "place", "inputs", "outputs", "clocks", "scan", "lanes", "reach")
+CHECKS = ("counts", "place", "inputs", "outputs", "clocks", "scan", "lanes", "reach", "used")
 PHYSICAL = ("TAPCELL*", "FILLER*", "DECAP*")
 TURNED = ("E", "W", "FE", "FW")
 SHOWN = 10                                   # failures printed per check
@@ -208,9 +208,17 @@ def output_nets(netlist, design, component):
             yield pin, net, [connection for connection in design["nets"][net] if connection != (component, pin)]
 
 
-def check(layout, design, netlist, masters, settings, places):
+def check(layout, design, netlist, masters, settings, places, used=None):
     failures = {name: [] for name in CHECKS}
     components = layout["components"]
+    taken = set()
+    if used is not None:
+        names = {plain(name): name for name in components}
+        for name in sorted(used):
+            if name not in names:
+                failures["used"].append(f"{name} is listed as used but is no cell of the layout")
+            else:
+                taken.add(names[name])
     ties = (settings["SPARE_TIE_HIGH"], settings["SPARE_TIE_LOW"])
     wanted = collections.Counter(ties)
     for entry in settings["SPARE_CELLS"].split():
@@ -227,6 +235,8 @@ def check(layout, design, netlist, masters, settings, places):
         elif plain(name).startswith("spare_"):
             failures["counts"].append(f"{plain(name)} belongs to no planned group")
     spares = {name for cells in groups.values() for name in cells}
+    for name in sorted(taken - spares):
+        failures["used"].append(f"{plain(name)} is listed as used but is no spare")
     for label in planned:
         if label not in groups:
             failures["counts"].append(f"group {label} is missing")
@@ -262,8 +272,11 @@ def check(layout, design, netlist, masters, settings, places):
         loads = set()
         for name in cells:
             if name in own_ties:
+                if name in taken:
+                    failures["used"].append(f"{plain(name)} is listed as used but is a tie cell")
                 continue
             flop = bool(chains.FLOP.match(components[name][0]))
+            tied = True
             for pin in netlist.signal_inputs(name):
                 if flop and pin == "CLK":
                     continue
@@ -273,13 +286,19 @@ def check(layout, design, netlist, masters, settings, places):
                 if net is None:
                     failures["inputs"].append(f"{plain(name)} {pin} is floating")
                 elif driver is None or driver[0] not in own_ties:
+                    tied = False
                     source = describe(driver) if driver else "nothing"
-                    failures["inputs"].append(f"{plain(name)} {pin} is on net {plain(net)} driven by {source}, "
-                                              f"not by a tie cell of group {label}")
+                    if name not in taken:
+                        failures["inputs"].append(f"{plain(name)} {pin} is on net {plain(net)} driven by {source}, "
+                                                  f"not by a tie cell of group {label}")
             for pin, _, others in output_nets(netlist, design, name):
                 if others:
+                    tied = False
                     more = f" and {len(others) - 1} more" if len(others) > 1 else ""
-                    failures["outputs"].append(f"{plain(name)} {pin} loads {describe(others[0])}{more}")
+                    if name not in taken:
+                        failures["outputs"].append(f"{plain(name)} {pin} loads {describe(others[0])}{more}")
+            if name in taken and tied:
+                failures["used"].append(f"{plain(name)} is listed as used but is still tied and unloaded")
             if flop:
                 source = netlist.clock_source(name)
                 expected = "clk_cfg" if planned[label][0] < cfg_west else "clk_core"
@@ -330,14 +349,18 @@ def check(layout, design, netlist, masters, settings, places):
             centroids[label] = tuple(sum(values) / len(points) for values in zip(*points))
     reach = float(settings["SPARE_REACH"])
     worst = {}
+    nearest = collections.defaultdict(set)
+    labels = list(centroids)
     points = list(centroids.values())
     for name, (master, location) in components.items():
         if not points or location is None or name in spares or masters[master]["class"] == "BLOCK" \
                 or any(fnmatch.fnmatchcase(master, pattern) for pattern in PHYSICAL):
             continue
         here = cell_centre(masters[master], location)
-        distance = min(map(math.dist, itertools.repeat(here, len(points)), points))
+        distances = list(map(math.dist, itertools.repeat(here, len(points)), points))
+        distance = min(distances)
         unit = re.match(r"[^.\[]*", plain(name)).group(0) if "." in plain(name) else "other"
+        nearest[unit].add(labels[distances.index(distance)])
         if unit not in worst or distance > worst[unit][0]:
             worst[unit] = (distance, plain(name))
     largest = max(worst.values(), default=None)
@@ -373,6 +396,21 @@ def check(layout, design, netlist, masters, settings, places):
         print(f"largest reach {largest[0]:.1f} um at {largest[1]} (limit {reach:g})")
         for unit in sorted(worst, key=lambda unit: (unit == "other", unit)):
             print(f"  {unit:20} {worst[unit][0]:6.1f} um  {worst[unit][1]}")
+
+    # Spares left, in the groups nearest to each unit's cells and by master
+    if used is not None:
+        gates = {label: [name for name in cells if components[name][0] not in ties] for label, cells in groups.items()}
+        print(f"\nspares used {len(taken & spares)}, left {sum(map(len, gates.values())) - len(taken & spares)}")
+        print(f"{'unit':20} {'groups':>6} {'spares':>6} {'used':>5} {'left':>5}")
+        for unit in sorted(nearest, key=lambda unit: (unit == "other", unit)):
+            cells = [name for label in nearest[unit] for name in gates[label]]
+            count = sum(name in taken for name in cells)
+            print(f"{unit:20} {len(nearest[unit]):6d} {len(cells):6d} {count:5d} {len(cells) - count:5d}")
+        print(f"\n{'master':24} {'spares':>6} {'used':>5} {'left':>5}")
+        for master in sorted({components[name][0] for cells in gates.values() for name in cells}):
+            cells = [name for cells in gates.values() for name in cells if components[name][0] == master]
+            count = sum(name in taken for name in cells)
+            print(f"{master:24} {len(cells):6d} {count:5d} {len(cells) - count:5d}")
     return failures, len(spares), largest
 
 
@@ -384,6 +422,13 @@ def main():
     parser.add_argument("--config", default="flow/config.mk", help="flow settings (default flow/config.mk)")
     parser.add_argument("--lef", action="append",
                         help="cell or macro LEF (repeatable); default: every LEF of the ASAP7 platform")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares that a metal-only change took, one a line as this script names cells, "
+                             "without the DEF's backslashes (spare_r0c01_2); '#' starts a comment. Exactly these "
+                             "may have inputs off their group's ties and loaded outputs, each must have one or "
+                             "the other, and the tie nets still reach only spare inputs of their group. The "
+                             "report then gives the spares left by unit (in the groups nearest to the unit's "
+                             "cells) and by master")
     arguments = parser.parse_args()
 
     lef_files = arguments.lef
@@ -396,6 +441,10 @@ def main():
         missing = [key for key in SETTINGS if key not in settings]
         if missing:
             raise CheckError(f"{arguments.config} does not set {' '.join(missing)}")
+        used = None
+        if arguments.used:
+            with open(arguments.used) as stream:
+                used = {plain(line.split("#")[0].strip()) for line in stream} - {""}
         masters, sites = read_shapes(lef_files)
         layout = read_layout(arguments.def_file, sites)
         if not layout["rows"]:
@@ -411,7 +460,7 @@ def main():
         except KeyError as error:
             raise CheckError(f"a net names {error}, which is no component")
         places = plan(layout["rows"], layout["regions"], settings)
-        failures, count, largest = check(layout, design, netlist, masters, settings, places)
+        failures, count, largest = check(layout, design, netlist, masters, settings, places, used)
     except (OSError, ValueError, CheckError) as error:
         print(f"cannot check: {error}", file=sys.stderr)
         return 2
@@ -424,7 +473,8 @@ def main():
     if any(failures.values()):
         return 1
     reach = f", largest reach {largest[0]:.1f} um" if largest else ""
-    print(f"PASS {len(places)} spare groups, {count} cells{reach}")
+    taken = f", {len(used)} used" if used is not None else ""
+    print(f"PASS {len(places)} spare groups, {count} cells{taken}{reach}")
     return 0
 
 

@@ -159,6 +159,18 @@ def add_net(text, line):
     return changed(text, "END NETS", f"{line}\nEND NETS")
 
 
+# The change takes the inverter of group r2c03 from its tie net and has it
+# drive u_core.nand B from n_inv
+def with_used_inverter(text):
+    text = changed(text, " ( spare_r2c03_0 A )", "")
+    text = changed(text, "( u_core.inv Y )", "( u_core.inv Y ) ( spare_r2c03_0 A )")
+    text = changed(text, " ( u_core.nand B )", "")
+    return add_net(text, "- eco_0 ( spare_r2c03_0 Y ) ( u_core.nand B ) + USE SIGNAL ;")
+
+
+ECO = with_used_inverter(GOOD)
+
+
 class CheckSparesTest(unittest.TestCase):
 
     def setUp(self):
@@ -167,17 +179,22 @@ class CheckSparesTest(unittest.TestCase):
         self.config = pathlib.Path(self.folder.name) / "config.mk"
         self.config.write_text(config_text(SETTINGS))
 
-    def run_check(self, text, name="spares.def"):
+    def run_check(self, text, name="spares.def", used=None):
         layout = pathlib.Path(self.folder.name) / name
         if name.endswith(".gz"):
             layout.write_bytes(gzip.compress(text.encode()))
         else:
             layout.write_text(text)
-        return subprocess.run([sys.executable, str(SCRIPT), str(layout), "--config", str(self.config)],
+        options = []
+        if used is not None:
+            listed = pathlib.Path(self.folder.name) / "used.txt"
+            listed.write_text("".join(f"{cell}\n" for cell in used))
+            options = ["--used", str(listed)]
+        return subprocess.run([sys.executable, str(SCRIPT), str(layout), "--config", str(self.config), *options],
                               capture_output=True, text=True)
 
-    def assert_fails(self, text, *messages):
-        result = self.run_check(text)
+    def assert_fails(self, text, *messages, used=None):
+        result = self.run_check(text, used=used)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         for message in messages:
             self.assertRegex(result.stdout, message)
@@ -267,6 +284,50 @@ class CheckSparesTest(unittest.TestCase):
     def test_cell_out_of_reach_fails(self):
         self.assert_fails(moved(GOOD, "u_core.nand", 135000),
                           r"FAIL reach: u_core\.nand is 84\.0 um from the nearest spare group, more than 30")
+
+    # Used spares
+    def test_used_spare_off_the_list_fails(self):
+        self.assert_fails(ECO, r"FAIL inputs: spare_r2c03_0 A is on net n_inv driven by u_core\.inv Y",
+                          r"FAIL outputs: spare_r2c03_0 Y loads u_core\.nand B", used=[])
+
+    def test_unlisted_spare_driven_by_logic_fails(self):
+        text = changed(ECO, " ( spare_r0c01_2 A )", "")
+        text = changed(text, "( u_core.inv Y )", "( u_core.inv Y ) ( spare_r0c01_2 A )")
+        result = self.run_check(text, used=["spare_r2c03_0"])
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL inputs: spare_r0c01_2 A is on net n_inv driven by u_core.inv Y", result.stdout)
+        self.assertNotRegex(result.stdout, r"FAIL .*spare_r2c03_0")
+
+    def test_listed_unused_spare_fails(self):
+        self.assert_fails(ECO, r"FAIL used: spare_r1c03_1 is listed as used but is still tied and unloaded",
+                          used=["spare_r2c03_0", "spare_r1c03_1"])
+
+    def test_listed_tie_or_other_cell_fails(self):
+        self.assert_fails(ECO, r"FAIL used: spare_r2c03_tie_low is listed as used but is a tie cell",
+                          r"FAIL used: u_core\.inv is listed as used but is no spare",
+                          r"FAIL used: spare_r9c09_0 is listed as used but is no cell of the layout",
+                          used=["spare_r2c03_0", "spare_r2c03_tie_low", "u_core.inv", "spare_r9c09_0"])
+
+    # u_core's cells lie nearest to groups r0c01, r0c02, lane1 and r2c03, with
+    # four gates and a flop in each
+    def test_used_spares_listed_pass(self):
+        result = self.run_check(ECO, used=["# release 1.2.1", "spare_r2c03_0"])
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("spares used 1, left 63", result.stdout)
+        self.assertRegex(result.stdout, r"(?m)^u_core +4 +16 +1 +15$")
+        self.assertRegex(result.stdout, r"(?m)^INVx2_ASAP7_75t_L +32 +1 +31$")
+        self.assertRegex(result.stdout, r"(?m)^NAND2x2_ASAP7_75t_L +16 +0 +16$")
+        self.assertRegex(result.stdout, r"(?m)^total +96 ")
+        self.assertIn("PASS 16 spare groups, 96 cells, 1 used, largest reach", result.stdout)
+
+    def test_missing_used_list_cannot_pass(self):
+        layout = pathlib.Path(self.folder.name) / "spares.def"
+        layout.write_text(ECO)
+        result = subprocess.run([sys.executable, str(SCRIPT), str(layout), "--config", str(self.config),
+                                 "--used", str(pathlib.Path(self.folder.name) / "none.txt")],
+                                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
+        self.assertIn("none.txt", result.stderr)
 
     def test_missing_layout_cannot_pass(self):
         result = subprocess.run([sys.executable, str(SCRIPT), str(pathlib.Path(self.folder.name) / "none.def"),
