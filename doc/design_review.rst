@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting).
 
 .. list-table::
    :header-rows: 1
@@ -467,3 +467,53 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - Said where a change is asked for.
      - doc/integration.rst (Metal-only changes)
      - listed
+   * - E1
+     - Routing the patched layout again moves wires of nets that the
+       change does not touch, so release 1.2's timing, hold margin and
+       crossings no longer stand for them.
+     - high
+     - Only the changed nets are routed, in a scratch session read from
+       the DEF with every other net held as special wiring, and are
+       spliced into the patched DEF. The untouched nets are compared with
+       1.2's, and both corners are timed on sign-off's parasitics.
+     - the [frozen] check of the ECO's sign-off with only the changed
+       layers listed, scripts/compare_layers.py (make eco-checks), hold at
+       FF of at least +8 ps in the ECO's sign-off
+     - open
+   * - E2
+     - A select between 128 and 0 in the sampler's offsets, made as a 2:1
+       mux on bits 14:7 of both axes, takes 16 AO22 muxes and a select of
+       16 loads. Each group holds one AO22, so the groups near the sampler
+       cannot take it.
+     - high
+     - In the netlist the 128 enters each axis at one net, the borrow out
+       of bit 7, so an AND2 and an XNOR2 per axis do it, 4 gates in all.
+       Every gate of the change is assigned to a named group and its
+       detour is timed before the patch.
+     - the ECO record's table of gates by group, detour and slack
+       (runs/feature_origin.rst), and the ECO's sign-off
+     - open
+   * - E3
+     - The new bit crosses from clk_cfg to clk_core with logic on the
+       crossing, and a hold miss there cannot be mended in metal, since a
+       hold buffer is a new cell.
+     - medium
+     - Three flops: the clk_cfg bit, a plain clk_core copy, and a
+       pass-gated register with its reset, which the sampler reads. The
+       crossing pair is taken from groups far enough apart that the wire
+       between them adds hold delay.
+     - sign-off's crossings and hold at FF on the ECO layout, and the
+       record's report of the crossing at every corner
+       (runs/feature_origin.rst)
+     - open
+   * - E4
+     - make spares-check fails on the patched layout, because every spare
+       taken now has driven inputs and a loaded output, and a blanket
+       exemption would hide a repair that took a spare.
+     - medium
+     - The patch writes the list of spares that it takes.
+       scripts/check_spares.py --used exempts exactly those, fails on any
+       other change to a spare and reports the spares left in each unit.
+     - make eco-checks, and tests/test_check_spares.py (a used spare left
+       off the list, an unlisted spare driven)
+     - open

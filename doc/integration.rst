@@ -480,10 +480,38 @@ that no test inside the block can show, and the SoC must keep them:
   drains roi\_ data stops both sides. When a pass ends with a field, a map
   and a list all waiting, the block takes the field's first beat and counts
   it before it takes any beat of the map or the list.
-- R20. Feature position (x, y) is the centre of its 32 x 32 pel cell, at pel
-  (32x + 16, 32y + 16), as doc/interface.rst states for the feature map. The
-  network on the NPU must be trained with the same half-position offset,
-  and this must be confirmed at integration.
+- R20. The NPU's network decides where feature position (x, y) sits in its
+  32 x 32 pel cell, and the NPU's software picks the same convention with
+  FEATURE_ORIGIN (Feature origin setting). A release 1.2 part (ID version
+  1) has the centre only, at pel (32x + 16, 32y + 16), so a network trained
+  with positions at the corner, at pel (32x, 32y), needs release 1.2.1. The
+  convention must be confirmed at integration.
+
+Feature origin setting
+----------------------
+
+Release 1.2.1 adds FEATURE_ORIGIN, bit 5 of INTRA_THRESHOLD (0x08), so that
+one part serves a network trained with either convention. The change is
+made in the metal layers of release 1.2's layout (Metal-only changes).
+doc/interface.rst (Registers and Feature map) specifies it.
+
+- Software tells the parts apart by the version field of ID (bits 15:8).
+  Release 1.2.1 reads 2. Release 1.2 reads 1, has the centre only, and
+  keeps bit 5 of INTRA_THRESHOLD at zero.
+- At 0 feature position (x, y) is the centre of its cell, at pel
+  (32x + 16, 32y + 16), as in release 1.2. At 1 it is the cell's corner, at
+  pel (32x, 32y).
+- The bit shares byte 0 with the threshold, so a write with cfg_wstrb[0]
+  set writes both. Software that changes the bit writes the threshold with
+  it.
+- A pass uses the value that stood when the pass began, so no pass mixes
+  the two conventions. A write takes effect at the first pass that begins
+  two clk_core edges or more after it, and a write during a pass at the
+  next pass. INTERVAL and INTRA_THRESHOLD still take effect at a field
+  end.
+- Reset gives 0, the centre. Software that needs the corner writes the bit
+  again after every reset of the block, before the first pass, which waits
+  for a keyframe field with its map and list.
 
 Lane slice placement
 --------------------

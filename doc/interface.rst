@@ -218,10 +218,13 @@ Feature map (``feat_``)
   raster order (position p at x = p mod 60, y = p div 60), with feat_tlast
   on beat 4,079. The first beat of a position holds channels 0 to 15 and
   the second channels 16 to 31, channel c of the beat in bits 8c+7:8c as a
-  signed INT8. Position (x, y) is the centre of its 32 x 32 pel cell, at
-  pel (32x + 16, 32y + 16), so ROI align subtracts half a position from
-  pel / 32 before it interpolates (specification, section ROI align). The
-  network on the NPU must be trained with the same half-position offset.
+  signed INT8. FEATURE_ORIGIN (Registers) says where position (x, y) sits
+  in its 32 x 32 pel cell. At 0, the reset value, it is the centre of the
+  cell, at pel (32x + 16, 32y + 16), so ROI align subtracts half a position
+  from pel / 32 before it interpolates. At 1 it is the cell's corner, at
+  pel (32x, 32y), and ROI align interpolates at pel / 32 (specification,
+  section ROI align). The network on the NPU decides which convention
+  holds, and its software sets the bit to match.
 
 ROI output (``roi_``)
   Each track of a pass gives one header beat and then 49 bins of two beats
@@ -278,8 +281,9 @@ answers SLVERR, reads zero and ignores the write.
    * - 0x00
      - ID
      - RO
-     - 0x4B52_01nn
-     - 31:16 0x4B52, 15:8 version 1, 7:0 LANES (nn)
+     - 0x4B52_02nn
+     - 31:16 0x4B52, 15:8 version 2, 7:0 LANES (nn). Release 1.2 reads
+       version 1 and has no FEATURE_ORIGIN
    * - 0x04
      - INTERVAL
      - RW
@@ -291,7 +295,9 @@ answers SLVERR, reads zero and ignores the write.
      - RW
      - 8
      - 4:0 samples out of 16 with intra content that trigger a request.
-       0 turns the trigger off
+       0 turns the trigger off.
+       5 FEATURE_ORIGIN, reset 0. 0 places a feature position at the
+       centre of its cell and 1 at its corner (Feature map)
    * - 0x0C
      - STATUS
      - RO
@@ -325,13 +331,24 @@ answers SLVERR, reads zero and ignores the write.
      - 0
      - 15:0 inference requests since reset, wrapping
 
-INTERVAL and INTRA_THRESHOLD read back the value written. Every setting
-reaches clk_core through a register of its own, one clk_core edge after the
-write. The scheduler takes a copy of INTERVAL and INTRA_THRESHOLD at the end
-of every field (after the last write of the field into the displacement
-store), and only that copy is used. A write therefore takes effect at the
-first field end after its response, whether or not a pass is running at the
-time of the write.
+INTERVAL and INTRA_THRESHOLD read back the value written, FEATURE_ORIGIN
+included at bit 5. FEATURE_ORIGIN shares byte 0 with the threshold, so a
+write with cfg_wstrb[0] set writes both. Every setting reaches clk_core
+through a register of its own, one clk_core edge after the write. The
+scheduler takes a copy of INTERVAL and INTRA_THRESHOLD at the end of every
+field (after the last write of the field into the displacement store), and
+only that copy is used. A write therefore takes effect at the first field
+end after its response, whether or not a pass is running at the time of the
+write.
+
+FEATURE_ORIGIN takes effect at a pass instead. A second clk_core register
+loads from its clk_core copy on every clk_core edge while no pass is
+running and holds its value during a pass, and the sampler reads only that
+register. A pass uses the value that the register held when the pass began,
+so one pass never mixes the two conventions. A write reaches the clk_core
+copy one clk_core edge after the edge that makes it, and takes effect at the
+first pass that begins on the second clk_core edge after that edge or later.
+A write during a pass therefore takes effect at the next pass.
 
 STATUS, ERROR, CAUSE, FIELDS, PASSES and REQUESTS are clk_core registers read
 as levels. Each is taken by a clk_cfg register on every clk_cfg edge, and a
@@ -388,7 +405,8 @@ Requests that meet
        counted.
    * - register write during a pass
      - Taken and answered at once. INTERVAL and INTRA_THRESHOLD take effect
-       at the next field end, which comes after the pass.
+       at the next field end, which comes after the pass. FEATURE_ORIGIN
+       takes effect at the next pass.
    * - roi_tready low
      - The output buffer holds 64 words (one a bin or header). The sampler
        claims a word for each header and bin, and makes a feature read only

@@ -141,10 +141,20 @@ Local displacement. The point reads the displacement word of macroblock
 ``(y >> 8) * 120 + (x >> 8)`` and moves back by it to the keyframe:
 ``xs = x - 4 * dx`` and ``ys = y - 4 * dy``.
 
-Feature position, in 1/256 of a feature cell, centred on the cells:
-``fx = (xs - 256) >> 1`` and ``fy = (ys - 256) >> 1``, shifts being
-arithmetic (floor). Then x0 and ax follow from fx as below, and y0 and ay
-from fy likewise, with 8448 (33 * 256) and 32 in place of 15104 and 58.
+Feature position, in 1/256 of a feature cell. FEATURE_ORIGIN
+(doc/interface.rst, Registers) says where feature (x, y) sits in its
+32 x 32 pel cell, and a pass uses the value that held when it began.
+
+- Centre (0, the reset value and release 1.2's only convention). Feature
+  (x, y) lies at pel (32x + 16, 32y + 16), and
+  ``fx = (xs - 256) >> 1``, ``fy = (ys - 256) >> 1``.
+- Corner (1). Feature (x, y) lies at pel (32x, 32y), and
+  ``fx = xs >> 1``, ``fy = ys >> 1``.
+
+Shifts are arithmetic (floor). The two conventions differ only in the half
+position (256 in 1/16 pel) taken off before the shift. Then x0 and ax
+follow from fx as below, and y0 and ay from fy likewise, with 8448
+(33 * 256) and 32 in place of 15104 and 58.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +173,11 @@ from fy likewise, with 8448 (33 * 256) and 32 in place of 15104 and 58.
      - ``fx & 255``
 
 So x0 is in 0..58 and y0 in 0..32, the fractions are u1.8 (0 to 256) and the
-four neighbours always lie in four different banks.
+four neighbours always lie in four different banks. The same clamps serve
+both conventions. Where xs and ys lie in the frame, a corner position
+(fx / 256) runs from 0 to just under 60 and fy / 256 to just under 34.
+The clamps at 59 and 33 take the part beyond the last feature, as they do
+for a centre position.
 
 Corner weights, u1.8, rounded half up:
 
@@ -714,6 +728,108 @@ magnitude bit. ASAP7 has no mux cell, so the AO22 with an inverter serves.
   stay as they are, and so does every cell, fill cell and tap. A change
   takes a spare's input off its tie net and onto the new logic, and its
   output to the new loads.
+
+Metal-only change: feature origin (release 1.2.1)
+--------------------------------------------------
+
+Release 1.2.1 adds FEATURE_ORIGIN (doc/interface.rst, Registers) to
+release 1.2's routed layout in the signal metals alone, with release 1.2's
+spare cells. The RTL change is the change set eco/feature_origin.patch and
+the bench change eco/bench.patch. Both are applied to a copy, and rtl/ and
+tb/ stay release 1.2's, so that make still rebuilds 1.2's layout.
+
+We put the setting in bit 5 of INTRA_THRESHOLD rather than in a new word at
+0x24, because it takes fewer spare gates. The word's write enable and its
+write-data bit 5 already exist as nets. A new word would take its own
+address decode, and two compares to move the SLVERR bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - Spares taken
+     - Function
+   * - r4c00
+     - west column, beside cfg_regs
+     - SDFHx1, INVx2, AO22x2, 2 AND2x2, NOR2x2, 2 OR2x2
+     - the clk_cfg register with its write and reset, its read-back on
+       read-data bit 5, and the ID version on bits 8 and 9
+   * - r4c02
+     - north row, east of r4c00
+     - SDFHx1, INVx2
+     - the plain clk_core copy
+   * - r4c03
+     - north row, beside the scheduler's pass_active
+     - SDFHx1, INVx2, AO22x2, AND2x2, BUFx4
+     - the pass-gated register with its hold and reset, and the select to
+       both offsets
+   * - r3c04
+     - below the sampler's x offset
+     - AND2x2, XNOR2x2
+     - borrow and bit 7 of wait_x_offset
+   * - r4c04
+     - above the sampler's y offset
+     - AND2x2, XNOR2x2
+     - borrow and bit 7 of wait_y_offset
+   * - all
+     - 5 groups
+     - 19 cells
+     -
+
+- Register. The clk_cfg flop loads through an AO22 that keeps its value
+  unless word 0x08 is written with byte strobe 0, and an AND2 clears it on
+  cfg_regs' reset stage. An inverter turns the flop's QN into the true
+  value. A NOR2 and an OR2 put it on read-data bit 5 when word 0x08 is
+  read. On a read of ID an AND2 clears read-data bit 8 and an OR2 sets bit
+  9, which turns version 1 into version 2.
+- Crossing. The clk_cfg bit reaches clk_core through a plain spare flop,
+  with no logic ahead of it but the inverter of the crossing, as on
+  INTERVAL's and INTRA_THRESHOLD's copies. A hold buffer would be a new
+  cell, so the pair is taken from groups far enough apart that the wire
+  between them adds hold delay.
+- Pass gating. A third flop, beside pass_active, loads from the copy
+  through an AO22 on every clk_core edge while pass_active is low and holds
+  during a pass. An AND2 clears it on the scheduler's reset stage, and a
+  BUFx4 drives the select from it to the offset gates in r3c04 and r4c04.
+  The sampler reads only this register, so one pass never mixes the two
+  conventions, and a write during a pass takes effect at the next pass.
+  INTERVAL and INTRA_THRESHOLD keep taking effect at a field end.
+- Offsets. In release 1.2's netlist synthesis folded the constant 128 (the
+  half position in the sampler's 1/8-pel units) into a decrement of bits
+  14:7 of wait_x_offset and wait_y_offset. Request bit 7 enters that
+  decrement as its flop's QN, and bits 8 to 14 see it only as the borrow.
+  Gating it with the select removes the borrow. On each axis an AND2 drives
+  the borrow into bit 8 and up, and an XNOR2 gives bit 7, so the change
+  takes 4 gates. A 2:1 mux on each of bits 14:7 would have taken 16 muxes
+  and put 16 loads on the select.
+- Clocks and scan. The three flops are spares on ungated leaves of their
+  clocks, so no clock wiring changes. They stay out of the scan chains,
+  because a chain change in metal would move every later flop of the chain
+  in the shift order of every pattern. The test coverage that this costs is
+  given in the run record runs/feature_origin.rst.
+
+The flow works on 1.2's final DEF as make rebuilds it.
+
+- eco/patch.py connects the spares, takes their inputs off the tie nets,
+  and writes the list of changed nets and the list of spares taken.
+- Only the changed nets are routed, in a scratch session read from the
+  patched DEF in which every other net is held as special wiring. Their
+  new wires are spliced into the patched DEF (scripts/splice_nets.py).
+- The untouched wiring is compared with 1.2's layer by layer
+  (scripts/compare_layers.py, in make eco-checks).
+- The patched layout is extracted on sign-off's engine and timed at both
+  corners, as 1.2's is.
+- scripts/check_spares.py --used exempts exactly the spares on the
+  patch's list, holds every other spare to the plan and reports the spares
+  left in each unit (make eco-checks).
+- The change has its own sign-off configuration,
+  signoff/kingklip_roi_eco.toml, with the same locked limits. Its
+  [frozen] table starts at 1.2's final layout as make rebuilds it and
+  keeps the base layers, pins, outline, ports and clock tree, and its
+  goals allow no cell to be added, removed, moved or resized.
+
+The change's figures are given in the run record runs/feature_origin.rst.
 
 Budgets
 -------
