@@ -48,17 +48,17 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=requests +seed=2",
-      "+test=tracks +seed=3",
-      "+test=edges +seed=4",
-      "+test=framing +seed=5",
-      "+test=reset_roi +seed=6",
+      "+test=eco_requests +seed=2",
+      "+test=eco_tracks +seed=3",
+      "+test=eco_edges +seed=4",
+      "+test=eco_framing +seed=5",
+      "+test=eco_reset_roi +seed=6",
       "+test=errors +seed=7",
-      "+test=config +seed=8",
-      "+test=random_start +seed=9",
-      "+test=stress +seed=10",
-      "+test=stress +seed=11",
-      "+test=reload +seed=12"
+      "+test=eco_config +seed=8",
+      "+test=eco_random_start +seed=9",
+      "+test=eco_stress +seed=10",
+      "+test=eco_stress +seed=11",
+      "+test=eco_reload +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -64,9 +64,10 @@ def lower_median(values):
     return sorted(values)[7]
 
 
-def feature_coordinate(position, last_cell):
+def feature_coordinate(position, last_cell, corner=False):
     # position in 1/16 pel after the local displacement, result in cells and u1.8
-    fraction_position = (position - 256) >> 1
+    half = 0 if corner else 256
+    fraction_position = (position - half) >> 1
     if fraction_position < 0:
         return 0, 0
     if fraction_position >= (last_cell + 1) * 256:
@@ -161,8 +162,10 @@ class Track:
 
 
 class KingklipRoi:
-    def __init__(self, lanes=16):
+    # version 1 is release 1.2, version 2 adds FEATURE_ORIGIN (release 1.2.1)
+    def __init__(self, lanes=16, version=1):
         self.lanes = lanes
+        self.version = version
         self.dx = np.zeros(BLOCKS, dtype=np.int64)
         self.dy = np.zeros(BLOCKS, dtype=np.int64)
         self.intra = np.zeros(BLOCKS, dtype=np.int64)
@@ -180,6 +183,8 @@ class KingklipRoi:
         self.intra_threshold = 8
         self.interval_copy = 30
         self.threshold_copy = 8
+        self.feature_origin = 0
+        self.origin_copy = 0
         self.keyframe_seen = False
         self.outstanding = False
         self.maps_pending = 0
@@ -331,6 +336,8 @@ class KingklipRoi:
 
     # PASS
     def _run_pass(self):
+        # a write during the pass acts from the next pass
+        self.origin_copy = self.feature_origin
         for index in range(self.track_count):
             track = self.tracks[index]
             share = self._propagate(track)
@@ -379,13 +386,14 @@ class KingklipRoi:
         block = (y >> 8) * BLOCK_COLUMNS + (x >> 8)
         xs = x - 4 * int(self.dx[block])
         ys = y - 4 * int(self.dy[block])
-        x0, ax = feature_coordinate(xs, MAP_COLUMNS - 2)
-        y0, ay = feature_coordinate(ys, MAP_ROWS - 2)
+        corner = bool(self.origin_copy)
+        x0, ax = feature_coordinate(xs, MAP_COLUMNS - 2, corner)
+        y0, ay = feature_coordinate(ys, MAP_ROWS - 2, corner)
 
         # coverage
         self.coverage[f"parity x{x0 & 1} y{y0 & 1}"] += 1
         for position, cell, fraction, name in ((xs, x0, ax, "x"), (ys, y0, ay, "y")):
-            if position < 256:
+            if position < (0 if corner else 256):
                 self.coverage[f"{name} below the map"] += 1
             elif fraction == 256:
                 self.coverage[f"{name} beyond the map"] += 1
@@ -433,11 +441,17 @@ class KingklipRoi:
         if word == REG_INTERVAL >> 2:
             self.interval = merge_bytes(self.interval, data, strobe) & 0xFFFF
         elif word == REG_INTRA_THRESHOLD >> 2:
-            self.intra_threshold = merge_bytes(self.intra_threshold, data, strobe) & 0x1F
+            value = merge_bytes(self.threshold_word(), data, strobe)
+            self.intra_threshold = value & 0x1F
+            if self.version >= 2:
+                self.feature_origin = (value >> 5) & 1
         elif word == REG_ERROR >> 2 and strobe & 1:
             self.errors &= ~(data & 0x7F)
             self.unknown_errors &= ~(data & 0x7F)
         return OKAY
+
+    def threshold_word(self):
+        return self.intra_threshold | (self.feature_origin << 5)
 
     def status(self, pass_running=False):
         return int(self.keyframe_seen) | (int(pass_running) << 1) | (int(self.outstanding) << 2) \
@@ -450,11 +464,11 @@ class KingklipRoi:
         if word > REG_REQUESTS >> 2:
             return 0, mask, SLVERR
         if word == REG_ID >> 2:
-            data = 0x4B520100 | self.lanes
+            data = 0x4B520000 | (self.version << 8) | self.lanes
         elif word == REG_INTERVAL >> 2:
             data = self.interval
         elif word == REG_INTRA_THRESHOLD >> 2:
-            data = self.intra_threshold
+            data = self.threshold_word()
         elif word == REG_STATUS >> 2:
             data = self.status(pass_running)
         elif word == REG_ERROR >> 2:

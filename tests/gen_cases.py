@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import functools
 import pathlib
 import shutil
 import sys
+from collections import Counter
 
 import numpy as np
 
@@ -126,10 +128,11 @@ class Case:
     lanes = 16
     folder = CASES
 
-    def __init__(self, name, seed):
-        self.name = name
+    def __init__(self, name, seed, version=1, tail=()):
+        self.name = name if version == 1 else f"eco_{name}"
         self.rng = np.random.default_rng(seed)
-        self.model = KingklipRoi(self.lanes)
+        self.model = KingklipRoi(self.lanes, version)
+        self.tail = tail
         self.commands = []
         self.tables = {"mv": [], "feat": [], "det": []}
         self.reused = {}
@@ -317,6 +320,9 @@ class Case:
 
     def finish(self):
         self.check_requests()
+        for step in self.tail:
+            step(self)
+            self.check_requests()
         self.command(OP_END)
 
     def write_files(self):
@@ -349,8 +355,8 @@ class Case:
 
 # RUNS
 
-def workload():
-    case = Case("workload", 101)
+def workload(**options):
+    case = Case("workload", 101, **options)
     case.reset()
     case.roi_mode(ROI_HIGH)
     case.field(motion_words(*smooth_motion(case.rng, 40)), key=True)
@@ -368,9 +374,9 @@ def workload():
     return case
 
 
-def requests():
+def requests(**options):
     """Keyframe epochs, pending loads and the request rules."""
-    case = Case("requests", 202)
+    case = Case("requests", 202, **options)
     rng = case.rng
     case.all_gaps(20, 20, 20)
     case.reset()
@@ -475,9 +481,9 @@ def requests():
     return case
 
 
-def tracks():
+def tracks(**options):
     """Track count: short list after long, empty list after full, no tracks after reset."""
-    case = Case("tracks", 303)
+    case = Case("tracks", 303, **options)
     rng = case.rng
     case.all_gaps(10, 30, 10)
     case.reset()
@@ -578,9 +584,9 @@ def saturating_boxes(rng, features, count):
     return found
 
 
-def edges():
+def edges(**options):
     """Boxes at and beyond the frame, samples pushed off the map, saturation of the displacement store."""
-    case = Case("edges", 404)
+    case = Case("edges", 404, **options)
     rng = case.rng
     case.all_gaps(10, 20, 10)
     case.reset()
@@ -646,9 +652,9 @@ def edges():
     return case
 
 
-def framing():
+def framing(**options):
     """Early and late tlast on every input, tuser off the first beat, resets in mid-transfer."""
-    case = Case("framing", 505)
+    case = Case("framing", 505, **options)
     rng = case.rng
     case.all_gaps(15, 15, 15)
     case.reset()
@@ -748,9 +754,9 @@ def framing():
     return case
 
 
-def reset_roi():
+def reset_roi(**options):
     """Resets with roi_tready low and in the middle of an ROI packet."""
-    case = Case("reset_roi", 606)
+    case = Case("reset_roi", 606, **options)
     rng = case.rng
     case.all_gaps(10, 30, 10)
     case.reset()
@@ -847,9 +853,9 @@ def reset_roi():
     return case
 
 
-def errors():
+def errors(**options):
     """Error events in both clk_core phases of clk_cfg, read back and cleared."""
-    case = Case("errors", 707)
+    case = Case("errors", 707, **options)
     rng = case.rng
     case.reset()
     case.write(REG_INTERVAL, 0)
@@ -896,9 +902,9 @@ def errors():
     return case
 
 
-def config():
+def config(**options):
     """AXI4-Lite accesses, settings written during a pass, resets across a register transfer."""
-    case = Case("config", 808)
+    case = Case("config", 808, **options)
     rng = case.rng
     case.all_gaps(0, 0, 40)
     case.reset()
@@ -1024,9 +1030,9 @@ def config():
     return case
 
 
-def random_start():
+def random_start(**options):
     """Random inputs before the first reset, minimum-length resets in mid-traffic."""
-    case = Case("random_start", 909)
+    case = Case("random_start", 909, **options)
     rng = case.rng
     case.command(OP_RANDOM, 200, note="random inputs")
     case.all_gaps(30, 30, 30)
@@ -1072,9 +1078,9 @@ def random_start():
     return case
 
 
-def stress():
+def stress(**options):
     """Several epochs with random gaps and back-pressure on every stream."""
-    case = Case("stress", 1010)
+    case = Case("stress", 1010, **options)
     rng = case.rng
     case.all_gaps(35, 45, 35)
     case.reset()
@@ -1124,9 +1130,9 @@ def spot_boxes(rng, count):
     return found
 
 
-def reload():
+def reload(**options):
     """Passes on a new map that begin on the feature words that the pass before it read last."""
-    case = Case("reload", 1212)
+    case = Case("reload", 1212, **options)
     rng = case.rng
     case.all_gaps(10, 20, 10)
     case.reset()
@@ -1158,9 +1164,220 @@ def reload():
     return case
 
 
+# RELEASE 1.2.1
+
+def origin_registers(case):
+    """FEATURE_ORIGIN beside the threshold: reset value, read-back, strobes, resets after a write."""
+    rng = case.rng
+    case.reset()
+    case.read(REG_INTRA_THRESHOLD)
+    case.write(REG_ID, 0xFFFFFFFF)
+    case.read(REG_ID)
+
+    # bit 5 alone and with every other bit, then strobes that leave byte 0
+    for data in (0x20, 0xFFFFFFDF, 0xFFFFFFFF, 0x3F):
+        case.write(REG_INTRA_THRESHOLD, data, order=int(rng.integers(0, 3)))
+        case.read(REG_INTRA_THRESHOLD)
+    for strobe in (0x2, 0x4, 0x8, 0xE, 0x0):
+        case.write(REG_INTRA_THRESHOLD, 0, strobe, order=strobe % 3)
+        case.read(REG_INTRA_THRESHOLD)
+    case.write(REG_INTRA_THRESHOLD, 0xFFFFFF0C, 0x1)
+    case.read(REG_INTRA_THRESHOLD)
+    case.write(0x0A, 0x2B)
+    case.read(0x0B)
+    case.read_write(REG_INTRA_THRESHOLD, 0x06)
+    case.read(REG_INTRA_THRESHOLD)
+
+    # writes to the neighbouring words leave the origin as it is
+    for origin, data in ((1, 0xFFFFFFDF), (0, 0x20)):
+        case.write(REG_INTRA_THRESHOLD, 0x06 | origin << 5)
+        for address in (REG_INTERVAL, REG_STATUS, REG_ERROR):
+            case.write(address, data)
+            case.read(REG_INTRA_THRESHOLD)
+    case.read(REG_INTERVAL)
+
+    # a reset in each cycle after a write of the origin
+    for delay in range(8):
+        case.command(OP_CFG_WRITE, REG_INTRA_THRESHOLD | (0x1 << 8) | (1 << 16), 0x3F, note="origin set before a reset")
+        case.command(OP_CFG_TAKEN)
+        case.wait(delay)
+        case.reset()
+        case.command(OP_CFG_SYNC)
+        case.read(REG_INTRA_THRESHOLD)
+
+    # the threshold beside the origin still triggers, and the passes sample at either origin
+    case.write(REG_INTERVAL, 0)
+    features = random_map(rng)
+    boxes = [(16, 2, 220, 30, 1, 1), (300, 4, 500, 28, 2, 2), (900, 0, 1000, 31, 3, 3)]
+    vx, vy, intra = random_motion(rng, 30)
+    intra[:240] = rng.random(240) < 0.5
+    for word in (0x24, 0x20, 0x04):
+        case.write(REG_INTRA_THRESHOLD, word)
+        case.short_field(key=True)
+        case.loads(features, boxes)
+        pulses = case.model.pulses
+        assert case.field(motion_words(vx, vy, intra), length=240)
+        assert (case.model.pulses > pulses) == (word & 0x1F != 0)
+        case.check_requests()
+        case.read(REG_CAUSE)
+    case.read_all()
+
+
+def origin_boxes():
+    """Boxes about the points where the clamps act with the origin at the cell corner."""
+    boxes = [(0, 0, 0, 0), (1888, 1056, 1888, 1056), (1887, 1055, 1888, 1056), (1896, 1064, 1919, 1087),
+             (1880, 500, 1919, 520), (900, 1050, 960, 1087), (0, 300, 20, 340), (600, 0, 640, 20), (8, 8, 24, 24),
+             (1904, 0, 1919, 15), (0, 1072, 15, 1087)]
+    return [(x0, y0, x1, y1, 0x40 + n, 0x900 + n) for n, (x0, y0, x1, y1) in enumerate(boxes)]
+
+
+def origin_edges(case):
+    """Whole passes with the origin at the cell corner, on boxes at and beyond every map edge."""
+    rng = case.rng
+    features = random_map(rng)
+    case.write(REG_INTRA_THRESHOLD, 0x20)
+    case.short_field(key=True)
+    case.loads(features, edge_boxes() + origin_boxes())
+
+    # still: the clamps at 59 and 33 act from pel 1888 and 1056
+    before = Counter(case.model.coverage)
+    assert case.short_field()
+    reached = case.model.coverage - before
+    assert reached["x beyond the map"] and reached["y beyond the map"]
+
+    # large motion towards every edge, then everywhere, pushes samples below 0 as well
+    vx, vy, intra = random_motion(rng, 1500)
+    columns = np.arange(BLOCKS) % BLOCK_COLUMNS
+    rows = np.arange(BLOCKS) // BLOCK_COLUMNS
+    vx[columns < 4] = 16383
+    vx[columns > 115] = -16384
+    vy[rows < 3] = 16383
+    vy[rows > 64] = -16384
+    assert case.field(motion_words(vx, vy, intra))
+    assert case.field(motion_words(*random_motion(rng, 4000)))
+    reached = case.model.coverage - before
+    assert all(reached[f"{axis} {side} the map"] for axis in "xy" for side in ("below", "beyond"))
+    case.check_requests()
+
+    # the same displacements at the cell centre
+    case.write(REG_INTRA_THRESHOLD, 0x00)
+    assert case.short_field()
+    case.read_all()
+
+
+def origin_writes_in_pass(case):
+    """Origin writes during passes under back-pressure, with and without the next field waiting."""
+    rng = case.rng
+    boxes = random_boxes(rng, 8, small=True)
+    case.short_field(key=True)
+    case.loads(random_map(rng), boxes)
+
+    # every field repeats one set of vectors, which the motion table holds once
+    words = motion_words(*smooth_motion(rng, 400))
+    assert case.field(words, wait_pass=False)
+    for number in range(4):
+        start = len(case.model.roi) - 99 * len(boxes)
+        case.command(OP_ROI_WAIT, start + 99 * (1 + number))
+        case.read(REG_STATUS, pass_running=True, mask=0x2)
+        waiting = number % 2 == 1
+        if waiting:
+            entries = case.motion_entries(words)
+            case.send(MOTION, entries, note="field held by the pass")
+            case.wait(50)
+            case.command(OP_EXPECT_TAKEN, MOTION, 0)
+        case.write(REG_INTRA_THRESHOLD, case.model.threshold_word() ^ 0x20)
+        case.read(REG_INTRA_THRESHOLD)
+        case.read(REG_STATUS, pass_running=True, mask=0x2)
+        if waiting:
+            case.wait_sent(MOTION)
+            assert case.model.motion_field([(data, user) for user, _, data in entries])
+            case.wait(SETTLE)
+        else:
+            assert case.field(words, wait_pass=False)
+    case.roi_wait()
+    case.read_all()
+
+
+def origin_late_writes(case):
+    """Origin writes in the last cycles of a pass and just after it, a cycle apart."""
+    rng = case.rng
+    case.all_gaps(0, 0, 0)
+    case.roi_mode(ROI_HIGH)
+    case.short_field(key=True)
+    case.loads(random_map(rng), random_boxes(rng, 2))
+    for beats_left in (16, 12, 8, 6, 4, 3, 2, 1):
+        for delay in range(4):
+            assert case.short_field(wait_pass=False, settle=0)
+            case.command(OP_ROI_WAIT, len(case.model.roi) - beats_left)
+            case.wait(delay)
+            case.write(REG_INTRA_THRESHOLD, case.model.threshold_word() ^ 0x20)
+    case.roi_wait()
+
+    # with the next field waiting, so that the next pass starts as soon as this one ends
+    assert case.short_field(wait_pass=False, settle=0)
+    for beats_left in (20, 16, 12, 8, 6):
+        for delay in range(4):
+            entries = case.motion_entries(motion_words(*still_motion()), length=1)
+            case.send(MOTION, entries, note="field held by the pass")
+            case.command(OP_ROI_WAIT, len(case.model.roi) - beats_left)
+            case.wait(delay)
+            case.write(REG_INTRA_THRESHOLD, case.model.threshold_word() ^ 0x20)
+            case.command(OP_EXPECT_TAKEN, MOTION, 0)
+            case.wait_sent(MOTION)
+            assert case.model.motion_field([(data, user) for user, _, data in entries])
+    case.roi_wait()
+    case.read_all()
+
+
+def origin_reset(case):
+    """Resets with the origin at the cell corner, after which the block samples at the cell centre."""
+    rng = case.rng
+    features = random_map(rng)
+    boxes = random_boxes(rng, 4)
+    case.write(REG_INTRA_THRESHOLD, 0x20)
+    case.short_field(key=True)
+    case.loads(features, boxes)
+    assert case.field(motion_words(*random_motion(rng, 100)))
+
+    # in the middle of a pass at the corner
+    start = len(case.model.roi)
+    case.command(OP_ROI_PAUSE_AT, start + 150)
+    assert case.field(motion_words(*random_motion(rng, 100)), wait_pass=False)
+    end = len(case.model.roi)
+    case.command(OP_ROI_WAIT, start + 150)
+    case.wait(200)
+    case.reset()
+    case.command(OP_ROI_SKIP, end)
+    case.roi_mode(ROI_RANDOM)
+    case.read(REG_INTRA_THRESHOLD)
+    case.short_field(key=True)
+    case.loads(features, boxes)
+    assert case.field(motion_words(*random_motion(rng, 100)))
+
+    # between passes
+    case.write(REG_INTRA_THRESHOLD, 0x28)
+    case.read(REG_INTRA_THRESHOLD)
+    case.reset()
+    case.read(REG_INTRA_THRESHOLD)
+    case.short_field(key=True)
+    case.loads(features, boxes)
+    assert case.field(motion_words(*random_motion(rng, 100)))
+    case.read_all()
+
+
 RUNS = {function.__name__: function for function in
         (workload, requests, tracks, edges, framing, reset_roi, errors, config, random_start, stress,
          reload)}
+
+# Release 1.2.1 repeats the runs against its own model, whose ID reads version 2 and whose
+# INTRA_THRESHOLD word holds FEATURE_ORIGIN in bit 5, and adds its cases at the end of five of them.
+# workload and errors read neither register, so they run from their release 1.2 folders.
+ECO_TAILS = {
+    requests: (), tracks: (), edges: (origin_edges,), framing: (), reset_roi: (origin_reset,),
+    config: (origin_registers,), random_start: (), stress: (origin_writes_in_pass,), reload: (origin_late_writes,),
+}
+for function, tail in ECO_TAILS.items():
+    RUNS[f"eco_{function.__name__}"] = functools.partial(function, version=2, tail=tail)
 
 # plusargs of the testbench runs; a case folder may serve several timing seeds
 PLUSARGS = [

@@ -7,7 +7,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1] / "model"))
 
 from kingklip_roi import (  # noqa: E402
     FIELD_BEATS, MAP_BEATS, REG_ERROR, REG_ID, REG_INTERVAL, REG_INTRA_THRESHOLD, REG_STATUS, SLVERR,
-    KingklipRoi, corner_weights, detection_beat, feature_beats, feature_coordinate, lower_median,
+    KingklipRoi, channel_word, corner_weights, detection_beat, feature_beats, feature_coordinate, lower_median,
     motion_beat, motion_half, pool_round, pool_round_array)
 
 
@@ -85,6 +85,38 @@ def test_feature_positions_are_cell_centres():
         w00, w10, _, _ = corner_weights(ax, 0)
         values = (0, 100, 100)
         assert (w00 * values[x0] + w10 * values[x0 + 1] + 128) >> 8 == expected
+
+
+def test_feature_positions_are_cell_corners():
+    # With FEATURE_ORIGIN set, position n sits at pel 32n, so pel 16 is halfway between positions 0 and 1
+    assert feature_coordinate(0, 58, corner=True) == (0, 0)
+    assert feature_coordinate(16 * 16, 58, corner=True) == (0, 128)
+    assert feature_coordinate(16 * 32, 58, corner=True) == (1, 0)
+    assert feature_coordinate(16 * 48, 58, corner=True) == (1, 128)
+
+
+def test_feature_clamps_at_both_origins():
+    # left and top edges: pel 8 and pel 4
+    assert feature_coordinate(16 * 8, 58) == (0, 0)
+    assert feature_coordinate(16 * 8, 58, corner=True) == (0, 64)
+    assert feature_coordinate(16 * 4, 32) == (0, 0)
+    assert feature_coordinate(16 * 4, 32, corner=True) == (0, 32)
+    assert feature_coordinate(-1, 58, corner=True) == (0, 0)
+    assert feature_coordinate(1, 58, corner=True) == (0, 0)
+    assert feature_coordinate(2, 58, corner=True) == (0, 1)
+
+    # right edge: position 59 is at pel 1904 or pel 1888
+    assert feature_coordinate(16 * 1896, 58) == (58, 192)
+    assert feature_coordinate(16 * 1896, 58, corner=True) == (58, 256)
+    assert feature_coordinate(16 * 1888 - 1, 58, corner=True) == (58, 255)
+    assert feature_coordinate(16 * 1888, 58, corner=True) == (58, 256)
+    assert feature_coordinate(16 * 1904, 58) == (58, 256)
+
+    # bottom edge: position 33 is at pel 1072 or pel 1056
+    assert feature_coordinate(16 * 1060, 32) == (32, 160)
+    assert feature_coordinate(16 * 1060, 32, corner=True) == (32, 256)
+    assert feature_coordinate(16 * 1056 - 1, 32, corner=True) == (32, 255)
+    assert feature_coordinate(16 * 1919, 58, corner=True) == (58, 256)
 
 
 # MEDIAN
@@ -217,6 +249,74 @@ def test_registers():
     assert engine.read(REG_ERROR)[0] == 0x45
     engine.write(REG_ERROR, 0x04, 0b0001)
     assert engine.read(REG_ERROR)[0] == 0x41
+
+
+# FEATURE ORIGIN
+def origin_engine(boxes, origin):
+    engine = loaded_engine(boxes)
+    engine.version = 2
+    engine.write(REG_INTRA_THRESHOLD, 8 | origin << 5, 0x1)
+    assert engine.motion_field(field({}))
+    return engine
+
+
+def bins(engine, track):
+    beats = engine.roi[99 * track + 1:99 * track + 99]
+    return [data for _, _, data in beats]
+
+
+def test_corner_origin_reads_the_last_position_alone():
+    # every point of this box lies at or beyond pel 1888 and 1056, so at the corner origin each bin is
+    # position (59, 33) itself, while at the centre origin the points between pel 1888 and 1904 blend
+    # in position 58
+    box = (1888, 1056, 1919, 1087)
+    corner = origin_engine([box], 1)
+    centre = origin_engine([box], 0)
+    last = corner.features[33, 59]
+    assert bins(corner, 0) == [channel_word(last[:16]), channel_word(last[16:])] * 49
+    assert bins(centre, 0) != bins(corner, 0)
+
+
+def test_corner_origin_is_a_shift_by_half_a_position():
+    # away from the clamps, a box at the corner origin samples what the same box 16 pel to the
+    # right and below samples at the centre origin
+    boxes = [(100, 200, 300, 400), (640, 96, 700, 140)]
+    corner = origin_engine(boxes, 1)
+    centre = origin_engine([(x0 + 16, y0 + 16, x1 + 16, y1 + 16) for x0, y0, x1, y1 in boxes], 0)
+    for track in range(2):
+        assert bins(corner, track) == bins(centre, track)
+    assert bins(origin_engine(boxes, 0), 0) != bins(corner, 0)
+
+
+def test_origin_register():
+    engine = KingklipRoi(version=2)
+    assert engine.read(REG_ID)[0] == 0x4B520210
+    assert engine.read(REG_INTRA_THRESHOLD)[0] == 0x08
+    engine.write(REG_INTRA_THRESHOLD, 0xFFFFFFFF)
+    assert engine.read(REG_INTRA_THRESHOLD)[0] == 0x3F
+    assert engine.feature_origin == 1 and engine.intra_threshold == 0x1F
+    engine.write(REG_INTRA_THRESHOLD, 0x00, 0b1110)
+    assert engine.read(REG_INTRA_THRESHOLD)[0] == 0x3F
+    engine.write(REG_INTRA_THRESHOLD, 0x24, 0b0001)
+    assert engine.read(REG_INTRA_THRESHOLD)[0] == 0x24
+    assert engine.intra_threshold == 4
+    engine.reset()
+    assert engine.read(REG_INTRA_THRESHOLD)[0] == 0x08 and engine.feature_origin == 0
+
+
+def test_release_1_2_has_no_origin():
+    engine = KingklipRoi()
+    engine.write(REG_INTRA_THRESHOLD, 0x25)
+    assert engine.read(REG_INTRA_THRESHOLD)[0] == 0x05 and engine.feature_origin == 0
+
+
+def test_origin_holds_for_a_whole_pass():
+    engine = origin_engine([(100, 200, 300, 400)], 1)
+    engine.write(REG_INTRA_THRESHOLD, 0x08)
+    assert engine.origin_copy == 1
+    assert engine.motion_field(field({}))
+    assert engine.origin_copy == 0
+    assert bins(engine, 0) != bins(engine, 1)
 
 
 if __name__ == "__main__":
