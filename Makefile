@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 .PHONY: all floorplan place cts route final early checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check routed route-checks signoff port-drivers correlation power-report \
+  cases-check bench unit-tests check routed route-checks signoff signoff-1.2 port-drivers correlation power-report \
   spares-check spares-picture
 all: place
 
@@ -291,12 +291,16 @@ route-checks: $(LAYOUT)/final.odb
 	python3 scripts/floorplan_check.py $(LAYOUT)/final.def --config flow/config.mk --pending signoff/pending
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, with the project's own checks.
-# It runs outside CI and takes about 40 minutes. SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv.
+# The whole sign-off run of the current release, 1.2.1: release 1.2's layout
+# rebuilt, the metal-only change applied, and the change's own configuration
+# (eco/eco.mk). signoff-1.2 signs off release 1.2's layout as it was. Each
+# runs outside CI and takes about an hour. SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final route-checks scan-shift views views-compare
+signoff: eco-signoff
+
+signoff-1.2: final route-checks scan-shift views views-compare
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 	$(MAKE) --no-print-directory correlation
 
@@ -335,7 +339,7 @@ power-report: $(LAYOUT_DIR)/final.v
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
 CHECK_STEPS := unit-tests cases-check port-drivers bench bench-four-state read-clocks lanes place early checks equiv \
-  equiv-place final routed route-checks scan-shift
+  equiv-place final routed route-checks scan-shift eco-bench eco eco-checks eco-equiv
 
 check:
 	@mkdir -p build

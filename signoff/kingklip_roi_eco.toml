@@ -9,6 +9,17 @@ synth = "build/eco/synth/kingklip_roi.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
+# METAL-ONLY CHANGE
+# Release 1.2.1 is release 1.2's routed layout, as make rebuilds it, with
+# spare cells connected and only the changed nets routed again
+[frozen]
+start = "build/kingklip_roi/final.def"
+keep = ["base_layers", "pins", "outline", "ports", "clock_tree"]
+# The change is wired on M1 to M4 (scripts/compare_layers.py in make
+# eco-checks reads the same set), so every layer above stays as in 1.2
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only change: the spare cells of release 1.2 take the feature origin setting"
+
 # MODES
 [[mode]]
 name = "func"
@@ -69,6 +80,23 @@ workload = "test=workload"
 [[goal]]
 figure = "power_mw"
 max = 98.0
+
+# No cell is added, removed, moved or resized by a metal-only change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # PORTS THE LIMITS LEAVE OPEN
 [[timing.port]]
