@@ -47,7 +47,7 @@ ECO_EQUIV_DIR ?= build/eco/equiv
 
 .PHONY: eco-equiv
 
-$(ECO_NETLIST_DIR)/check.v: $(ECO_CHECK_DEF) eco/read_def.tcl flow/write_netlist.tcl
+$(ECO_NETLIST_DIR)/check.v $(ECO_NETLIST_DIR)/layout.v &: $(ECO_CHECK_DEF) eco/read_def.tcl flow/write_netlist.tcl
 	mkdir -p $(ECO_NETLIST_DIR)
 	ECO_LEFS='$(LEFS)' ECO_DEF_FILE=$(ECO_CHECK_DEF) ECO_ODB_FILE=$(ECO_NETLIST_DIR)/check.odb \
 	  $(OPENROAD_EXE) -exit eco/read_def.tcl > $(ECO_NETLIST_DIR)/read_def.log 2>&1 \
@@ -63,10 +63,13 @@ $(ECO_REFERENCE): $(ECO_SYNTH_NETLIST)
 	  $$(printf -- '--lib %s ' $$libs) --findings $(ECO_NETLIST_DIR)/reference_no_scan_out.found -o $@ \
 	  $(wildcard build/eco/src/rtl/*.sv) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
 
-eco-equiv: $(ECO_NETLIST_DIR)/check.v $(ECO_REFERENCE)
+# The spare flops that hold new registers take those registers' names from
+# the patch's list, so that eqcheck pairs them as it pairs the rest.
+eco-equiv: $(ECO_NETLIST_DIR)/check.v $(ECO_REFERENCE) build/eco/registers.txt
 	rm -rf $(ECO_EQUIV_DIR)
 	mkdir -p $(ECO_EQUIV_DIR)/in
-	cp $(ECO_NETLIST_DIR)/check.v $(ECO_EQUIV_DIR)/in/kingklip_roi.v
+	python3 scripts/rename_instances.py $(ECO_NETLIST_DIR)/check.v build/eco/registers.txt \
+	  $(ECO_EQUIV_DIR)/in/kingklip_roi.v
 	cp $(ECO_REFERENCE) $(ECO_EQUIV_DIR)/in/reference.v
 	cp $(ECO_REFERENCE).boxes $(ECO_EQUIV_DIR)/in/reference.v.boxes
 	cp -r $(ECO_SYNTH_DIR)/hints $(ECO_EQUIV_DIR)/in/
