@@ -125,16 +125,17 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 # VIEWS FOR THE SOC
-# The abstract and the timing models are committed for the SoC team, and
-# must equal those that make views builds from the signed layout.
+# The abstract and the timing models of release 1.2.1 are committed for the
+# SoC team beside those of 1.2, and must equal those that make eco-views
+# builds from the patched layout.
 [[rebuilt]]
-committed = "views/kingklip_roi.lef"
-built = "build/views/kingklip_roi.lef"
+committed = "views/1.2.1/kingklip_roi.lef"
+built = "build/eco/views/kingklip_roi.lef"
 
 [[rebuilt]]
-committed = "views/kingklip_roi_ss.lib"
-built = "build/views/kingklip_roi_ss.lib"
+committed = "views/1.2.1/kingklip_roi_ss.lib"
+built = "build/eco/views/kingklip_roi_ss.lib"
 
 [[rebuilt]]
-committed = "views/kingklip_roi_ff.lib"
-built = "build/views/kingklip_roi_ff.lib"
+committed = "views/1.2.1/kingklip_roi_ff.lib"
+built = "build/eco/views/kingklip_roi_ff.lib"
