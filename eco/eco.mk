@@ -36,7 +36,7 @@ $(ECO_DIR)/patched.def $(ECO_DIR)/changed_nets.txt $(ECO_DIR)/spares_used.txt $(
 	  --nets $(ECO_DIR)/changed_nets.txt --spares $(ECO_DIR)/spares_used.txt --registers $(ECO_DIR)/registers.txt
 	mv $(ECO_DIR)/patched.def.new $(ECO_DIR)/patched.def
 
-.PHONY: eco-patch eco eco-checks eco-views eco-scan-shift eco-signoff eco-correlation
+.PHONY: eco-patch eco eco-checks eco-views eco-scan-shift eco-signoff eco-correlation eco-picture
 eco-patch: $(ECO_DIR)/patched.def
 
 # ROUTING
@@ -99,6 +99,15 @@ eco-checks: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
 	python3 scripts/check_slices $(ECO_DIR)/final.def --record $(LAYOUT)/lane_slices.txt
 	python3 scripts/vt_share.py $(ECO_DIR)/final.def
 	python3 scripts/floorplan_check.py $(ECO_DIR)/final.def --config flow/config.mk --pending signoff/pending
+
+# PICTURES
+# The patched layout with the spares taken in yellow and the changed nets'
+# wiring by layer, whole and for the west end of the north rows
+eco-picture: $(ECO_DIR)/final.def
+	python3 scripts/spare_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/feature_origin.png $(addprefix --lef ,$(LEFS)) \
+	  --used $(ECO_DIR)/spares_used.txt --nets $(ECO_DIR)/changed_nets.txt
+	python3 scripts/spare_picture.py $(ECO_DIR)/final.def $(ECO_DIR)/feature_origin_west.png $(addprefix --lef ,$(LEFS)) \
+	  --used $(ECO_DIR)/spares_used.txt --nets $(ECO_DIR)/changed_nets.txt --window 0 110 200 171
 
 # VIEWS
 # The views of 1.2.1, built by 1.2's rules from the patched layout
