@@ -734,9 +734,11 @@ Metal-only change: feature origin (release 1.2.1)
 
 Release 1.2.1 adds FEATURE_ORIGIN (doc/interface.rst, Registers) to
 release 1.2's routed layout in the signal metals alone, with release 1.2's
-spare cells. The RTL change is the change set eco/feature_origin.patch and
-the bench change eco/bench.patch. Both are applied to a copy, and rtl/ and
-tb/ stay release 1.2's, so that make still rebuilds 1.2's layout.
+spare cells. The RTL change is the change set eco/feature_origin.patch,
+applied to a copy, so that rtl/ stays release 1.2's and make still rebuilds
+1.2's layout. The bench is 1.2's. Its runs for 1.2.1 (eco/design.json) read
+eco_* case folders that the model writes at ID version 2, with the new
+cases at their ends.
 
 We put the setting in bit 5 of INTRA_THRESHOLD rather than in a new word at
 0x24, because it takes fewer spare gates. The word's write enable and its
@@ -752,16 +754,16 @@ address decode, and two compares to move the SLVERR bound.
      - Function
    * - r4c00
      - west column, beside cfg_regs
-     - SDFHx1, INVx2, AO22x2, 2 AND2x2, NOR2x2, 2 OR2x2
+     - SDFHx1, 2 INVx2, AO22x2, 2 AND2x2, NOR2x2, OR2x2, AO21x2
      - the clk_cfg register with its write and reset, its read-back on
        read-data bit 5, and the ID version on bits 8 and 9
-   * - r4c02
-     - north row, east of r4c00
-     - SDFHx1, INVx2
+   * - r3c03
+     - fourth row, below r4c03
+     - SDFHx1, INVx2, BUFx4
      - the plain clk_core copy
    * - r4c03
      - north row, beside the scheduler's pass_active
-     - SDFHx1, INVx2, AO22x2, AND2x2, BUFx4
+     - SDFHx1, 2 INVx2, AO22x2, AND2x2, BUFx4
      - the pass-gated register with its hold and reset, and the select to
        both offsets
    * - r3c04
@@ -774,23 +776,26 @@ address decode, and two compares to move the SLVERR bound.
      - borrow and bit 7 of wait_y_offset
    * - all
      - 5 groups
-     - 19 cells
+     - 22 cells
      -
 
 - Register. The clk_cfg flop loads through an AO22 that keeps its value
   unless word 0x08 is written with byte strobe 0, and an AND2 clears it on
   cfg_regs' reset stage. An inverter turns the flop's QN into the true
   value. A NOR2 and an OR2 put it on read-data bit 5 when word 0x08 is
-  read. On a read of ID an AND2 clears read-data bit 8 and an OR2 sets bit
-  9, which turns version 1 into version 2.
+  read. On a read of ID an AND2 clears read-data bit 8, and an inverter
+  and an AO21 set bit 9, which turns version 1 into version 2.
 - Crossing. The clk_cfg bit reaches clk_core through a plain spare flop,
   with no logic ahead of it but the inverter of the crossing, as on
   INTERVAL's and INTRA_THRESHOLD's copies. A hold buffer would be a new
-  cell, so the pair is taken from groups far enough apart that the wire
-  between them adds hold delay.
+  cell. So the copy is taken from a group whose clk_core leaf is among the
+  earliest at FF, about 140 um from the clk_cfg flop, and the spare buffer
+  of that group sits ahead of its D input. The wire and the buffer give the
+  hold delay that the 28 ps of uncertainty and pin skew need.
 - Pass gating. A third flop, beside pass_active, loads from the copy
   through an AO22 on every clk_core edge while pass_active is low and holds
-  during a pass. An AND2 clears it on the scheduler's reset stage, and a
+  during a pass. An inverter gives pass_active from its flop's QN, because
+  the true net is wired up to M7 in 1.2. An AND2 clears it on the scheduler's reset stage, and a
   BUFx4 drives the select from it to the offset gates in r3c04 and r4c04.
   The sampler reads only this register, so one pass never mixes the two
   conventions, and a write during a pass takes effect at the next pass.
