@@ -62,7 +62,7 @@ $(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl
 	  > $(ECO_DIR)/final.spef.log 2>&1 || { tail -n 20 $(ECO_DIR)/final.spef.log; exit 1; }
 	@mv $@.new $@
 
-$(ECO_DIR)/final_timing.txt: $(ECO_DIR)/final.spef $(ECO_DIR)/final.def eco/report_routed.tcl \
+$(ECO_DIR)/final_timing.txt: $(ECO_DIR)/final.spef $(ECO_DIR)/final.def $(ECO_DIR)/spares_used.txt eco/report_routed.tcl \
     flow/report_routed.tcl constraints/func.sdc constraints/shift.sdc
 	@rm -f $@.new $(ECO_DIR)/new_paths.txt.new
 	@for corner in $(ROUTED_CORNERS); do for mode in $(ROUTED_MODES); do \
@@ -70,12 +70,15 @@ $(ECO_DIR)/final_timing.txt: $(ECO_DIR)/final.spef $(ECO_DIR)/final.def eco/repo
 	  $(FLOW) run RUN_SCRIPT=$(abspath eco/report_routed.tcl) RUN_LOG_NAME_STEM=eco_timing_$${corner}_$$mode \
 	    OPENROAD_EXE=$(OPEN_TIMER) REPORT_ROUTED_TCL=$(abspath flow/report_routed.tcl) \
 	    REPORT_DEF=$(abspath $(ECO_DIR)/final.def) REPORT_SPEF=$(abspath $(ECO_DIR)/final.spef) \
-	    REPORT_SDC=$(abspath constraints/$$mode.sdc) CORNER=$$corner \
+	    REPORT_SDC=$(abspath constraints/$$mode.sdc) REPORT_SPARES=$(abspath $(ECO_DIR)/spares_used.txt) CORNER=$$corner \
 	    > $(ECO_DIR)/final_timing_$${corner}_$$mode.log 2>&1 \
 	    || { tail -n 30 $(ECO_DIR)/final_timing_$${corner}_$$mode.log; exit 1; }; \
 	  grep -h '^routed timing:' $(ECO_DIR)/final_timing_$${corner}_$$mode.log >> $@.new || exit 1; \
 	  test $$(grep -c '^new path:' $(ECO_DIR)/final_timing_$${corner}_$$mode.log) -eq 10 || exit 1; \
 	  grep -h '^new path:' $(ECO_DIR)/final_timing_$${corner}_$$mode.log >> $(ECO_DIR)/new_paths.txt.new; \
+	  test $$(grep -c '^spare gate:' $(ECO_DIR)/final_timing_$${corner}_$$mode.log) -eq $$(wc -l < $(ECO_DIR)/spares_used.txt) \
+	    || exit 1; \
+	  grep -h '^spare gate:' $(ECO_DIR)/final_timing_$${corner}_$$mode.log >> $(ECO_DIR)/new_paths.txt.new; \
 	done; done
 	@mv $(ECO_DIR)/new_paths.txt.new $(ECO_DIR)/new_paths.txt
 	@mv $@.new $@

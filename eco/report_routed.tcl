@@ -36,3 +36,22 @@ new_path request_y_to_offset -through [get_pins {spare_r4c04_5/Y spare_r4c04_10/
 new_path read_bit5 -through [get_pins spare_r4c00_7/Y]
 new_path read_bit8 -through [get_pins spare_r4c00_6/Y]
 new_path read_bit9 -through [get_pins spare_r4c00_11/Y]
+
+# SPARE GATES
+# Worst setup and hold through the output of each spare cell taken
+set stream [open $::env(REPORT_SPARES)]
+set spares [split [string trim [read $stream]] "\n"]
+close $stream
+foreach spare $spares {
+  set output [get_pins -quiet "$spare/Y $spare/QN"]
+  if {[llength $output] != 1} {
+    error "spare $spare has no single output"
+  }
+  set slack {}
+  foreach delay {max min} {
+    set paths [find_timing_paths -path_delay $delay -through $output]
+    lappend slack [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts [format "spare gate: %s corner %s mode %s setup %s hold %s" $spare $::env(CORNER) \
+    [file rootname [file tail $::env(REPORT_SDC)]] {*}$slack]
+}
