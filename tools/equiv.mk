@@ -52,7 +52,8 @@ $(ECO_NETLIST_DIR)/check.v $(ECO_NETLIST_DIR)/layout.v &: $(ECO_CHECK_DEF) eco/r
 	ECO_LEFS='$(LEFS)' ECO_DEF_FILE=$(ECO_CHECK_DEF) ECO_ODB_FILE=$(ECO_NETLIST_DIR)/check.odb \
 	  $(OPENROAD_EXE) -exit eco/read_def.tcl > $(ECO_NETLIST_DIR)/read_def.log 2>&1 \
 	  || { tail -n 30 $(ECO_NETLIST_DIR)/read_def.log; exit 1; }
-	ODB_FILE=$(ECO_NETLIST_DIR)/check.odb NETLIST_FILE=$(ECO_NETLIST_DIR)/layout.v CHECK_NETLIST_FILE=$@ \
+	ODB_FILE=$(ECO_NETLIST_DIR)/check.odb NETLIST_FILE=$(ECO_NETLIST_DIR)/layout.v \
+	  CHECK_NETLIST_FILE=$(ECO_NETLIST_DIR)/check.v \
 	  $(OPENROAD_EXE) -exit flow/write_netlist.tcl > $(ECO_NETLIST_DIR)/check.v.log 2>&1 \
 	  || { tail -n 30 $(ECO_NETLIST_DIR)/check.v.log; exit 1; }
 
