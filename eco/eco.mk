@@ -131,7 +131,7 @@ eco-scan-shift: $(ECO_DIR)/final.def
 # Release 1.2's layout rebuilt with its routed checks (router, SRAM clock
 # advance, slices, chains, spares), the patch, its checks and views, then the
 # whole sign-off under the change's own configuration
-eco-signoff: route-checks eco eco-checks eco-scan-shift eco-views
+eco-signoff: route-checks eco-src $(ECO_SYNTH_NETLIST) eco eco-checks eco-scan-shift eco-views
 	signoff run signoff/kingklip_roi_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/eco_signoff.log
 	$(MAKE) --no-print-directory eco-correlation
 
