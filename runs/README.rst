@@ -9,7 +9,9 @@ R2's last column gives sign-off's setup slack at SS and hold slack at FF in
 ps. The WNS and hold of S1 to S3, S5 and S6 are sign-off's, and their DRC
 count is the deck's markers of judged rules in the sampled windows. F1 to
 F6 are flow runs timed after routing (setup at SS, hold at FF, func mode), as
-are the trials B1 and B2 and the spare runs SP1 to SP6.
+are the trials B1 and B2 and the spare runs SP1 to SP6. EC1 to EC4 are
+metal-only changes on S9's layout, timed the same way after the changed
+nets alone were routed. Their DRC count is the router's.
 
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 run                     RTL       stage        WNS (ps)  TNS (ps)   hold    overflow   DRC count   area
@@ -60,6 +62,11 @@ SP4, after legal place  working   GDS          +5.37     0          +9.60   0   
 SP5, after legal, tree  working   GDS          +4.21     0          +9.83   0          0           under the +5 ps margin
 SP6, committed flow     36f6367   GDS          +8.66     0          +8.84   0          0           final DEF equal to SP2's
 S9, whole sign-off      352a826   GDS          +8.66     0          +8.84   0          0 deck      42.1%, 87.9 mW, IR 1.61%, OPEN
+EC1, 19 spares, M2-M7   working   ECO route    n/a       n/a        n/a     n/a        0           874.8 um new wiring, 13 masks
+EC2, 21 spares, M2-M4   working   ECO route    +8.65     0          -17.07  n/a        0           938.1 um, 7 masks, crossing hold fails
+EC3, copy in r3c03      working   ECO route    +8.65     0          +8.02   n/a        0           972.8 um, 7 masks
+EC4, buffer before copy 8090785   ECO route    +8.65     0          +8.84   n/a        0           973.6 um, 7 masks, 22 spares
+S10, whole sign-off     e82ec71   GDS          +8.65     0          +8.84   0          0 deck      1.2.1: 42.1%, 87.9 mW, IR 1.61%, OPEN
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
@@ -67,7 +74,7 @@ place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
 (C1 to C4, R1 and R2), signoff_first.rst (S1), signoff_second.rst (S2 to S5),
 turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run),
 power_recovery.rst (F5, T1, B1, B2, F6 and S8), spare_cells.rst (SP1 to
-SP6 and S9).
+SP6 and S9), feature_origin.rst (EC1 to EC4 and S10).
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks

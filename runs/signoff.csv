@@ -8,8 +8,8 @@ kingklip_roi,exceptions,6
 kingklip_roi,hold_slack_ns,0.008835
 kingklip_roi,max_delays_ns,0.678
 kingklip_roi,period_ns,0.678
-kingklip_roi,power_mw,87.8965
-kingklip_roi,setup_slack_ns,0.008664
-kingklip_roi,synth_cells,42572
-kingklip_roi,timed_endpoints,53198
-kingklip_roi,wire_length_um,675874
+kingklip_roi,power_mw,87.8989
+kingklip_roi,setup_slack_ns,0.008654
+kingklip_roi,synth_cells,42659
+kingklip_roi,timed_endpoints,53204
+kingklip_roi,wire_length_um,676744
