@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting).
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), and E5 to E10 from its runs.
 
 .. list-table::
    :header-rows: 1
@@ -476,10 +476,10 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        the DEF with every other net held as special wiring, and are
        spliced into the patched DEF. The untouched nets are compared with
        1.2's, and both corners are timed on sign-off's parasitics.
-     - the [frozen] check of the ECO's sign-off with only the changed
-       layers listed, scripts/compare_layers.py (make eco-checks), hold at
-       FF of at least +8 ps in the ECO's sign-off
-     - open
+     - the [frozen] check of the change's sign-off with every layer above
+       M4 kept, scripts/compare_layers.py (make eco-checks), hold at FF of
+       at least +8 ps in the change's sign-off (runs/feature_origin.rst)
+     - closed
    * - E2
      - A select between 128 and 0 in the sampler's offsets, made as a 2:1
        mux on bits 14:7 of both axes, takes 16 AO22 muxes and a select of
@@ -492,7 +492,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        detour is timed before the patch.
      - the ECO record's table of gates by group, detour and slack
        (runs/feature_origin.rst), and the ECO's sign-off
-     - open
+     - closed
    * - E3
      - The new bit crosses from clk_cfg to clk_core with logic on the
        crossing, and a hold miss there cannot be mended in metal, since a
@@ -505,7 +505,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - sign-off's crossings and hold at FF on the ECO layout, and the
        record's report of the crossing at every corner
        (runs/feature_origin.rst)
-     - open
+     - closed
    * - E4
      - make spares-check fails on the patched layout, because every spare
        taken now has driven inputs and a loaded output, and a blanket
@@ -516,4 +516,63 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        other change to a spare and reports the spares left in each unit.
      - make eco-checks, and tests/test_check_spares.py (a used spare left
        off the list, an unlisted spare driven)
-     - open
+     - closed
+   * - E5
+     - The first plain clk_core copy, in r4c02, sits on a clk_core leaf
+       that reaches it 59 ps after clk_cfg reaches the clk_cfg flop at FF,
+       and the crossing's hold at FF was -17.07 ps (run EC2).
+     - high
+     - The copy is taken from r3c03, whose leaf is 20 ps earlier, 140 um
+       from the clk_cfg flop, with that group's spare buffer ahead of its
+       D input: +34.54 ps at FF.
+     - runs EC2 to EC4, and hold at FF and crossings in the change's
+       sign-off (runs/feature_origin.rst)
+     - closed
+   * - E6
+     - A net of 1.2 that gains a load is routed again whole, so the layers
+       of its old wiring change too. pass_active's true value is wired up
+       to M7 in 1.2 and _017553_ up to M6, which made 13 masks (run EC1).
+     - medium
+     - The sources are taken from nets wired on M4 and below
+       (pass_active through a spare inverter from its flop's inverted
+       output, bit 9 of ID through an inverter and an AO21), and the
+       change is routed on M2 to M4: 7 masks.
+     - make eco-checks (the changed masks must be exactly M1 to M4 and V1
+       to V3), the [frozen] layers V4 to M9 in the change's sign-off
+     - closed
+   * - E7
+     - The equivalence check of the patched netlist against the patched
+       RTL had not ended after 21 minutes with the spare flops under
+       their spare names.
+     - low
+     - The patch writes the register that each spare flop holds, and the
+       check's copy of the netlist takes those names: 11 s.
+     - make eco-equiv in CI, tests/test_rename_instances.py
+     - closed
+   * - E8
+     - Two hand mutants of the new logic survive the bench: the reset of
+       feature_origin_active removed, or set to 1.
+     - low
+     - None. No port can see them: outside a pass the register loads from
+       the copy on every edge, pass_active is reset itself, and no pass
+       starts within a cycle of reset. The reset stays, as the plan asks.
+     - the patched copy's bench (runs/feature_origin.rst, Checks)
+     - listed
+   * - E9
+     - The three new flops are spares outside the scan chains, so the
+       faults of the new logic lose scan access.
+     - low
+     - A chain change in metal would reorder every later flop of the
+       chain in every pattern, so the loss is counted instead: at most 140
+       stuck-at faults, 0.034% of the layout's.
+     - runs/feature_origin.rst (Scan)
+     - listed
+   * - E10
+     - Nine of 1.2's bench runs read ID, or bit 5 of INTRA_THRESHOLD, and
+       expect version 1 and 0, so they fail on the patched RTL.
+     - low
+     - The model at version 2 writes eco_* copies of those nine runs with
+       the new cases at their ends, which the patched copy's bench runs.
+       1.2's cases stay as they were.
+     - make eco-bench and make cases-check in CI
+     - closed

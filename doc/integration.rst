@@ -10,11 +10,13 @@ specified in doc/interface.rst, and the block's plan in
 doc/specification.rst.
 
 The sign-off figures below come from the whole run S9 (commit 352a826,
-release 1.2), recorded in runs/spare_cells.rst and runs/signoff.csv.
-Each figure names its run where it is given. Run S9 ended SIGNOFF OPEN,
-open only on the
-specification's die-area goal (Open items), so the block is not signed
-off.
+release 1.2), recorded in runs/spare_cells.rst. Release 1.2.1 (commit
+e82ec71, run S10, runs/feature_origin.rst and runs/signoff.csv) is 1.2's
+layout with a metal-only change, and S10 gives the same figures, hold at
+SS and TT aside (+16.7 and +13.2 ps against +17.1 and +13.5). Each figure
+names its run where it is given. Runs S9 and S10 ended SIGNOFF OPEN, open
+only on the specification's die-area goal (Open items), so the block is not
+signed off.
 
 Outline and orientation
 -----------------------
@@ -607,8 +609,13 @@ timing the block flat at FF, with its netlist and SPEF.
 Hand-off views
 --------------
 
-``make views`` builds every view from the final layout under build/views/,
-and ``make signoff`` builds them before the sign-off run.
+``make views`` builds every view of release 1.2 from its final layout under
+build/views/. ``make eco-views`` builds those of release 1.2.1 from the
+patched layout under build/eco/views/, and ``make signoff`` builds them
+before the sign-off run. The abstract and the models of 1.2.1 are
+committed in views/1.2.1/. Its abstract holds the same lines as 1.2's in
+another order, and its models differ from 1.2's by the port capacitances of
+the rerouted nets.
 
 .. list-table::
    :header-rows: 1
@@ -696,11 +703,14 @@ A change is asked for as an RTL change against the released RTL, with a
 test that fails without it. We apply it as a patch to a copy of the
 release, map the changed logic onto the nearest spares in the routed
 database, take their inputs off the tie nets and route the changed nets
-on M1 to M7. Every cell, fill cell and tap stays where it is, and M8 and
-M9 are not touched, so the new GDS differs from the release in the signal
-metals and their vias alone. The change then has a sign-off run of its own
-with the block's limits and a list of what must stay frozen, and the views
-are delivered again.
+alone, with every other net held as it was, on M1 to M7 at most. Every
+cell, fill cell and tap stays where it is, and M8 and M9 are not touched,
+so the new GDS differs from the release in the signal metals and their vias
+alone. The change then has a sign-off run of its own with the block's
+limits and a list of what must stay frozen, and the views are delivered
+again. Release 1.2.1 was made this way. It took 22 spares in 5 groups,
+rerouted 45 nets on M2 to M4 and changed 7 masks (M1, V1, M2, V2, M3, V3
+and M4), and left 1,388 spares (runs/feature_origin.rst).
 
 Open items
 ----------
