@@ -8,95 +8,98 @@ features again for the NPU. It is a flat ASAP7 block at 1.475 GHz (678 ps)
 with 14 SRAM macros: four 2048x39 displacement banks, one 256x128 track
 table, eight 256x256 feature banks and a 64x256 output buffer.
 
-![Final layout of release 1.2, spare groups in red](runs/spare_cells.png)
+![Release 1.2.1: spares taken in yellow, rerouted nets by layer](runs/feature_origin.png)
 
-**The block is not signed off.** Release 1.2 is commit 352a826. The whole
-sign-off run S9, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-352a826 beside the locked files, with an empty HOME (50 minutes 49
-seconds), ended SIGNOFF OPEN: 28 checks passed, the lock check among them,
-and the only open item is the specification's die-area goal (117,580 um2
-against at most 80,700 um2), listed in signoff/pending with its reasons.
-Every other figure below meets its target, except utilization, which
-follows from the same outline. The commits after 352a826 change only
-documents, records, the pending list's wording and runs/signoff.csv, which
-S9 wrote. Earlier releases: 1.1 is commit e104488 (code of 469a3c7, run
-S8) and 1.0 is commit fb7359a (run S6). Tags `1.0` and `1.1` name the same
+**The block is not signed off.** The current release is 1.2.1, commit
+e82ec71. The whole sign-off run S10, `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of e82ec71 beside the locked files, with an empty HOME
+(66 minutes 36 seconds), ended SIGNOFF OPEN: 29 checks passed, the lock
+check and the frozen check among them, and the only open item is the
+specification's die-area goal (117,580 um2 against at most 80,700 um2),
+listed in signoff/pending with its reasons. Every other figure below meets
+its target, except utilization, which follows from the same outline. The
+commits after e82ec71 change only documents, records, the pending list's
+wording and runs/signoff.csv, which S10 wrote. Earlier releases: 1.2 is
+commit 352a826 (run S9), 1.1 is commit e104488 (code of 469a3c7, run S8)
+and 1.0 is commit fb7359a (run S6). Tags `1.0` and `1.1` name the same
 commits in the repository they were made in.
 
-Release 1.2 adds 94 groups of spare cells (1,598 cells, 186.4 um2, 2.06% of
-the standard-cell area) on a grid over every standard-cell area and in
-every lane region, so that a later functional change can be made in the
-signal metals alone (runs/spare_cells.rst, doc/specification.rst Spare
-cells, doc/integration.rst Metal-only changes). Every cell has a group
-within 26.6 um. The RTL and the bench are those of 1.1. Every target of
-1.1 holds; setup at SS, hold at FF, port register skew, clock slew and
-power moved within their bars, because the tree was rebuilt round the
-spares (R38).
+Release 1.2.1 adds FEATURE_ORIGIN, a read-write bit that places a feature
+position at the centre of its cell (0, the reset value and 1.2's only
+convention) or at its corner (1), and ID version 2 (doc/interface.rst,
+Registers). It is a metal-only change on release 1.2's routed layout, made
+with 22 of 1.2's spare cells in 5 groups and 45 rerouted nets on M1 to M4:
+7 masks change (M1, V1, M2, V2, M3, V3, M4) and every other net, cell,
+fill cell and mask is 1.2's (runs/feature_origin.rst, doc/specification.rst
+Metal-only change). The RTL change is the change set
+eco/feature_origin.patch, applied to a copy, so rtl/ and tb/ stay 1.2's and
+`make final` still rebuilds 1.2's layout, whose own sign-off is `make
+signoff-1.2`. Every target of 1.2 holds on 1.2.1.
 
-`make signoff` builds the block from a clean checkout to GDS, runs the
-project's own checks, builds the views for the SoC and checks the timing
-models against the block, then runs the command in full, in both modes
-(func and shift) at SS, TT and FF. There is one level, kingklip_roi, so
-this flat run is the whole sign-off and there is no hierarchy to time flat.
+Release 1.2 added 94 groups of spare cells (1,598 cells, 186.4 um2, 2.06%
+of the standard-cell area) on a grid over every standard-cell area and in
+every lane region (runs/spare_cells.rst, doc/integration.rst Metal-only
+changes). Release 1.1 recovered power (runs/power_recovery.rst).
 
-Since 1.1 (runs/spare_cells.rst): the flow adds the spare groups after
-global placement (flow/spares.tcl), with inputs on the group's own ties,
-open outputs and dont_touch gates, and the spare flops on ungated leaves of
-clk_core or clk_cfg; `make spares-check` holds every placed and final
-layout to the plan (R40); and an SRAM is no longer clocked far more than
-needed ahead of its registers (R36). Since 1.0 (runs/power_recovery.rst): a
-feature read that repeats the bank's previous address leaves the macro's
-clock closed (R30), and synthesis infers ICGx2 register gates of up to 16
-registers (R31), which took the power from 105.8 to 87.8 mW.
+`make signoff` rebuilds 1.2's layout from a clean checkout to GDS with its
+routed checks, applies the change (patch, routing of the changed nets alone,
+GDS), runs the project's checks on the patched layout, builds 1.2.1's views
+and compares the timing models with the block, then runs the command in
+full under signoff/kingklip_roi_eco.toml, in both modes (func and shift) at
+SS, TT and FF. There is one level, kingklip_roi, so this flat run is the
+whole sign-off and there is no hierarchy to time flat.
 
 RTL freeze: the RTL was frozen at 6a6c706 after S3 and changed three times
 since, for review findings R16 and R18 (a973404), for R19 (99be6d9, the
 register crossings and the LVT clock gate), and for R30 (6a46d45, the
-repeated feature reads). After freeze an RTL change needs a reason from a
-report, a review finding or a failing test. In S9 the standard cells take
-9,210 um2 (the spares included) and the 14 macros 38,852 um2. 62% utilization at 4:1 would need a
-core of about 558 x 139.5 um, lower than the 166.6 um of the upright
-2048x39 banks, and turned they have no pin access with the kit's vias or
-with a via of our own (runs/turned_macro_trial.rst,
-runs/turned_via_trial.rst). So the outline is the upright fallback: die
-685.8 x 171.45 um, core 683.1 x 168.75 um, 42.1% utilized.
+repeated feature reads). Release 1.2.1's change set is the fourth, kept
+apart in eco/ as a metal-only change asks. In S10 the standard cells take
+9,210 um2 (the spares included) and the 14 macros 38,852 um2. 62%
+utilization at 4:1 would need a core of about 558 x 139.5 um, lower than
+the 166.6 um of the upright 2048x39 banks, and turned they have no pin
+access with the kit's vias or with a via of our own
+(runs/turned_macro_trial.rst, runs/turned_via_trial.rst). So the outline is
+the upright fallback: die 685.8 x 171.45 um, core 683.1 x 168.75 um, 42.1%
+utilized.
 
 ## Targets
 
-Figures are from S9 (`make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of 352a826; runs/spare_cells.rst, runs/signoff.csv) unless the row
-says otherwise. The last column gives release 1.1's figure (S8, commit
-469a3c7).
+Figures are from S10 (`make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of e82ec71; runs/feature_origin.rst, runs/signoff.csv) unless the
+row says otherwise. The last column gives release 1.2's figure (S9, commit
+352a826).
 
-| target | specification | measured (1.2) | run | 1.1 (S8) |
+| target | specification | measured (1.2.1) | run | 1.2 (S9) |
 |---|---|---|---|---|
-| spare cells | about 2% of the standard-cell area, a group within about 25 um of every cell, one in each lane region | 94 groups, 1,598 cells, 186.4 um2 (2.06%); largest cell-to-group distance 26.6 um; 16 of 16 lane regions (`make spares-check`) | S9 | none |
-| power on the workload | at most 98.0 mW (the project's goal); 100 to 130 mW expected | 87.9 mW, 0.17 mW of it the spares (sign-off, an estimate resting on typical-only SRAM views and the macro figures) | S9 | 87.8 mW |
-| clk_core setup, 5% OCV | 678 ps, and at least +5 ps at SS for this release | SS +8.7 ps, TT +107.2 ps, FF +160.8 ps (sign-off); the flow's routed report reads the same | S9 | +10.4, +108.1, +164.3 ps |
-| hold | met, and at least +8 ps at FF for this release | SS +17.1 ps, TT +13.5 ps, FF +8.8 ps (sign-off) | S9 | +24.4, +17.4, +9.8 ps |
-| shift mode at 100 MHz | met | setup +633.2 ps at SS, hold +8.8 ps at FF (sign-off) | S9 | +634.2, +9.8 ps |
-| router violations, opens, shorts | none | 0 (`scripts/router_drc_check.py`), and sign-off's routing check | S9 | 0 |
-| DRC | no class beyond a stock block's | no judged rule broken in the 249 windows the deck ran on; 88,106 markers in 14 classes that stock blocks break too, which sign-off does not judge | S9 | 88,803 markers, same classes |
-| port registers near the mean clock arrival | 5% of the period (33.9 ps) | 30.4 ps | S9 | 15.5 ps |
-| clock slew at the registers, TT | at most 60 ps (sign-off's limit) | 53.3 ps | S9 | 46.0 ps |
-| port buffers | every port | every port (sign-off's electrical check); every output port with a driver of its own in the synthesized netlist (`make port-drivers`) | S9 | as S9 |
-| SRAM clock ahead of its launching registers at FF | at least 45 ps | 50.9 to 89.4 ps after the tree, 52.8 to 90.9 ps after routing (`scripts/sram_clock_check.py`) | S9 | 54.4 to 118.9 ps after routing |
-| static IR drop | 3% per rail | 1.61% on VDD (11.3 mV), 1.51% on VSS (sign-off, an estimate) | S9 | 1.82%, 1.63% |
-| die area (locked goal) | at most 80,700 um2 | 117,580 um2 (open, signoff/pending) | S9 | 117,580 um2 |
-| utilization | 62% | 42.1% (open, see above) | S9 | 42.0% |
-| SLVT share | at most 25% | 0% (`scripts/vt_share.py`) | S9 | 0% |
-| scan chains | 16 within 5% | 16 of 718 to 719 flops (0.14%), 2 lockup latches, 94 spare flops off the chains (`scripts/check_chains`) | S9 | as S9, no spares |
-| scan shift | every chain intact | all 16 chains shift at their traced length and polarity (make scan-shift) | S9 | as S9 |
-| lane slices in place | in the routed database | all 3,952 slice registers in place and fixed (`scripts/check_slices`) | S9 | as S9 |
-| LVS, crossings, structure, gate-level simulation | pass | pass | S9 | pass |
-| equivalence | netlist equals RTL | final netlist against the synthesized netlist and the RTL (sign-off's equiv and rtl); synthesized and placed netlists (the equivalence checks in CI) | S9 | pass |
-| timing models against the block | within 1 ps or 1% | 52 of 52 figures (`make views-compare`) | S9 | 52 of 52 |
-| flow against sign-off | within about 1 ps | 9 figures within 0.01 ps; hold in shift mode not compared (`make correlation`) | S9 | 9 within 0.01 ps |
-| lock | the project's copies equal the locked files | 3 of 3 (sign-off's lock check, the clone beside the locked files) | S9 | not applicable in S8's clone |
+| metal-only change | no cell added, removed, moved or resized; the changed masks as few as the change allows | cells added, removed, resized and moved 0; base layers, pins, outline, ports, clock tree and V4 to M9 unchanged (sign-off's frozen check); 45 nets rerouted; 7 masks changed, M1 V1 M2 V2 M3 V3 M4, the DEF and the GDS agreeing, every other net wired as in 1.2 (`make eco-checks`) | S10 | not applicable |
+| spare cells | about 2% of the standard-cell area, a group within about 25 um of every cell, one in each lane region | 94 groups, 1,598 cells, 186.4 um2 (2.06%); largest cell-to-group distance 26.6 um; 22 taken by the change, 1,388 left (`make eco-checks`) | S10 | 94 groups, none taken |
+| power on the workload | at most 98.0 mW (the project's goal); 100 to 130 mW expected | 87.9 mW (sign-off, an estimate resting on typical-only SRAM views and the macro figures) | S10 | 87.9 mW |
+| clk_core setup, 5% OCV | 678 ps, and at least +5 ps at SS for this release | SS +8.7 ps, TT +107.2 ps, FF +162.0 ps (sign-off); the flow's routed report reads the same | S10 | +8.7, +107.2, +160.8 ps |
+| hold | met, and at least +8 ps at FF for this release | SS +16.7 ps, TT +13.2 ps, FF +8.8 ps (sign-off) | S10 | +17.1, +13.5, +8.8 ps |
+| the change's new paths | reported at every corner and mode | worst setup +97.1 ps at SS (read data bit 8), worst hold +22.8 ps at FF (read data bit 9); the clk_cfg to clk_core crossing +34.5 ps hold at FF (runs/feature_origin.rst) | EC4, S10's layout | not applicable |
+| shift mode at 100 MHz | met | setup +633.2 ps at SS, hold +8.8 ps at FF (sign-off) | S10 | +633.2, +8.8 ps |
+| router violations, opens, shorts | none | 0 (the router's report of the changed nets and of the whole layout, `scripts/router_drc_check.py`), and sign-off's routing check | S10 | 0 |
+| DRC | no class beyond a stock block's | no judged rule broken in the 249 windows the deck ran on; 88,112 markers in 14 classes that stock blocks break too, which sign-off does not judge | S10 | 88,106 markers, same classes |
+| port registers near the mean clock arrival | 5% of the period (33.9 ps) | 30.4 ps | S10 | 30.4 ps |
+| clock slew at the registers, TT | at most 60 ps (sign-off's limit) | 53.3 ps | S10 | 53.3 ps |
+| port buffers | every port | every port (sign-off's electrical check); every output port with a driver of its own in the synthesized netlist (`make port-drivers`) | S10 | as S10 |
+| SRAM clock ahead of its launching registers at FF | at least 45 ps | 50.9 to 89.4 ps after the tree, 52.8 to 90.9 ps after routing (`scripts/sram_clock_check.py`; the tree is 1.2's) | S10 | as S10 |
+| static IR drop | 3% per rail | 1.61% on VDD (11.3 mV), 1.51% on VSS (sign-off, an estimate) | S10 | 1.61%, 1.51% |
+| die area (locked goal) | at most 80,700 um2 | 117,580 um2 (open, signoff/pending) | S10 | 117,580 um2 |
+| utilization | 62% | 42.1% (open, see above) | S10 | 42.1% |
+| SLVT share | at most 25% | 0% (`scripts/vt_share.py`) | S10 | 0% |
+| scan chains | 16 within 5% | 16 of 718 to 719 flops (0.14%), 2 lockup latches, 94 spare flops off the chains, 3 of them now in the logic (`scripts/check_chains`); at most 0.034% of the stuck-at faults lose scan access | S10 | as S10, no spare taken |
+| scan shift | every chain intact | all 16 chains shift at their traced length and polarity through the patched netlist (`make eco-scan-shift`) | S10 | as S10 |
+| lane slices in place | in the routed database | all 3,952 slice registers in place and fixed (`scripts/check_slices`) | S10 | as S10 |
+| LVS, crossings, structure, gate-level simulation | pass | pass | S10 | pass |
+| equivalence | netlist equals RTL | final netlist against the patched copy's synthesis and RTL (sign-off's equiv and rtl); the patched layout's netlist against the patched RTL (`make eco-equiv`, in CI) | S10 | pass |
+| timing models against the block | within 1 ps or 1% | 52 of 52 figures for 1.2.1's models (`make eco-views`) | S10 | 52 of 52 |
+| flow against sign-off | within about 1 ps | 9 figures within 0.01 ps; hold in shift mode not compared (`make eco-correlation`) | S10 | 9 within 0.01 ps |
+| lock | the project's copies equal the locked files | 3 of 3 (sign-off's lock check, the clone beside the locked files) | S10 | 3 of 3 |
 | bin latency | at most 12 cycles | 8 cycles, asserted on every bin of every bench run | bench | 8 |
-| throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | S9 | 392 |
-| size | about 78,000 placed cells (the locked limit of 156,000 is a ceiling) | 42,572 synthesized cells at LANES 16, the largest legal value; 57,072 placed, 1,598 of them spares | S9 | 42,572; 55,092 |
-| bench | self-checking | 12 runs pass; lines 99.8%, branches 99.4%; mutants 96.7%, 90% in control logic (bars 85% and 70%) | S9 | as S9 |
+| throughput at LANES 16 | 392 cycles a track | 392 (bench_track_cycles) | S10 | 392 |
+| size | about 78,000 placed cells (the locked limit of 156,000 is a ceiling) | 42,659 synthesized cells of the patched copy at LANES 16; 57,072 placed, 1,598 of them spares | S10 | 42,572; 57,072 |
+| bench | self-checking | 12 runs of the patched copy pass, new cases for the setting at both values and every 1.2 case at 0; lines 99.8%, branches 99.4%; mutants 96.7%, 90% in control logic (bars 85% and 70%) | S10 | as S10 on 1.2's RTL |
 
 ## Closed and open
 
@@ -113,6 +116,14 @@ Closed:
 - Power recovery for release 1.1: 87.8 mW against the project's goal of
   98.0 mW and 1.0's 105.8 mW, with the breakdown by group and unit before
   and after in runs/power_recovery.rst and doc/integration.rst (Power).
+- The feature origin setting as release 1.2.1, a metal-only change: the
+  change set and its review rows E1 to E10 (doc/specification.rst Metal-only
+  change, doc/interface.rst Registers, doc/integration.rst Feature origin
+  setting, doc/design_review.rst), the model and the bench cases at both
+  values, the patch on 1.2's routed DEF by spare group (eco/patch.py), the
+  routing of the changed nets alone, the comparison of every mask and net
+  with 1.2's (`make eco-checks`), the change's own sign-off configuration
+  with a [frozen] table, and the whole run S10 (runs/feature_origin.rst).
 - Spare cells for release 1.2: the plan in the specification (Spare
   cells), the flow stage (flow/spares.tcl), the check on every placed and
   final layout (`make spares-check`, in CI, with tests on bad inputs), the
@@ -149,10 +160,19 @@ Open:
   with the kit's vias or with a via of our own. The aspect ratio, the macros
   and the cell count are kept.
 - The NPU must cancel inferences requested before a reset of the block
-  alone (R17), and its network must use the block's feature position
-  convention, the cell centre (R20). Both are integration rules that the
-  SoC team must confirm.
-- Three mutants survive sign-off's draw in S9, as in S8. box_prop.sv:146
+  alone (R17), and its software must set FEATURE_ORIGIN to the convention
+  that its network was trained with (R20); a 1.2 part has the centre only.
+  Both are integration rules that the SoC team must confirm.
+- Release 1.2.1's three new flops are outside the scan chains, so at most
+  140 stuck-at faults (0.034%) lose scan access (E9). Two hand mutants of
+  the new logic, the reset of the pass-gated register removed or set to 1,
+  survive the bench, because no port can see them (E8).
+- Seven masks change in 1.2.1. Keeping the old wiring of the nets that only
+  gain a load, and adding a branch, would leave M4 and V3 untouched, but the
+  router routes a changed net whole.
+- The eco_* bench runs of 1.2.1 are not run in the four-state simulator, by
+  make read-clocks or at LANES 4 and 8, which run 1.2's cases.
+- Three mutants survive sign-off's draw in S10, as in S9 and S8. box_prop.sv:146
   (the identity capture condition stuck at 1) changes no output, as in 1.0. The other
   two change power alone (a feature macro's gate enable stuck at 1, the
   feature store's written flag set in every cycle); no bench run can see
@@ -162,27 +182,26 @@ Open:
   cycles), repair buffers (3.5 mW), hold buffers (0.8 mW), the motion
   accumulator, and threshold voltage, since the standard cells leak only
   0.03 mW at TT.
-- clk_cfg's port registers are clocked 55.0 ps after clk_core's at SS and
-  9.8 ps after them at FF on average in S9 (sign-off's port skew means). In
+- clk_cfg's port registers are clocked 55.5 ps after clk_core's at SS and
+  10.0 ps after them at FF on average in S10 (sign-off's port skew means). In
   S8 the mean of all registers stood 67.7 and 13.7 ps apart. The delay
   chain balances the mean of both corners, and the register crossings
   carry the rest with positive slack at every corner (R24).
-- The margins of release 1.2 rest on one draw of the clock tree. Layouts
-  that differ only in how the spares enter moved setup at SS between +4.2
-  and +9.4 ps and port register skew between 30.4 and 39.5 ps (R38). The
-  release's +8.7 ps setup, +8.8 ps hold at FF (0.8 ps above the bar) and
-  30.4 ps of port skew (limit 33.9) all pass, with less room than 1.1's.
-- No metal-only change has been made on the release yet, so the spares'
-  use rests on the plan and the check. The spare flops are ungated, and a
-  change that needs a clock gate, a port or a memory needs a new layout
-  (R41).
+- The margins of releases 1.2 and 1.2.1 rest on one draw of the clock
+  tree. Layouts that differ only in how the spares enter moved setup at SS
+  between +4.2 and +9.4 ps and port register skew between 30.4 and 39.5 ps
+  (R38). The release's +8.7 ps setup, +8.8 ps hold at FF (0.8 ps above the
+  bar) and 30.4 ps of port skew (limit 33.9) all pass, with less room than
+  1.1's.
+- The spare flops are ungated, and a change that needs a clock gate, a port
+  or a memory needs a new layout (R41).
 - Hold in shift mode is not compared between the flow and sign-off: with
   scan_en held high the open timer passes no clock through the clock gates.
 - The scan shift simulation is zero-delay; shift timing rests on sign-off's
   shift mode. The SRAM timing views are typical only, so paths through the
   macros, power and IR drop are estimates.
-- `signoff run --release` was not run on 1.1 or 1.2; on 1.0 it failed only
-  on the same die-area goal.
+- `signoff run --release` was not run on 1.1, 1.2 or 1.2.1; on 1.0 it
+  failed only on the same die-area goal.
 
 ## Building and testing
 
@@ -202,9 +221,16 @@ placed netlists, the clock trees, routing, fill and GDS with the routed
 timing of every corner and mode, the sign-off command's placement, macros,
 grid, routing, slack and electrical checks on the final design, the
 project's checks again on it (router violations, SRAM clock arrivals,
-slices, chains, Vt share, spare cells, floorplan), and the scan shift simulation. A
-router violation or a negative slack that signoff/pending does not list
-fails it. It ends with `check: N passed, N failed`.
+slices, chains, Vt share, spare cells, floorplan), and the scan shift simulation.
+Then it builds release 1.2.1 on that layout: the patched copy's bench with
+coverage and mutants through the sign-off command (`make eco-bench`), the
+patch, the routing of the changed nets, the GDS and the routed timing of
+every corner and mode (`make eco`), the mask and net comparison with 1.2
+and the chain, slice, Vt, spare and floorplan checks on the patched layout
+(`make eco-checks`), and the equivalence check of its netlist against the
+patched RTL (`make eco-equiv`). A router violation or a negative slack that
+signoff/pending does not list fails it. It ends with `check: N passed, N
+failed`.
 
 On a clean clone of 352a826 (release 1.2) with an empty HOME, `.ci/run`
 passed all 16 steps in 23 minutes 34 seconds, and its final DEF was the
@@ -212,12 +238,22 @@ one of S9. For release 1.1 (e104488) it passed 16 steps in 26
 minutes 10 seconds, and for release 1.0 (fb7359a) 15 steps in 20 minutes
 23 seconds.
 
-`make signoff` rebuilds everything from a clean checkout, runs the
-project's checks, builds the views and compares the timing models with the
-block, runs the whole sign-off and then compares the flow's routed figures
-with sign-off's (`make correlation`). In the clean clone of 352a826 it took
-50 minutes 49 seconds with `SIGNOFF_JOBS=8` (run S9);
-`SIGNOFF_FLAGS=--record` writes runs/signoff.csv. `make views` alone builds
+`make signoff` signs off the current release, 1.2.1: it rebuilds 1.2's
+layout from a clean checkout with its routed checks, builds the patched copy
+and its synthesis, patches and routes the layout, runs the project's checks
+on it and the scan shift through its netlist, builds 1.2.1's views
+(build/eco/views) and compares the timing models with the block, runs the
+whole sign-off under signoff/kingklip_roi_eco.toml and then compares the
+flow's routed figures with sign-off's (`make eco-correlation`). In the clean
+clone of e82ec71 it took 66 minutes 36 seconds with `SIGNOFF_JOBS=8` (run
+S10). `make signoff-1.2` signs off release 1.2's layout as it was, as in run
+S9 (50 minutes 49 seconds). `SIGNOFF_FLAGS=--record` writes
+runs/signoff.csv. The change's own targets: `make eco-src` (the patched
+copy), `make eco-synth`, `make eco-bench`, `make eco-patch`, `make eco`,
+`make eco-checks`, `make eco-equiv`, `make eco-scan-shift`, `make
+eco-views`, `make eco-picture` (runs/feature_origin.png) and `make
+eco-stream-check`, which shows that 1.2's DEF streamed the change's way
+gives 1.2's GDS. `make views` alone builds
 the views under build/views/ from the final layout (about 75 seconds once
 the layout exists), and `make views-compare` checks the models. Other
 targets: `make synth`, `make port-drivers`, `make floorplan`, `make place`,
@@ -234,7 +270,7 @@ stage is redone when the content of its inputs changes. Results go to
 The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD and OpenSTA,
 Verilator, Python 3.11 with numpy and pytest (and KLayout's Python module
-for `make spares-picture`), and the synthesis,
+for `make spares-picture` and `make eco-checks`), and the synthesis,
 place-and-route, simulation and equivalence tools named in tools/README.rst,
 which also says which tool runs each step.
 
@@ -250,7 +286,8 @@ which also says which tool runs each step.
 | flow/ | flow settings, the floorplan, pin, power grid, scan, lane slice, port buffer and spare cell scripts, the routed reports and the views |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| views/ | the LEF abstract and the SS and FF timing models, written by `make views` |
+| views/ | the LEF abstract and the SS and FF timing models of release 1.2, written by `make views`, and of release 1.2.1 in views/1.2.1/, written by `make eco-views` |
+| eco/ | release 1.2.1: the RTL change set, the patched copy's bench runs, the patch on 1.2's layout, the routing of the changed nets and its make include |
 | tools/ | tool-specific scripts and make includes |
 | doc/ | specification, interface, review table, integration notes |
 | runs/ | run table, records and pictures of the layouts |
