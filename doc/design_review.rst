@@ -247,7 +247,8 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - Position n is the centre of its cell, at pel 32n + 16, stated in
        the interface description of the feature map with the ROI align
        formula. The NPU's network must use the same offset, which the SoC
-       team must confirm.
+       team must confirm. Release 1.2.1 adds FEATURE_ORIGIN, so that the
+       NPU's software picks either convention (E1 to E10).
      - tests/test_model.py (pel 16, 32 and 48 sample positions 0, 0.5
        and 1), and every testbench run, which compares the RTL's samples
        with the model's
