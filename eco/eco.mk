@@ -87,12 +87,15 @@ $(ECO_DIR)/final_timing.txt: $(ECO_DIR)/final.spef $(ECO_DIR)/final.def $(ECO_DI
 eco: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final_timing.txt
 
 # CHECKS OF THE PATCHED LAYOUT
-# Every net off the change's list wired as in 1.2 and the changed masks
-# exactly those listed, the spares taken exactly those of the patch's list,
+# No negative slack at any corner and mode, on the new paths and spare
+# gates too, every net off the change's list wired as in 1.2 and the changed
+# masks exactly those listed, the spares taken exactly those of the patch's list,
 # and the floorplan, chain, slice and threshold checks of 1.2
 ECO_MASKS := M1,V1,M2,V2,M3,V3,M4
 
-eco-checks: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds
+eco-checks: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final_timing.txt
+	python3 scripts/check_routed_slack.py $(ECO_DIR)/final_timing.txt $(ECO_DIR)/new_paths.txt \
+	  | tee $(ECO_DIR)/routed_slack.log
 	python3 scripts/compare_layers.py $(LAYOUT)/final.def $(ECO_DIR)/final.def \
 	  --changed-nets $(ECO_DIR)/changed_nets.txt --gds $(LAYOUT)/final.gds $(ECO_DIR)/final.gds \
 	  --expect-layers $(ECO_MASKS) | tee $(ECO_DIR)/compare_layers.log
