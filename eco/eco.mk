@@ -41,7 +41,7 @@ eco-patch: $(ECO_DIR)/patched.def
 
 # ROUTING
 # The changed nets were wired on M1 to M4 in 1.2, so new wiring up to M4
-# keeps every mask above M4 as it was. Their longest span is 130 um.
+# keeps every mask above M4 as it was. The longest new net spans 140 um.
 ECO_MAX_LAYER := M4
 ECO_MIN_CLOCK_LAYER := M3
 include eco/route.mk

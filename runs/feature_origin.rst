@@ -256,6 +256,10 @@ lie in the stock classes, which the deck does not judge, and no judged rule
 is broken. The SRAM clock advance, port skew and clock slew are 1.2's,
 since the clock tree is kept.
 
+A check added after S10 (3a40486, scripts/check_routed_slack.py in ``make
+eco-checks``) reads S10's routed summaries, 6 sessions, 60 new paths and
+132 spare gate slacks, and finds none negative.
+
 Left open: the die-area goal and utilization as in 1.2. Not run: ``signoff
 run --release`` on 1.2.1 (it would fail on the same goal), and the eco_*
 bench runs in the four-state simulator and at LANES 4 and 8 (the four-state

@@ -17,9 +17,11 @@ in a clean clone of e82ec71 beside the locked files, with an empty HOME
 check and the frozen check among them, and the only open item is the
 specification's die-area goal (117,580 um2 against at most 80,700 um2),
 listed in signoff/pending with its reasons. Every other figure below meets
-its target, except utilization, which follows from the same outline. The
-commits after e82ec71 change only documents, records, the pending list's
-wording and runs/signoff.csv, which S10 wrote. Earlier releases: 1.2 is
+its target, except utilization, which follows from the same outline. Of
+the commits after e82ec71, 3a40486 adds a slack check to `make eco-checks`
+(it passes on S10's layout, 198 slacks, none negative); the others change
+only documents, records, the pending list's wording and runs/signoff.csv,
+which S10 wrote. Earlier releases: 1.2 is
 commit 352a826 (run S9), 1.1 is commit e104488 (code of 469a3c7, run S8)
 and 1.0 is commit fb7359a (run S6). Tags `1.0` and `1.1` name the same
 commits in the repository they were made in.
@@ -232,9 +234,11 @@ patched RTL (`make eco-equiv`). A router violation or a negative slack that
 signoff/pending does not list fails it. It ends with `check: N passed, N
 failed`.
 
-On a clean clone of 352a826 (release 1.2) with an empty HOME, `.ci/run`
-passed all 16 steps in 23 minutes 34 seconds, and its final DEF was the
-one of S9. For release 1.1 (e104488) it passed 16 steps in 26
+On a clean clone of 3a40486 (release 1.2.1) with an empty HOME, `.ci/run`
+passed all 20 steps in 32 minutes 43 seconds, and its base and patched final DEFs were those of S10.
+The 1.2.1 steps add about 11 minutes to 1.2's. On a clean clone of 352a826
+(release 1.2) it passed all 16 steps in 23 minutes 34 seconds, and its
+final DEF was the one of S9. For release 1.1 (e104488) it passed 16 steps in 26
 minutes 10 seconds, and for release 1.0 (fb7359a) 15 steps in 20 minutes
 23 seconds.
 
