@@ -77,3 +77,44 @@ eco-equiv: $(ECO_NETLIST_DIR)/check.v $(ECO_REFERENCE) build/eco/registers.txt
 	cp $(ECO_SYNTH_DIR)/equiv.yaml $(ECO_EQUIV_DIR)/job.yaml
 	cd "$$(cd $(ECO_EQUIV_DIR) && pwd -P)" && eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 3 equiv.log; exit $$status
+
+# FAULT CHECK OF THE ECO EQUIVALENCE CHECK
+# cfg_regs of the patched copy is synthesized alone and proved against its
+# RTL in the style of eco-equiv, then again with the fault of
+# ECO_FAULT_PATCH applied before synthesis. Both runs take the right RTL's
+# reference. The rule passes only when eqcheck proves the right netlist
+# equivalent and reports the wrong one not equivalent.
+ECO_FAULT_UNIT := cfg_regs
+ECO_FAULT_PATCH ?= tests/cases/feature_origin_fault.patch
+ECO_FAULT_DIR ?= build/eco_sim/equiv_fault
+
+.PHONY: eco-equiv-fault
+
+eco-equiv-fault: eco-src tools/synth_unit.tcl tools/equiv_unit.yaml $(ECO_FAULT_PATCH)
+	rm -rf $(ECO_FAULT_DIR)
+	for version in right wrong; do mkdir -p $(ECO_FAULT_DIR)/$$version/rtl $(ECO_FAULT_DIR)/$$version/check/in; \
+	  cp build/eco/src/rtl/$(ECO_FAULT_UNIT).sv $(ECO_FAULT_DIR)/$$version/rtl/ || exit 1; done
+	patch -s -p1 -d $(ECO_FAULT_DIR)/wrong < $(ECO_FAULT_PATCH)
+	! cmp -s $(ECO_FAULT_DIR)/right/rtl/$(ECO_FAULT_UNIT).sv $(ECO_FAULT_DIR)/wrong/rtl/$(ECO_FAULT_UNIT).sv
+
+# synthesis of both
+	for version in right wrong; do dir=$(ECO_FAULT_DIR)/$$version; \
+	  gatesyn tools/synth_unit.tcl $(ECO_FAULT_UNIT) $$dir/rtl/$(ECO_FAULT_UNIT).sv $$dir $(SYNTH_THREADS) $(LANES) \
+	    > $$dir/synth.log 2>&1 || { tail -n 30 $$dir/synth.log; exit 1; }; \
+	  cp $$dir/$(ECO_FAULT_UNIT).v $(ECO_FAULT_DIR)/right/reference.v $(ECO_FAULT_DIR)/right/reference.v.boxes \
+	    $$dir/check/in/ || exit 1; \
+	  cp -r $$dir/hints $$dir/check/in/ && cp $$dir/equiv.yaml $$dir/check/job.yaml || exit 1; \
+	done
+
+# checks and their verdicts
+	status=0; for expected in right:0:EQUIVALENT wrong:1:NOT-EQUIVALENT; do \
+	  IFS=: read -r version code verdict <<< "$$expected"; \
+	  check=$$(cd $(ECO_FAULT_DIR)/$$version/check && pwd -P); start=$$(date +%s%N); \
+	  (cd $$check && eqcheck --config job.yaml > equiv.log 2>&1); run=$$?; \
+	  ms=$$((($$(date +%s%N) - start) / 1000000)); \
+	  seen=$$(python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print(", ".join(filter(None, (report["verdict"], report["why"]))))' \
+	    $$check/equiv.json 2>/dev/null); \
+	  echo "$$version: exit $$run, $${seen:-no report} ($$((ms / 1000)).$$((ms % 1000 / 100)) s)"; \
+	  if [ $$run -ne $$code ] || [ "$${seen%%,*}" != "$$verdict" ]; then \
+	    echo "$$version: expected exit $$code and $$verdict, eco-equiv-fault FAIL"; status=1; fi; \
+	done; exit $$status

@@ -5,7 +5,7 @@ XRESET_DIR ?= build/xreset
 XRESET_SEED ?= 1
 SIM_THREADS ?= 4
 
-.PHONY: lanes xreset bench-four-state read-clocks
+.PHONY: lanes xreset bench-four-state read-clocks eco-four-state eco-read-clocks
 
 lanes:
 	python3 scripts/run_lanes.py 4 8
@@ -38,13 +38,15 @@ bench-four-state:
 # Feature macro clocks against the reads that need an access, with the monitor as a second top.
 # READ_CLOCKS_RTL names another copy of the RTL. Both runs go ahead even when the first fails.
 READ_CLOCKS_RTL ?= rtl
+READ_CLOCKS_BENCH ?= tb/kingklip_roi_tb.sv
 READ_CLOCKS_DIR ?= build/read_clocks
+READ_CLOCKS_RUNS ?= '+test=workload' '+test=reload +seed=12'
 
 read-clocks:
 	mkdir -p $(READ_CLOCKS_DIR)
-	printf '%s\n' $(wildcard tb/models/*.v) $(wildcard $(READ_CLOCKS_RTL)/*.sv) tb/kingklip_roi_tb.sv \
+	printf '%s\n' $(wildcard tb/models/*.v) $(wildcard $(READ_CLOCKS_RTL)/*.sv) $(READ_CLOCKS_BENCH) \
 	  tests/monitors/feature_clock_monitor.sv > $(READ_CLOCKS_DIR)/files.f
-	status=0; for plusargs in '+test=workload' '+test=reload +seed=12'; do \
+	status=0; for plusargs in $(READ_CLOCKS_RUNS); do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); log=$(READ_CLOCKS_DIR)/$$name.log; \
 	  poppy sim -f $(READ_CLOCKS_DIR)/files.f --top kingklip_roi_tb --top feature_clock_monitor --seed 1 \
 	    --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=0.678 \
@@ -53,3 +55,38 @@ read-clocks:
 	  if [ $$run -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^MONITOR PASS' $$log; then \
 	    echo "$$name: exit $$run, read-clocks FAIL"; status=1; fi; \
 	done; exit $$status
+
+# RELEASE 1.2.1
+# The runs of eco/design.json on the patched copy, four-state and with the
+# feature clock monitor. ECO_SIM_SRC names another folder with rtl/ and tb/.
+ECO_SIM_SRC ?= build/eco/src
+ECO_SIM_DIR ?= build/eco_sim
+ECO_FOUR_STATE_DIR := $(ECO_SIM_DIR)/four_state
+
+# Every run goes ahead even when an earlier one fails
+eco-four-state: eco-src
+	rm -rf $(ECO_FOUR_STATE_DIR)
+	mkdir -p $(ECO_FOUR_STATE_DIR)
+	printf '%s\n' $(ECO_SIM_SRC)/tb/models/*.v $(ECO_SIM_SRC)/rtl/*.sv $(ECO_SIM_SRC)/tb/kingklip_roi_tb.sv \
+	  > $(ECO_FOUR_STATE_DIR)/files.f
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  eco/design.json > $(ECO_FOUR_STATE_DIR)/plusargs.txt
+	runs=0; passed=0; while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); log=$(ECO_FOUR_STATE_DIR)/$$name.log; \
+	  start=$$SECONDS; \
+	  poppy sim -f $(ECO_FOUR_STATE_DIR)/files.f --top kingklip_roi_tb --seed 1 --timescale 1ns/1ps \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=0.678 \
+	    < /dev/null > $$log 2>&1; run=$$?; \
+	  verdict=$$(tail -n 1 $$log); runs=$$((runs + 1)); \
+	  echo "$$name: $$verdict ($$((SECONDS - start)) s)"; \
+	  if [ $$run -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
+	  else echo "$$name: exit $$run, see $$log"; fi; \
+	done < $(ECO_FOUR_STATE_DIR)/plusargs.txt; \
+	echo "eco-four-state: $$passed of $$runs runs passed"; \
+	[ $$runs -gt 0 ] && [ $$passed -eq $$runs ]
+
+# The workload and the reload run of 1.2.1 with seed 12, as read-clocks runs them for 1.2
+eco-read-clocks: eco-src
+	$(MAKE) --no-print-directory -f tools/sim.mk read-clocks READ_CLOCKS_RTL=$(ECO_SIM_SRC)/rtl \
+	  READ_CLOCKS_BENCH=$(ECO_SIM_SRC)/tb/kingklip_roi_tb.sv READ_CLOCKS_DIR=$(ECO_SIM_DIR)/read_clocks \
+	  READ_CLOCKS_RUNS="'+test=workload' '+test=eco_reload +seed=12'" SIM_THREADS=$(SIM_THREADS)
