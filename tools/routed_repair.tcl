@@ -19,5 +19,6 @@ source $::env(LAYOUT_SDC_FILE)
 # Setup and hold are repaired on the routed design at both corners. The
 # command extracts, repairs, routes the changed nets again and takes back a
 # round that loses.
-repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]

@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 SIM_THREADS ?= 4
 
-SCAN_LAYOUT := build/$(DESIGN)
+SCAN_LAYOUT ?= build/$(DESIGN)
 SCAN_NETLIST ?= $(SCAN_LAYOUT)/final.v
 SCAN_DEF ?= $(SCAN_LAYOUT)/final.def
 SCAN_CHAINS ?=
