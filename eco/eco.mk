@@ -6,13 +6,19 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/feature_origin.patch
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-bench eco-lanes
 eco-src: $(ECO_SRC)/stamp
 
 # The bench, coverage and mutants of the patched copy, at 1.2's bars
 eco-bench: eco-src
 	signoff run signoff/kingklip_roi_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/eco_bench 2>&1 | tee build/eco_bench.log
+
+# The runs of 1.2.1 at LANES 4 and 8, with cases generated at each, as for 1.2
+ECO_LANES_DESIGN ?= eco/design.json
+
+eco-lanes: eco-src
+	python3 scripts/run_lanes.py 4 8 --design $(ECO_LANES_DESIGN) --out $(ECO_SIM_DIR)/lanes --threads $(SIM_THREADS)
 
 $(ECO_SRC)/stamp: $(ECO_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.v)
 	rm -rf $(ECO_SRC)
