@@ -8,6 +8,10 @@ cells taken.
 import argparse
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+import def_reader
 
 # NEW LOGIC BY SPARE GROUP
 # Each entry connects one pin of a spare cell: (instance, pin, net). A net
@@ -123,36 +127,6 @@ MOVED_LOADS = [
     (r"u_cfg_regs.rdata\[9\]$_DFFE_PP_", "D", "_017516_", "eco_read_bit9"),
 ]
 
-CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
-
-
-def read_nets(lines):
-    """Index of the NETS section: name -> (first line, last line), in order."""
-    start = next(i for i, line in enumerate(lines) if line.startswith("NETS "))
-    end = next(i for i in range(start, len(lines)) if lines[i].startswith("END NETS"))
-    nets = {}
-    index = start + 1
-    while index < end:
-        line = lines[index]
-        if not line.startswith("    - "):
-            sys.exit(f"patch: unexpected line {index + 1} in NETS: {line.strip()[:80]}")
-        name = line.split()[1]
-        last = index
-        while not lines[last].rstrip().endswith(";"):
-            last += 1
-        nets[name] = (index, last)
-        index = last + 1
-    return start, end, nets
-
-
-def connections(lines, first, last):
-    """Connections of a net, from its lines before the first '+'."""
-    text = " ".join(line.strip() for line in lines[first:last + 1])
-    head = text.split(" + ")[0]
-    name = head.split()[1]
-    return name, CONNECTION.findall(head[len(name) + 3:])
-
-
 def net_text(name, pins, use):
     """A net without wiring, wrapped as the DEF writer wraps it."""
     items = [f"( {instance} {pin} )" for instance, pin in pins]
@@ -174,21 +148,19 @@ def main():
 
     with open(args.base) as handle:
         lines = handle.readlines()
-    start, end, nets = read_nets(lines)
-    components = set()
-    for line in lines[:start]:
-        match = re.match(r"\s*- (\S+) (\S+) \+", line)
-        if match:
-            components.add(match.group(1))
+    try:
+        base = def_reader.DefFile(lines, args.base)
+        section = base.section("NETS")
+        nets = base.entries("NETS")
+        components = set(base.components())
+        pins = {name: [connection[:2] for connection in def_reader.net_head(statement.text)[1]]
+                for name, statement in nets.items()}
+    except def_reader.DefError as error:
+        sys.exit(f"patch: {error}")
 
-    pins = {}
-    uses = {}
     owner = {}
-    for name, (first, last) in nets.items():
-        _, pins[name] = connections(lines, first, last)
-        use = re.search(r"\+ USE (\w+)", "".join(lines[first:last + 1]))
-        uses[name] = use.group(1) if use else "SIGNAL"
-        for connection in pins[name]:
+    for name, connection_list in pins.items():
+        for connection in connection_list:
             owner[connection] = name
     original = {name: list(connection_list) for name, connection_list in pins.items()}
 
@@ -204,7 +176,6 @@ def main():
             if not new.startswith("eco_"):
                 sys.exit(f"patch: no net {new}")
             pins[new] = []
-            uses[new] = "SIGNAL"
         pins[new].append((instance, pin))
         owner[(instance, pin)] = new
 
@@ -237,17 +208,18 @@ def main():
     # PATCHED DEF
     # Unchanged nets keep their text. A changed net keeps its place and loses
     # its wiring; new nets follow the last net.
-    out = lines[:start]
+    uses = {name: def_reader.clause(nets[name].text.split(), "USE") or "SIGNAL" for name in changed if name in nets}
+    out = lines[:section.header]
     out.append(f"NETS {len(pins)} ;\n")
-    for name, (first, last) in nets.items():
+    for name, statement in nets.items():
         if name in changed:
             out += net_text(name, pins[name], uses[name])
         else:
-            out += lines[first:last + 1]
+            out += lines[statement.first:statement.last + 1]
     for name in pins:
         if name not in original:
-            out += net_text(name, pins[name], uses[name])
-    out += lines[end:]
+            out += net_text(name, pins[name], "SIGNAL")
+    out += lines[section.end:]
     with open(args.out_def, "w") as handle:
         handle.writelines(out)
     with open(args.nets, "w") as handle:

@@ -13,6 +13,9 @@ import sys
 from pathlib import Path
 
 SCRIPTS = Path(__file__).resolve().parent
+sys.path.insert(0, str(SCRIPTS))
+import def_reader
+from def_reader import DefError, open_text, plain
 
 
 def load(name, file_name):
@@ -24,7 +27,6 @@ def load(name, file_name):
 
 chains = load("check_chains", "check_chains")
 floorplan = load("floorplan_check", "floorplan_check.py")
-plain = chains.plain
 CheckError = chains.CheckError
 
 SETTINGS = ("SPARE_PITCH", "SPARE_MARGIN", "SPARE_CELLS", "SPARE_TIE_HIGH", "SPARE_TIE_LOW", "SPARE_CFG_WEST",
@@ -38,11 +40,6 @@ ROOM = 1e-6                                  # um, rounding allowance at a regio
 
 SPARE = re.compile(r"spare_([^_]+)_(\d+|tie_high|tie_low)")
 LANE = re.compile(r"lane_(\d+)")
-COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)")
-LOCATION = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
-ROW = re.compile(r"ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;")
-BOX = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-REGION = re.compile(r"\+\s*REGION\s+(\S+)")
 PORT_CHAIN = re.compile(r"scan_(?:in|out)\[(\d+)\]")
 
 
@@ -53,7 +50,7 @@ def read_shapes(paths):
     sites = {}
     for path in paths:
         kind = name = None
-        with chains.open_text(path) as stream:
+        with open_text(path) as stream:
             for line in stream:
                 words = line.split()
                 if not words:
@@ -76,62 +73,36 @@ def read_shapes(paths):
     return masters, sites
 
 
-def read_layout(path, sites):
+def read_layout(source, sites):
     """Rows, placed components, regions and region members of a DEF, in um."""
-    with chains.open_text(path) as stream:
-        lines = stream.readlines()
-
-    units = None
-    found = []
-    for line in lines:
-        text = line.strip()
-        if text.startswith("UNITS DISTANCE MICRONS"):
-            units = float(text.split()[3])
-        elif text.startswith("ROW "):
-            match = ROW.fullmatch(text)
-            if not match:
-                raise CheckError(f"cannot read {text}")
-            found.append(match.groups())
-        elif text.startswith("COMPONENTS"):
-            break
-    if units is None:
-        raise CheckError("no UNITS DISTANCE MICRONS line")
+    units = float(source.units())
     rows = []
-    for site, x, y, count, step in found:
-        if site not in sites:
-            raise CheckError(f"no LEF for site {site}")
-        rows.append((int(x) / units, int(y) / units, int(count) * int(step) / units, sites[site][1]))
+    for row in source.rows():
+        if row.rows != 1 or row.columns < 0 or row.step is None or row.step[0] < 0 or row.step[1] != 0:
+            raise CheckError(f"cannot read {row.text}")
+        if row.site not in sites:
+            raise CheckError(f"no LEF for site {row.site}")
+        rows.append((row.x / units, row.y / units, row.columns * row.step[0] / units, sites[row.site][1]))
 
     components = {}
-    for statement in chains.statements(iter(lines), "COMPONENTS"):
-        match = COMPONENT.match(statement)
-        if not match:
-            raise CheckError(f"cannot read component {statement[:80]}")
-        place = LOCATION.search(statement)
+    for name, component in source.components().items():
         location = None
-        if place:
-            location = (int(place.group(1)) / units, int(place.group(2)) / units, place.group(3))
-        components[match.group(1)] = (match.group(2), location)
+        if component.x is not None:
+            location = (component.x / units, component.y / units, component.orientation)
+        components[name] = (component.master, location)
 
     regions = {}
-    for statement in chains.statements(iter(lines), "REGIONS"):
-        words = statement.split()
-        boxes = [[int(v) / units for v in box] for box in BOX.findall(statement)]
-        if len(words) < 2 or words[0] != "-" or not boxes:
-            raise CheckError(f"cannot read region {statement[:80]}")
+    for name, region in source.regions().items():
+        boxes = [[value / units for value in box] for box in region.boxes]
         xs = [v for box in boxes for v in box[0::2]]
         ys = [v for box in boxes for v in box[1::2]]
-        regions[words[1]] = (min(xs), min(ys), max(xs), max(ys))
+        regions[name] = (min(xs), min(ys), max(xs), max(ys))
 
     # Members are matched as patterns, so brackets of bus names are taken literally
     members = collections.defaultdict(list)
-    for statement in chains.statements(iter(lines), "GROUPS"):
-        words = statement.split("+")[0].replace(";", " ").split()
-        if len(words) < 2 or words[0] != "-":
-            raise CheckError(f"cannot read group {statement[:80]}")
-        region = REGION.search(statement)
-        if region:
-            members[region.group(1)] += [plain(word).replace("[", "[[]") for word in words[2:]]
+    for group in source.groups():
+        if group.region:
+            members[group.region] += [plain(word).replace("[", "[[]") for word in group.members]
     return {"rows": rows, "components": components, "regions": regions, "members": members}
 
 
@@ -160,13 +131,14 @@ def plan(rows, regions, settings):
     margin = float(settings["SPARE_MARGIN"])
     band_x0, band_y0, band_x1, band_y1 = (float(settings[f"LANE_BAND_{side}"]) for side in ("X0", "Y0", "X1", "Y1"))
 
+    shortest = float(settings.get("SPARE_SHORTEST_ROW", "1.0"))
     segments = []
     for x, y, width, height in rows:
         centre = y + height / 2
         pieces = [(x, x + width)]
         if band_y0 <= centre <= band_y1:
             pieces = [(x, min(x + width, band_x0)), (max(x, band_x1), x + width)]
-        segments += [(a, b, centre) for a, b in pieces if b - a >= 1.0]
+        segments += [(a, b, centre) for a, b in pieces if b - a >= shortest]
     if not segments:
         raise CheckError("no row is left for the spare groups")
 
@@ -446,7 +418,8 @@ def main():
             with open(arguments.used) as stream:
                 used = {plain(line.split("#")[0].strip()) for line in stream} - {""}
         masters, sites = read_shapes(lef_files)
-        layout = read_layout(arguments.def_file, sites)
+        source = def_reader.read(arguments.def_file)
+        layout = read_layout(source, sites)
         if not layout["rows"]:
             raise CheckError(f"{arguments.def_file}: no rows")
         if not layout["components"]:
@@ -454,14 +427,14 @@ def main():
         unknown = sorted({master for master, _ in layout["components"].values() if master not in masters})
         if unknown:
             raise CheckError(f"no LEF for {' '.join(unknown[:5])}")
-        design = chains.read_def(arguments.def_file)
+        design = chains.read_design(source)
         try:
             netlist = chains.Netlist(design, chains.read_lef(lef_files))
         except KeyError as error:
             raise CheckError(f"a net names {error}, which is no component")
         places = plan(layout["rows"], layout["regions"], settings)
         failures, count, largest = check(layout, design, netlist, masters, settings, places, used)
-    except (OSError, ValueError, CheckError) as error:
+    except (OSError, ValueError, CheckError, DefError) as error:
         print(f"cannot check: {error}", file=sys.stderr)
         return 2
 

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import gzip
 import hashlib
 import os
 import re
@@ -9,13 +8,14 @@ import sys
 import time
 import xml.etree.ElementTree as ElementTree
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_reader
+from def_reader import NO_EXTENSION, DefError, open_text, plain
+
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 TECH_LEF = os.path.join(PLATFORM, "lef", "asap7_tech_1x_201209.lef")
 TECHNOLOGY = os.path.join(PLATFORM, "KLayout", "asap7.lyt")
 SECTIONS = ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS")
-WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD")
-ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
-NO_EXTENSION = -1
 SHOWN = 10                                   # offending items printed per kind
 
 MAP_ENTRY = re.compile(r"'\s*([^':]+?)\s*:\s*(\d+)/(\d+)\s*'")
@@ -23,16 +23,6 @@ MAP_ENTRY = re.compile(r"'\s*([^':]+?)\s*:\s*(\d+)/(\d+)\s*'")
 
 class CheckError(Exception):
     pass
-
-
-def open_text(path):
-    if path.endswith(".gz"):
-        return gzip.open(path, "rt")
-    return open(path)
-
-
-def plain(name):
-    return name.replace("\\", "")
 
 
 # TECHNOLOGY
@@ -85,154 +75,46 @@ def read_layer_names(path):
 
 
 # DEF
-def point(tokens, position, previous):
-    """The point opening at tokens[position], with '*' taken from the previous point."""
-    close = tokens.index(")", position)
-    values = tokens[position + 1:close]
-    if len(values) not in (2, 3):
-        raise ValueError
-    x = previous[0] if values[0] == "*" else int(values[0])
-    y = previous[1] if values[1] == "*" else int(values[1])
-    extension = int(values[2]) if len(values) == 3 else NO_EXTENSION
-    return (x, y, extension), close + 1
-
-
-def read_wiring(tokens, position, end, special, technology, elements):
-    """Elements of one wiring clause from its first layer, and where the clause ends."""
-    layers, vias = technology
-    while True:
-        layer = tokens[position]
-        if layers.get(layer) != "ROUTING":
-            raise ValueError
-        position += 1
-        style = []
-        if special:
-            style.append(tokens[position])
-            position += 1
-        while position < end:
-            if tokens[position] == "+" and tokens[position + 1] in ("SHAPE", "STYLE", "MASK"):
-                style += tokens[position + 1:position + 3]
-                position += 3
-            elif tokens[position] in ("TAPERRULE", "STYLE"):
-                style += tokens[position:position + 2]
-                position += 2
-            elif tokens[position] == "TAPER":
-                style.append("TAPER")
-                position += 1
-            else:
-                break
-        style = tuple(style)
-
+def read_net(statement, special, metals, vias):
+    """Name, connections, other attributes and routing elements of one NETS or SPECIALNETS statement."""
+    net = def_reader.read_net(statement, special, metals, vias)
+    elements = []
+    for path in net.paths:
+        layer = path.layer
         current = None
-        mask = None
         alone = True
-        while position < end and tokens[position] not in ("NEW", "+"):
-            word = tokens[position]
-            if word == "(":
-                here, position = point(tokens, position, current)
+        for step in path.steps:
+            kind = step[0]
+            if kind == "point":
+                here = step[1:4]
                 if current is not None:
                     ends = sorted((current, here))
-                    elements.append(("wire", layer, *ends[0], *ends[1], style, mask))
+                    elements.append(("wire", layer, *ends[0], *ends[1], path.style, step[4]))
                     alone = False
                 current = here
-                mask = None
-            elif word == "MASK":
-                mask = tokens[position + 1]
-                position += 2
-            elif word == "VIRTUAL":
-                here, position = point(tokens, position + 1, current)
-                elements.append(("virtual", layer, current[0], current[1], here[0], here[1]))
-                current = here
+            elif kind == "virtual":
+                elements.append(("virtual", layer, current[0], current[1], step[1], step[2]))
+                current = step[1:4]
                 alone = False
-            elif word == "RECT":
-                if tokens[position + 1] != "(" or tokens[position + 6] != ")":
-                    raise ValueError
-                x0, y0, x1, y1 = (int(value) for value in tokens[position + 2:position + 6])
+            elif kind == "rect":
+                x0, y0, x1, y1, mask = step[1:]
                 elements.append(("rect", layer, current[0] + x0, current[1] + y0, current[0] + x1, current[1] + y1,
-                                 style, mask))
-                position += 7
-                mask = None
+                                 path.style, mask))
                 alone = False
             else:
-                if word not in vias or current is None:
-                    raise ValueError
-                position += 1
-                orientation = "N"
-                if position < end and tokens[position] in ORIENTATIONS:
-                    orientation = tokens[position]
-                    position += 1
-                array = ()
-                if position < end and tokens[position] == "DO":
-                    if tokens[position + 2] != "BY" or tokens[position + 4] != "STEP":
-                        raise ValueError
-                    array = tuple(int(tokens[position + index]) for index in (1, 3, 5, 6))
-                    position += 7
-                elements.append(("via", word, current[0], current[1], orientation, array, style, mask))
-                mask = None
+                _, name, orientation, array, mask = step
+                elements.append(("via", name, current[0], current[1], orientation, array, path.style, mask))
                 alone = False
-                metals = [name for name in vias[word] if layers.get(name) == "ROUTING"]
-                if layer in metals and len(metals) == 2:
-                    layer = metals[1 - metals.index(layer)]
-        if current is None:
-            raise ValueError
+
+                # The wire goes on from a via on its other metal
+                layers = [via_layer for via_layer in vias[name] if via_layer in metals]
+                if layer in layers and len(layers) == 2:
+                    layer = layers[1 - layers.index(layer)]
         if alone:
-            elements.append(("wire", layer, *current, *current, style, mask))
-        if position < end and tokens[position] == "NEW":
-            position += 1
-            continue
-        return position
-
-
-def read_net(statement, special, technology):
-    """Name, connections, other attributes and routing elements of one NETS or SPECIALNETS statement."""
-    tokens = statement.split()
-    if len(tokens) < 3 or tokens[0] != "-" or tokens[-1] != ";":
-        raise CheckError(f"cannot read net {statement[:100]}")
-    end = len(tokens) - 1
-    connections = []
-    attributes = []
-    elements = []
-    position = 2
-    try:
-        while position < end and tokens[position] == "(":
-            close = tokens.index(")", position)
-            connections.append(" ".join(tokens[position + 1:close]))
-            position = close + 1
-        while position < end:
-            if tokens[position] != "+":
-                raise ValueError
-            keyword = tokens[position + 1]
-            if keyword in WIRING:
-                start = position + 2 + (keyword == "SHIELD")
-                position = read_wiring(tokens, start, end, special, technology, elements)
-            elif special and keyword in ("RECT", "POLYGON"):
-                layer = tokens[position + 2]
-                if technology[0].get(layer) != "ROUTING":
-                    raise ValueError
-                stop = next((index for index in range(position + 3, end) if tokens[index] == "+"), end)
-                shape = tuple(token for token in tokens[position + 3:stop] if token not in "()")
-                elements.append((keyword.lower(), layer, shape))
-                position = stop
-            elif special and keyword == "VIA":
-                name = tokens[position + 2]
-                if name not in technology[1]:
-                    raise ValueError
-                position += 3
-                orientation = "N"
-                if tokens[position] in ORIENTATIONS:
-                    orientation = tokens[position]
-                    position += 1
-                while position < end and tokens[position] == "(":
-                    here, position = point(tokens, position, None)
-                    elements.append(("via", name, here[0], here[1], orientation, (), (), None))
-            else:
-                stop = next((index for index in range(position + 2, end) if tokens[index] == "+"), end)
-                attributes.append(" ".join(tokens[position + 1:stop]))
-                position = stop
-    except (ValueError, IndexError, TypeError):
-        where = " ".join(tokens[max(position - 4, 0):position + 8])
-        raise CheckError(f"cannot read the routing of net {plain(tokens[1])} near '{where}'")
-    return tokens[1], tuple(sorted(connections)), tuple(sorted(attributes)), elements
+            elements.append(("wire", layer, *current, *current, path.style, None))
+    elements += [shape if shape[0] != "via" else (*shape, (), (), None) for shape in net.shapes]
+    connections = tuple(sorted(" ".join(connection) for connection in net.connections))
+    return net.name, connections, tuple(sorted(net.attributes)), elements
 
 
 def fingerprint(elements):
@@ -240,79 +122,33 @@ def fingerprint(elements):
     return hashlib.blake2b(text.encode(), digest_size=16).digest()
 
 
-def read_via(statement, layers):
-    tokens = statement.split()
-    if len(tokens) < 3 or tokens[0] != "-":
-        raise CheckError(f"cannot read via {statement[:100]}")
-    names = []
-    for index, word in enumerate(tokens):
-        if word == "LAYERS":
-            names += tokens[index + 1:index + 4]
-        elif word in ("RECT", "POLYGON") and tokens[index - 1] == "+":
-            names.append(tokens[index + 1])
-    names = list(dict.fromkeys(names))
-    if not names or any(name not in layers for name in names):
-        raise CheckError(f"cannot read the layers of via {tokens[1]}")
-    return tokens[1], names
-
-
-def read_component(statement):
-    tokens = statement.split()
-    if len(tokens) < 4 or tokens[0] != "-" or tokens[-1] != ";":
-        raise CheckError(f"cannot read component {statement[:100]}")
-    place = ("UNPLACED",)
-    for index, word in enumerate(tokens):
-        if word in ("PLACED", "FIXED", "COVER") and tokens[index - 1] == "+":
-            if tokens[index + 1] != "(" or tokens[index + 4] != ")":
-                raise CheckError(f"cannot read the place of component {plain(tokens[1])}")
-            place = (word, int(tokens[index + 2]), int(tokens[index + 3]), tokens[index + 5])
-    return tokens[1], (tokens[2], *place)
+def routing_layers(technology):
+    return {name for name, kind in technology[0].items() if kind == "ROUTING"}
 
 
 def read_def(path, technology):
-    """Components, pins and nets of a DEF, read in one pass. Nets keep their statement for a closer look later."""
+    """Components, pins and nets of a DEF. Nets keep their statement for a closer look later."""
     layers, lef_vias = technology
+    metals = routing_layers(technology)
+    source = def_reader.read(path)
     vias = dict(lef_vias)
-    layout = {"components": {}, "pins": {}, "specialnets": {}, "nets": {}, "vias": vias, "sections": set()}
-    section = None
-    lines = []
-    with open_text(path) as stream:
-        for line in stream:
-            text = line.strip()
-            if section is None:
-                word = text.split(" ", 1)[0]
-                if word in SECTIONS:
-                    section = word
-                    layout["sections"].add(word)
-                continue
-            if text == "END " + section:
-                if lines:
-                    raise CheckError(f"{path}: unfinished statement at the end of {section}")
-                section = None
-                continue
-            if not text or text.startswith("#"):
-                continue
-            lines.append(text)
-            if not text.endswith(";"):
-                continue
-            statement = " ".join(lines)
-            lines = []
-            if section == "VIAS":
-                name, names = read_via(statement, layers)
-                vias[name] = names
-            elif section == "COMPONENTS":
-                name, place = read_component(statement)
-                layout["components"][name] = place
-            elif section == "PINS":
-                tokens = statement.split()
-                layout["pins"][tokens[1]] = " ".join(tokens)
-            else:
-                special = section == "SPECIALNETS"
-                name, connections, attributes, elements = read_net(statement, special, (layers, vias))
-                record = (connections, attributes, fingerprint(elements), statement)
-                layout["specialnets" if special else "nets"][plain(name)] = record
-    if section is not None:
-        raise CheckError(f"{path}: section {section} has no end")
+    layout = {"components": {}, "pins": {}, "specialnets": {}, "nets": {}, "vias": vias,
+              "sections": set(SECTIONS) & set(source.sections)}
+    for statement in source.statements("VIAS"):
+        name, names = def_reader.read_via(statement.text)
+        if not names or any(layer not in layers for layer in names):
+            raise CheckError(f"cannot read the layers of via {name}")
+        vias[name] = names
+    for name, component in source.components().items():
+        place = ("UNPLACED",) if component.x is None else \
+            (component.status, component.x, component.y, component.orientation)
+        layout["components"][name] = (component.master, *place)
+    for name, pin in source.pins().items():
+        layout["pins"][name] = " ".join(pin.text.split())
+    for kind in ("specialnets", "nets"):
+        for statement in source.statements(kind.upper()):
+            name, connections, attributes, elements = read_net(statement.text, kind == "specialnets", metals, vias)
+            layout[kind][plain(name)] = (connections, attributes, fingerprint(elements), statement.text)
     if not layout["nets"]:
         raise CheckError(f"{path}: no nets")
     if not layout["components"]:
@@ -338,12 +174,12 @@ def show(element):
     return f"{kind} {layer} {' '.join(map(str, element[2:]))}"
 
 
-def routing_balance(base_record, eco_record, special, technology, vias):
+def routing_balance(base_record, eco_record, special, metals, vias):
     """Count of every routing element of one net in the ECO layout less its count in the base layout."""
     balance = collections.Counter()
     for record, sign in ((base_record, -1), (eco_record, 1)):
         if record is not None:
-            for element in read_net(record[3], special, (technology[0], vias))[3]:
+            for element in read_net(record[3], special, metals, vias)[3]:
                 balance[element] += sign
     return balance
 
@@ -360,6 +196,7 @@ def by_layer(balance, vias):
 
 def compare_defs(base, eco, listed, technology):
     failures = collections.defaultdict(list)
+    metals = routing_layers(technology)
     vias = dict(base["vias"])
     for name, names in eco["vias"].items():
         if vias.get(name, names) != names:
@@ -396,7 +233,7 @@ def compare_defs(base, eco, listed, technology):
                     summary["unchanged"] += 1
                 continue
             routed = before is None or after is None or before[2] != after[2]
-            balance = routing_balance(before, after, special, technology, vias) if routed else {}
+            balance = routing_balance(before, after, special, metals, vias) if routed else {}
             total.update(balance)
             if name in listed and not special:
                 summary["new" if before is None else "removed" if after is None else "changed"] += 1
@@ -546,7 +383,7 @@ def main():
             started = time.monotonic()
             gds_changes, gds_notes, gds_problems = compare_gds(*arguments.gds, names)
             gds_time = time.monotonic() - started
-    except (OSError, CheckError) as error:
+    except (OSError, CheckError, DefError) as error:
         print(f"cannot check: {error}", file=sys.stderr)
         return 2
 

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import itertools
 import os
 import re
 import sys
@@ -8,18 +7,15 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_reader
+from def_reader import DefError
+
 SPARE = re.compile(r"spare_(.+)_(?:\d+|tie_high|tie_low)")
-POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)[^;]*?\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 MACRO = re.compile(r"^MACRO\s+(\S+)(.*?)^\s*(?:PIN|OBS|END)\b", re.S | re.M)
 ROUTING_LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*$[^;]*?\bTYPE\s+ROUTING\s*;", re.M)
 LEF_VIA = re.compile(r"^\s*VIA\s+([^\s;]+)[^;\n]*$", re.M)
-TOKEN = re.compile(r"(?:\\.|[^\s()\\])+|[()]")
-NUMBER = re.compile(r"-?\d+")
-COORDINATE = re.compile(r"-?\d+|\*")
 ROTATED = ("E", "W", "FE", "FW")
-ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
-WIRING = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
 MARGIN = 2.0  # um round the cells of each spare group
 SKIPPED = ("CORE SPACER", "CORE WELLTAP")  # fillers, decaps and taps cover the core and hide the logic
 SPARE_PIXELS = 5  # smallest square drawn for a used spare cell, about 3 um on the whole die
@@ -48,128 +44,58 @@ def read_lef(paths):
     return macros, layers, vias
 
 
-def section(text, name):
-    match = re.search(rf"^{name}\b[^;]*;(.*?)(?:^END {name}|\Z)", text, re.S | re.M)
-    return match.group(1) if match else ""
-
-
-def read_net_statements(stream, names):
-    statements = {}
-    for line in stream:
-        if line.startswith("NETS "):
-            break
-    current = None
-    for line in stream:
-        if current is not None:
-            current.append(line)
-        elif line.startswith("END NETS"):
-            break
-        else:
-            stripped = line.lstrip()
-            if not stripped.startswith("- "):
-                continue
-            words = stripped.split(None, 2)
-            if len(words) < 2 or words[1] not in names:
-                continue
-            current = [line]
-        if line.split()[-1:] == [";"]:
-            statement = "".join(current)
-            statements[TOKEN.findall(statement)[1]] = statement
-            current = None
-    return statements
-
-
 def read_def(path, nets=()):
-    with open(path) as stream:
-        text = "".join(itertools.takewhile(lambda line: not line.startswith("END COMPONENTS"), stream))
-        statements = read_net_statements(stream, set(nets)) if nets else {}
-    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
-    area = re.search(r"DIEAREA([^;]*)", text)
-    if not units or not area:
-        fail(f"{path}: no UNITS or DIEAREA")
-    scale = 1 / float(units.group(1))
+    try:
+        source = def_reader.read(path)
+        units = source.units(default=None)
+        area = source.die_area(default=None)
+        if units is None or area is None:
+            fail(f"{path}: no UNITS or DIEAREA")
+        scale = 1 / float(units)
 
-    def points(body):
-        return [db.DPoint(int(x) * scale, int(y) * scale) for x, y in POINT.findall(body)]
+        def point(x, y):
+            return db.DPoint(x * scale, y * scale)
 
-    die = sum(points(area.group(1)), db.DBox())
-    corners = points(section(text, "REGIONS"))
-    regions = [db.DBox(*corners[index:index + 2]) for index in range(0, len(corners) - 1, 2)]
-    components = [(name, macro, int(x) * scale, int(y) * scale, orientation)
-                  for name, macro, x, y, orientation in COMPONENT.findall(section(text, "COMPONENTS"))]
-    vias = set(re.findall(r"^\s*-\s+(\S+)", section(text, "VIAS"), re.M))
+        die = sum((point(x, y) for x, y in area), db.DBox())
+        regions = [db.DBox(point(x0, y0), point(x1, y1))
+                   for region in source.regions().values() for x0, y0, x1, y1 in region.boxes]
+        components = [(name, component.master, component.x * scale, component.y * scale, component.orientation)
+                      for name, component in source.components().items() if component.x is not None]
+        vias = {def_reader.read_via(statement.text)[0] for statement in source.statements("VIAS")}
+        entries = source.entries("NETS") if nets else {}
+    except DefError as error:
+        fail(str(error))
+    statements = {name: entries[name].text for name in nets if name in entries}
     return die, regions, components, scale, vias, statements
 
 
-def read_path(tokens, scale, layers, vias):
-    if not tokens or tokens[0] not in layers:
-        raise ValueError(f"unknown routing layer {' '.join(tokens[:1]) or '(none)'}")
-    layer, index = tokens[0], 1
-    shapes, previous, virtual, via = [], None, False, None
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "TAPER":
-            index += 1
-        elif token in ("TAPERRULE", "STYLE", "MASK"):
-            index += 2
-        elif token == "VIRTUAL":
-            virtual = True
-            index += 1
-        elif token == "(":
-            close = tokens.index(")", index) if ")" in tokens[index:] else len(tokens)
-            values = tokens[index + 1:close]
-            if (close == len(tokens) or len(values) not in (2, 3) or not all(map(COORDINATE.fullmatch, values))
-                    or (previous is None and "*" in values[:2])):
-                raise ValueError(f"bad point ( {' '.join(values)} )")
-            if via:
-                raise ValueError(f"wire continues after via {via}")
-            x = previous.x if values[0] == "*" else int(values[0]) * scale
-            y = previous.y if values[1] == "*" else int(values[1]) * scale
-            point = db.DPoint(x, y)
-            if previous is not None and not virtual:
-                if point.x != previous.x and point.y != previous.y:
-                    raise ValueError(f"diagonal segment to ( {' '.join(values)} )")
-                shapes.append((layer, db.DBox(previous, point)))
-            previous, virtual = point, False
-            index = close + 1
-        elif token == "RECT":
-            values = tokens[index + 1:index + 7]
-            if (previous is None or len(values) < 6 or values[0] != "(" or values[5] != ")"
-                    or not all(NUMBER.fullmatch(value) for value in values[1:5])):
-                raise ValueError("bad RECT")
-            dx1, dy1, dx2, dy2 = (int(value) * scale for value in values[1:5])
-            shapes.append((layer, db.DBox(previous.x + dx1, previous.y + dy1, previous.x + dx2, previous.y + dy2)))
-            index += 7
-        elif token in vias and previous is not None:
-            via = token
-            index += 2 if tokens[index + 1:index + 2] and tokens[index + 1] in ORIENTATIONS else 1
-        else:
-            raise ValueError(f"unexpected {token}")
-    return shapes
-
-
 def read_wiring(statement, scale, layers, vias):
-    tokens = TOKEN.findall(statement)
-    if tokens[-1] != ";":
-        raise ValueError("no closing semicolon")
-    sections, current = [], None
-    for token in tokens[2:-1]:
-        if token == "+":
-            current = []
-            sections.append(current)
-        elif current is not None:
-            current.append(token)
+    """Boxes of the wires of a net by layer. A wire must not go on from a via, whose other metal is unknown here."""
+    try:
+        net = def_reader.read_net(statement, layers=layers, vias=vias)
+    except DefError as error:
+        raise ValueError(error.detail)
     shapes = []
-    for words in sections:
-        if words[:1] and words[0] in WIRING:
-            paths = [[]]
-            for word in words[1:]:
-                if word == "NEW":
-                    paths.append([])
-                else:
-                    paths[-1].append(word)
-            for path in paths:
-                shapes += read_path(path, scale, layers, vias)
+    for path in net.paths:
+        previous, via = None, None
+        for step in path.steps:
+            kind = step[0]
+            if kind in ("point", "virtual"):
+                if via:
+                    raise ValueError(f"wire continues after via {via}")
+                point = db.DPoint(step[1] * scale, step[2] * scale)
+                if previous is not None and kind == "point":
+                    if point.x != previous.x and point.y != previous.y:
+                        extension = f" {step[3]}" if step[3] != def_reader.NO_EXTENSION else ""
+                        raise ValueError(f"diagonal segment to ( {step[1]} {step[2]}{extension} )")
+                    shapes.append((path.layer, db.DBox(previous, point)))
+                previous = point
+            elif kind == "rect":
+                dx1, dy1, dx2, dy2 = (value * scale for value in step[1:5])
+                shapes.append((path.layer, db.DBox(previous.x + dx1, previous.y + dy1,
+                                                   previous.x + dx2, previous.y + dy2)))
+            else:
+                via = step[1]
     if not shapes:
         raise ValueError("no routing")
     return shapes

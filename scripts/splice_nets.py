@@ -2,12 +2,11 @@
 import argparse
 import collections
 import os
-import re
 import sys
 
-WIRING = ("+ ROUTED", "+ FIXED", "+ COVER", "+ NOSHIELD")
-CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_reader
+from def_reader import DefError
 
 
 class SpliceError(Exception):
@@ -23,80 +22,40 @@ def read_lines(path):
         raise SpliceError(str(error))
 
 
-def section(lines, name, path):
-    """First and last line index of a DEF section, its header and END line included."""
-    start = next((index for index, line in enumerate(lines) if line.split()[:1] == [name]), None)
-    if start is None:
-        raise SpliceError(f"{path}: no {name} section")
-    end = next((index for index in range(start + 1, len(lines)) if lines[index].split()[:2] == ["END", name]), None)
-    if end is None:
-        raise SpliceError(f"{path}: {name} section has no END")
-    return start, end
+# The same lines are read more than once, so each parse is kept
+PARSED = []
 
 
 def net_entries(lines, path):
-    """Net name to the first and last line of its entry in the NETS section."""
-    start, end = section(lines, "NETS", path)
-    entries = {}
-    index = start + 1
-    while index < end:
-        words = lines[index].split()
-        if not words:
-            index += 1
-            continue
-        if words[0] != "-" or len(words) < 2:
-            raise SpliceError(f"{path}:{index + 1}: expected a net entry, found {lines[index].strip()!r}")
-        first = index
-        while not lines[index].rstrip().endswith(";"):
-            index += 1
-            if index >= end:
-                raise SpliceError(f"{path}:{first + 1}: net {words[1]} has no closing ';'")
-        if words[1] in entries:
-            raise SpliceError(f"{path}:{first + 1}: net {words[1]} is given twice")
-        entries[words[1]] = (first, index)
-        index += 1
-    declared = lines[start].split()
-    if len(declared) < 2 or not declared[1].isdigit() or int(declared[1]) != len(entries):
-        raise SpliceError(f"{path}: NETS declares {' '.join(declared[1:2])} nets and holds {len(entries)}")
-    return entries
+    """The DEF of the lines, and its NETS by name, whose count must be the declared one."""
+    for source, entries in PARSED:
+        if source.lines is lines:
+            return source, entries
+    source = def_reader.DefFile(lines, path)
+    entries = source.entries("NETS")
+    source.section("NETS").check_count()
+    PARSED.append((source, entries))
+    return source, entries
 
 
-def wiring_start(entry):
-    """Index of the line that begins the wiring of an entry, or None."""
-    for offset, line in enumerate(entry):
-        if line.lstrip().startswith(WIRING):
-            return offset
-        if any(word in line for word in WIRING):
-            raise SpliceError(f"wiring does not begin a line: {line.strip()!r}")
-    return None
-
-
-def connections(entry):
-    text = " ".join(line.strip() for line in entry)
-    head = text.split(" + ")[0]
-    return collections.Counter(CONNECTION.findall(head))
+def connections(statement):
+    return collections.Counter(connection[:2] for connection in def_reader.net_head(statement.text)[1])
 
 
 # WIRE LENGTH AND LAYERS
-def measure(wiring, length, vias):
-    """Adds the wire length by layer (DEF units) and the vias by name of an entry's wiring."""
-    text = " ".join(line.strip() for line in wiring).rstrip(";")
-    for statement in re.split(r"\bNEW\b|\+ ROUTED\b|\+ FIXED\b|\+ COVER\b|\+ NOSHIELD\b", text):
-        words = statement.split()
-        if not words:
-            continue
-        layer = words[0]
-        statement = re.sub(r"\bRECT\s*\([^)]*\)", " ", statement)
-        statement = re.sub(r"\bVIRTUAL\s*\([^)]*\)", " ", statement)
-        points = []
-        for x, y in POINT.findall(statement):
-            previous = points[-1] if points else (None, None)
-            points.append((previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y)))
-        for (x0, y0), (x1, y1) in zip(points, points[1:]):
-            length[layer] += abs(x1 - x0) + abs(y1 - y0)
-        after = statement.rsplit(")", 1)[-1].split()
-        if after and after[0] not in ("MASK", ";"):
-            vias[after[0]] += 1
+def measure(statement, length, vias):
+    """Adds the wire length by layer (DEF units) and the vias by name of a net's wiring."""
+    for path in def_reader.read_net(statement.text).paths:
+        current = None
+        for step in path.steps:
+            if step[0] == "point":
+                if current is not None:
+                    length[path.layer] += abs(step[1] - current[0]) + abs(step[2] - current[1])
+                current = step[1:3]
+            elif step[0] == "virtual":
+                current = step[1:3]
+            elif step[0] == "via":
+                vias[step[1]] += 1
 
 
 # SPLICE
@@ -116,8 +75,8 @@ def read_changed(path):
 
 def splice(patched, patched_path, routed, routed_path, changed):
     """The patched DEF's lines with the routed DEF's wiring added to each changed net."""
-    patched_entries = net_entries(patched, patched_path)
-    routed_entries = net_entries(routed, routed_path)
+    patched_source, patched_entries = net_entries(patched, patched_path)
+    routed_source, routed_entries = net_entries(routed, routed_path)
     replacements = {}
     summary = {}
     for name in changed:
@@ -125,24 +84,25 @@ def splice(patched, patched_path, routed, routed_path, changed):
             raise SpliceError(f"{patched_path}: changed net {name} is missing")
         if name not in routed_entries:
             raise SpliceError(f"{routed_path}: changed net {name} is missing")
-        first, last = patched_entries[name]
+        statement = patched_entries[name]
+        first, last = statement.first, statement.last
         entry = patched[first:last + 1]
-        if wiring_start(entry) is not None:
+        if patched_source.wiring_line(statement) is not None:
             raise SpliceError(f"{patched_path}:{first + 1}: changed net {name} still has wiring")
-        routed_first, routed_last = routed_entries[name]
-        routed_entry = routed[routed_first:routed_last + 1]
-        if connections(routed_entry) != connections(entry):
+        routed_statement = routed_entries[name]
+        routed_first = routed_statement.first
+        if connections(routed_statement) != connections(statement):
             raise SpliceError(f"{routed_path}:{routed_first + 1}: net {name} connects other pins than in "
                               f"{patched_path}")
-        start = wiring_start(routed_entry)
-        pins = sum(connections(entry).values())
+        start = routed_source.wiring_line(routed_statement)
+        pins = sum(connections(statement).values())
         if start is None:
             if pins > 1:
                 raise SpliceError(f"{routed_path}:{routed_first + 1}: changed net {name} with {pins} pins "
                                   f"is not routed")
             summary[name] = (collections.Counter(), collections.Counter())
             continue
-        wiring = routed_entry[start:]
+        wiring = routed[start:routed_statement.last + 1]
         later = [line.strip() for line in wiring[1:] if " + " in f" {line.strip()}"]
         if later:
             raise SpliceError(f"{routed_path}: net {name} has properties after its wiring: {later[0]!r}")
@@ -153,7 +113,7 @@ def splice(patched, patched_path, routed, routed_path, changed):
         body = [line.rstrip("\r\n") + newline for line in wiring]
         replacements[first] = (last, head + body)
         length, vias = collections.Counter(), collections.Counter()
-        measure(wiring, length, vias)
+        measure(routed_statement, length, vias)
         summary[name] = (length, vias)
 
     output = []
@@ -175,45 +135,40 @@ def held_lines_equal(patched, output, changed, path):
     def outside(lines, entries):
         inside = set()
         for name in changed:
-            first, last = entries[name]
-            inside.update(range(first, last + 1))
+            inside.update(range(entries[name].first, entries[name].last + 1))
         return [line for index, line in enumerate(lines) if index not in inside]
 
-    if outside(patched, net_entries(patched, path)) != outside(output, net_entries(output, "spliced DEF")):
+    if outside(patched, net_entries(patched, path)[1]) != outside(output, net_entries(output, "spliced DEF")[1]):
         raise SpliceError("the splice changed lines outside the changed nets")
 
 
 def compare_base(base, base_path, output, changed):
     """Lines outside NETS, and every net not in the list, equal to the base layout's."""
     problems = []
-    base_start, base_end = section(base, "NETS", base_path)
-    start, end = section(output, "NETS", "spliced DEF")
-    outside_base = [line for line in base[:base_start] + base[base_end:] if not line.startswith("#")]
-    outside = [line for line in output[:start] + output[end:] if not line.startswith("#")]
+    base_source, base_entries = net_entries(base, base_path)
+    source, entries = net_entries(output, "spliced DEF")
+    base_nets = base_source.section("NETS")
+    nets = source.section("NETS")
+    outside_base = [line for line in base[:base_nets.header] + base[base_nets.end:] if not line.startswith("#")]
+    outside = [line for line in output[:nets.header] + output[nets.end:] if not line.startswith("#")]
     if outside_base != outside:
         problems.append(f"lines outside NETS differ from {base_path}")
-    base_entries = net_entries(base, base_path)
-    entries = net_entries(output, "spliced DEF")
     listed = set(changed)
-    for name, (first, last) in entries.items():
+    for name, statement in entries.items():
         if name in listed:
             continue
         if name not in base_entries:
             problems.append(f"net {name} is not in {base_path} and not in the list")
             continue
-        base_first, base_last = base_entries[name]
-        if output[first:last + 1] != base[base_first:base_last + 1]:
+        base_statement = base_entries[name]
+        if output[statement.first:statement.last + 1] != base[base_statement.first:base_statement.last + 1]:
             problems.append(f"net {name} differs from {base_path}")
     gone = sorted(set(base_entries) - set(entries) - listed)
     problems.extend(f"net {name} of {base_path} is missing" for name in gone)
     base_length, base_vias = collections.Counter(), collections.Counter()
     for name in changed:
-        if name in base_entries:
-            base_first, base_last = base_entries[name]
-            entry = base[base_first:base_last + 1]
-            wiring = wiring_start(entry)
-            if wiring is not None:
-                measure(entry[wiring:], base_length, base_vias)
+        if name in base_entries and base_source.wiring_line(base_entries[name]) is not None:
+            measure(base_entries[name], base_length, base_vias)
     return problems, base_length, base_vias
 
 
@@ -240,12 +195,11 @@ def main():
         if arguments.base:
             problems, base_length, base_vias = compare_base(read_lines(arguments.base), arguments.base, output,
                                                             changed)
-    except SpliceError as error:
+        units = net_entries(patched, arguments.patched)[0].units(default=1000)
+    except (SpliceError, DefError) as error:
         print(f"FAIL {error}")
         return 1
 
-    units = next((int(line.split()[3]) for line in patched if line.split()[:3] == ["UNITS", "DISTANCE", "MICRONS"]),
-                 1000)
     length, vias = collections.Counter(), collections.Counter()
     for name in changed:
         length.update(summary[name][0])

@@ -237,6 +237,16 @@ class CheckSparesTest(unittest.TestCase):
             self.assertAlmostEqual(x, want_x, msg=label)
             self.assertAlmostEqual(y, want_y, msg=label)
 
+    # With rows shorter than 12 um left out, r1c01 can no longer take the
+    # 10.8 um row and moves to the next long one
+    def test_plan_skips_short_rows(self):
+        settings = dict(SETTINGS, CORE_AREA="0 0 30 20", SPARE_PITCH="10", LANE_BAND_X0="22", LANE_BAND_Y0="4",
+                        LANE_BAND_X1="30.5", LANE_BAND_Y1="6", SPARE_SHORTEST_ROW="12")
+        rows = [(0, 4.5, 30, 1), (0, 14.5, 10.8, 1), (16, 14.5, 14, 1), (14.6, 14.5, 0.8, 1)]
+        planned = spares.plan(rows, {"lane_0": (22, 2.5, 30, 7.5)}, settings)
+        self.assertEqual([label for label, _, _ in planned], ["lane0", "r0c00", "r0c01", "r1c01", "r1c02"])
+        self.assertAlmostEqual(planned[3][1], 19)
+
     def test_removed_spare_fails(self):
         self.assert_fails(without_cell(GOOD, "spare_r1c03_1"),
                           r"FAIL counts: group r1c03 has 1 INVx2_ASAP7_75t_L, 2 planned")
