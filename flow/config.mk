@@ -24,6 +24,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib \
 export DIE_AREA = 0 0 685.8 171.45
 export CORE_AREA = 1.35 1.35 684.45 170.1
 export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))floorplan.tcl
+export FLOORPLAN_ROWS = 1
+export FLOORPLAN_WEST_STRIP = 30.0
+export FLOORPLAN_MOTION_CHANNEL = 16.0
+export FLOORPLAN_FEATURE_CHANNEL = 14.0
+export FLOORPLAN_PAIR_GAP = 6.0
+export FLOORPLAN_SOUTH_BAND = 7.56
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(dir $(DESIGN_CONFIG))pdn.tcl
@@ -43,6 +49,12 @@ export PRE_IO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))io.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude right:* -min_distance 2 -min_distance_in_tracks
+# Each group's span on its edge, from one macro group's side (or the core's)
+# to another's, with an offset in um
+export IO_NORTH_MV = u_motion_acc.*:left u_motion_acc.*:right
+export IO_SOUTH_DET = u_track_table.*:left-10 u_track_table.*:right+10
+export IO_SOUTH_FEAT = u_feature_store.*:left u_feature_store.*:right
+export IO_SOUTH_ROI = u_feature_store.*:right core:right
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -69,6 +81,9 @@ export LANE_BAND_X0 = 230.904
 export LANE_BAND_Y0 = 94.88
 export LANE_BAND_X1 = 570.928
 export LANE_BAND_Y1 = 129.88
+# Stage column of each lane register, by name, and the number of columns
+export LANE_STAGE_COLUMNS = input_* 0 product_* 1 corner_* 2 accumulator 3 bin_* 3 result 4
+export LANE_COLUMNS = 5
 
 # SCAN STITCHING AND PORT BUFFERS
 # Chains are stitched by location after global placement, before repair, and

@@ -17,20 +17,36 @@ proc macro_span {pattern} {
   list [expr {[tcl::mathfunc::min {*}$left] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$right] / double($dbu)}]
 }
 
-set core_right [expr {[[[ord::get_db_block] getCoreArea] xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-lassign [macro_span u_motion_acc.*] motion_left motion_right
-lassign [macro_span u_feature_store.*] feature_left feature_right
+# Span on an edge between two bounds, each a macro pattern's side or the
+# core's with an optional offset in um (u_track_table.*:left-10)
+proc edge_span {bounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set span {}
+  foreach bound $bounds {
+    if {![regexp {^(\S+):(left|right)([-+][0-9.]+)?$} $bound -> pattern side offset]} {
+      error "edge span: cannot read $bound"
+    }
+    if {$pattern eq "core"} {
+      set value [expr {[$core [expr {$side eq "left" ? "xMin" : "xMax"}]] / double($dbu)}]
+    } else {
+      set value [lindex [macro_span $pattern] [expr {$side eq "left" ? 0 : 1}]]
+    }
+    lappend span [expr {$value + ($offset eq "" ? 0 : $offset)}]
+  }
+  join $span -
+}
 
 # NORTH: DECODER OVER THE MOTION COLUMN
-set_io_pin_constraint -pin_names [get_ports mv_*] -region top:$motion_left-$motion_right
+set_io_pin_constraint -pin_names [get_ports mv_*] -region top:[edge_span $::env(IO_NORTH_MV)]
 
-# SOUTH: NPU UNDER THE TRACK TABLE, THE FEATURE ROW AND THE EAST COLUMN
-# The detection pins reach 10 um past each side of the track table, so that
-# their 67 port registers spread along the south band and not only under it.
-lassign [macro_span u_track_table.*] table_left table_right
-set_io_pin_constraint -pin_names [get_ports det_*] -region bottom:[expr {$table_left - 10}]-[expr {$table_right + 10}]
-set_io_pin_constraint -pin_names [get_ports feat_*] -region bottom:$feature_left-$feature_right
-set_io_pin_constraint -pin_names [get_ports roi_*] -region bottom:$feature_right-$core_right
+# SOUTH: NPU STREAMS
+# The detection pins reach past each side of the track table, so that their
+# 67 port registers spread along the south band and not only under it.
+set_io_pin_constraint -pin_names [get_ports det_*] -region bottom:[edge_span $::env(IO_SOUTH_DET)]
+set_io_pin_constraint -pin_names [get_ports feat_*] -region bottom:[edge_span $::env(IO_SOUTH_FEAT)]
+set_io_pin_constraint -pin_names [get_ports roi_*] -region bottom:[edge_span $::env(IO_SOUTH_ROI)]
 
 # WEST: CONFIGURATION, CLOCKS, RESET, SCAN ENABLE, INFERENCE REQUEST
 # The east edge is kept free by the pin placer's exclusion.

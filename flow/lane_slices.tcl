@@ -35,15 +35,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Every register of a lane is a slice register. Its column is its stage, and
 # its row group is its bit, counted within the corner's word for the packed
 # lane inputs.
-set stage_columns {
-  input_*      0
-  product_*    1
-  corner_*     2
-  accumulator  3
-  bin_*        3
-  result       4
-}
-set column_count 5
+set stage_columns $::env(LANE_STAGE_COLUMNS)
+set column_count $::env(LANE_COLUMNS)
 set corner_words {input_features 8 input_weights 15}
 
 set lane_registers [dict create]
@@ -166,13 +159,15 @@ if {$first_run} {
     lappend record [format "region lane_%d %.4f %.4f %.4f %.4f" $lane \
       [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
 
-    # Columns spread evenly over the lane, each wide enough for its fullest bit
+    # Columns spread evenly over the lane, each wide enough for its fullest
+    # bit. Packed, they stand side by side clear of the taps, for a lane
+    # too narrow to hold both a column and a tap.
     set counts [dict create]
     foreach register $registers {
       dict incr counts "[lindex $register 1],[lindex $register 2]"
     }
     set pitch [expr {($x1 - $x0) / $column_count}]
-    set column_x {}
+    set packed [expr {[lane_band_value LANE_COLUMN_PACKING] eq "1"}]
     set column_slots {}
     for {set column 0} {$column < $column_count} {incr column} {
       set fullest 0
@@ -182,12 +177,42 @@ if {$first_run} {
         }
       }
       set slots [expr {max(1, ($fullest + $rows_per_group - 1) / $rows_per_group)}]
-      if {$slots * $slot > $pitch} {
+      if {!$packed && $slots * $slot > $pitch} {
         error "lane slices: column $column of lane $lane needs [expr {$slots * $slot}] of [format %.0f $pitch] DBU"
       }
-      set x [expr {$x0 + $column * $pitch + ($pitch - $slots * $slot) / 2}]
-      lappend column_x [expr {$row_origin + (($x - $row_origin) / $site) * $site}]
       lappend column_slots $slots
+    }
+    set column_x {}
+    set column_ends {}
+    if {$packed} {
+      set blocked {}
+      dict for {y row_spans} $spans {
+        foreach span $row_spans {
+          if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+            lappend blocked $span
+          }
+        }
+      }
+      set used [expr {$slot * [tcl::mathop::+ {*}$column_slots]}]
+      set gap [expr {max(0, ($x1 - $x0 - $used - 2 * $site) / ($column_count + 1) / $site * $site)}]
+      set x [expr {$x0 + $gap}]
+      foreach slots $column_slots {
+        set x [lane_free_x $blocked [expr {$row_origin + (($x - $row_origin + $site - 1) / $site) * $site}] \
+          [expr {$slots * $slot}] $site $row_origin]
+        lappend column_x $x
+        lappend column_ends [expr {$x + $slots * $slot}]
+        set x [expr {$x + $slots * $slot + $gap}]
+      }
+      if {[lindex $column_ends end] > $x1} {
+        error "lane slices: packed columns of lane $lane end at [lindex $column_ends end], past $x1 DBU"
+      }
+    } else {
+      for {set column 0} {$column < $column_count} {incr column} {
+        set slots [lindex $column_slots $column]
+        set x [expr {$x0 + $column * $pitch + ($pitch - $slots * $slot) / 2}]
+        lappend column_x [expr {$row_origin + (($x - $row_origin) / $site) * $site}]
+        lappend column_ends [expr {$x0 + ($column + 1) * $pitch}]
+      }
     }
 
     # Bit 0 in the lowest row group, registers of one bit and stage side by side
@@ -198,11 +223,25 @@ if {$first_run} {
       set index [expr {[dict exists $next $key] ? [dict get $next $key] : 0}]
       dict set next $key [expr {$index + 1}]
       set slots [lindex $column_slots $column]
-      set y [lindex $row_ys [expr {$bit * $rows_per_group + $index / $slots}]]
-      lassign [dict get $rows $y] orient origin site
       set width [[$inst getMaster] getWidth]
-      set x [expr {[lindex $column_x $column] + ($index % $slots) * $slot}]
-      set x [lane_free_x [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] $x $width $site $origin]
+      set column_end [lindex $column_ends $column]
+
+      # A tap or a fixed cell that pushes the register out of its column
+      # sends it up to the next row of its bit's group
+      set row_index [expr {$bit * $rows_per_group + $index / $slots}]
+      while 1 {
+        if {$row_index >= ($bit + 1) * $rows_per_group} {
+          error "lane slices: no room in column $column of lane $lane for [$inst getName]"
+        }
+        set y [lindex $row_ys $row_index]
+        lassign [dict get $rows $y] orient origin site
+        set x [expr {[lindex $column_x $column] + ($index % $slots) * $slot}]
+        set x [lane_free_x [expr {[dict exists $spans $y] ? [dict get $spans $y] : {}}] $x $width $site $origin]
+        if {$x + $width <= $column_end} {
+          break
+        }
+        incr row_index
+      }
       dict lappend spans $y [list $x [expr {$x + $width}]]
       $inst setOrient $orient
       $inst setLocation $x $y

@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
 }
 set macro_boxes [lsort -integer -index 0 $macro_boxes]
 set widest_channel [expr {round((5.4 + 0.312 + 2 * 1.0) * $dbu)}]
+set strap_centers {}
 foreach west $macro_boxes {
   lassign $west west_left west_bottom west_right west_top
   set nearest {}
@@ -45,6 +46,12 @@ foreach west $macro_boxes {
   }
   if {$nearest ne {} && $nearest - $west_right < $widest_channel} {
     set center [expr {($west_right + $nearest) / 2.0 / $dbu}]
+
+    # Stacked rows share their channels
+    if {$center in $strap_centers} {
+      continue
+    }
+    lappend strap_centers $center
     set offset [expr {$center - $core_left / double($dbu) - 0.156}]
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 \
       -offset [format %.3f $offset] -number_of_straps 1

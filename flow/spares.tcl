@@ -16,6 +16,7 @@ set margin [expr {double($::env(SPARE_MARGIN))}]
 lassign [lmap name {LANE_BAND_X0 LANE_BAND_Y0 LANE_BAND_X1 LANE_BAND_Y1} {expr {double($::env($name))}}] \
   band_x0 band_y0 band_x1 band_y1
 set segments {}
+set shortest [expr {[info exists ::env(SPARE_SHORTEST_ROW)] ? double($::env(SPARE_SHORTEST_ROW)) : 1.0}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set a [expr {[$box xMin] / $units}]
@@ -27,7 +28,7 @@ foreach row [$block getRows] {
   }
   foreach part $parts {
     lassign $part a b
-    if {$b - $a >= 1.0} {
+    if {$b - $a >= $shortest} {
       lappend segments [list $a $b $y]
     }
   }

@@ -158,22 +158,32 @@ def transform(box, orient, x, y):
 
 # FLOW SETTINGS
 def read_config(path):
+    """Exported settings; an included file of the same folder is read first."""
     settings = {}
     text = Path(path).read_text().replace("\\\n", " ")
     for line in text.splitlines():
+        include = re.match(r"\s*include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)\s*$", line)
+        if include:
+            settings.update(read_config(Path(path).parent / include.group(1)))
+            continue
+        if re.match(r"\s*-?include\b", line):
+            raise ValueError(f"{path}: cannot follow {line.strip()}")
         match = re.match(r"\s*export\s+(\w+)\s*[?:]?=\s*(.*)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip()
     return settings
 
 
-def read_pending(path):
+def read_pending(path, outline=None):
+    """Rows floorplan_check.ITEM of the specified outline, or
+    floorplan_check.OUTLINE.ITEM of another one."""
     rows = {}
+    prefix = f"floorplan_check\\.{re.escape(outline)}\\." if outline else r"floorplan_check\."
     if path and Path(path).exists():
         for line in Path(path).read_text().splitlines():
-            match = re.match(r"floorplan_check\.(\S+)\s*(.*)", line)
+            match = re.match(prefix + r"(\w+)(?:\s+(.*))?$", line)
             if match:
-                rows[match.group(1)] = match.group(2)
+                rows[match.group(1)] = match.group(2) or ""
     return rows
 
 
@@ -350,6 +360,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--pending", help="list of open items; rows floorplan_check.ITEM")
     parser.add_argument("--lef", action="append", help="LEF files; default the kit's")
+    parser.add_argument("--outline", help="derivative outline whose pending rows apply (floorplan_check.OUTLINE.ITEM)")
     args = parser.parse_args()
 
     lefs = args.lef or sorted(str(p) for p in LEF_DIR.glob("*.lef"))
@@ -361,7 +372,7 @@ def main():
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL floorplan check could not run: {error!r}")
         return 1
-    pending = read_pending(args.pending)
+    pending = read_pending(args.pending, args.outline)
 
     failed = 0
     opened = 0

@@ -8,9 +8,10 @@ SCRIPT = ROOT / "scripts" / "floorplan_check.py"
 CASES = ROOT / "tests" / "cases"
 
 
-def run(case, config="floorplan_config.mk", pending="floorplan_pending"):
+def run(case, config="floorplan_config.mk", pending="floorplan_pending", outline=None):
     return subprocess.run([sys.executable, str(SCRIPT), str(CASES / case),
-                           "--config", str(CASES / config), "--pending", str(CASES / pending)],
+                           "--config", str(CASES / config), "--pending", str(CASES / pending)]
+                          + (["--outline", outline] if outline else []),
                           capture_output=True, text=True)
 
 
@@ -45,6 +46,29 @@ class FloorplanCheckTest(unittest.TestCase):
         result = run("floorplan_good.def", pending="floorplan_pending_stale")
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("FAIL macro_orientation passes but is listed as pending", result.stdout)
+
+    # A derived settings file reads its base first, then overrides it
+    def test_included_settings_are_overridden(self):
+        result = run("floorplan_good.def", config="floorplan_config_derived.mk")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("MAX_ROUTING_LAYER=M8", result.stdout)
+        self.assertRegex(result.stdout, r"(?m)^PASS keepout halo 2 x 2 um")
+
+    def test_include_that_cannot_be_followed_fails(self):
+        result = run("floorplan_good.def", config="floorplan_config_bad_include.mk")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL floorplan check could not run", result.stdout)
+
+    # Rows of another outline apply to it alone
+    def test_pending_rows_by_outline(self):
+        result = run("floorplan_good.def", pending="floorplan_pending_outlines")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"(?m)^OPEN utilization ")
+        self.assertRegex(result.stdout, r"(?m)^PASS outline ")
+        result = run("floorplan_good.def", pending="floorplan_pending_outlines", outline="other")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"(?m)^FAIL utilization ")
+        self.assertIn("FAIL outline passes but is listed as pending", result.stdout)
 
     def test_missing_input_cannot_pass(self):
         result = run("floorplan_missing.def")

@@ -1,0 +1,1 @@
+include floorplan_config.mk
