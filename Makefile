@@ -4,10 +4,42 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all floorplan place cts route final early checks floorplan-check chains-check slices-check vt-check \
+.PHONY: all floorplan place cts route final early paths-place paths-grt unit-area checks floorplan-check chains-check slices-check vt-check \
   cases-check bench unit-tests check routed route-checks signoff signoff-1.2 port-drivers correlation power-report \
-  spares-check spares-picture
+  spares-check spares-picture signoff-compact compact-signoff
 all: place
+
+# OUTLINES
+# The specified block is the 4:1 outline. The compact derivative is release
+# 1.2.1's function on a squarer outline at 62% utilization, built from the
+# patched RTL in a build folder of its own: make OUTLINE=compact TARGET.
+OUTLINE ?= specified
+ifeq ($(OUTLINE),specified)
+BUILD_ROOT := build
+FLOW_CONFIG := flow/config.mk
+NETLIST ?= $(SYNTH_NETLIST)
+SIGNOFF_NAME := $(DESIGN)
+ROUTE_ECO := 0
+else ifeq ($(OUTLINE),compact)
+BUILD_ROOT := build/compact
+FLOW_CONFIG := flow/config_compact.mk
+NETLIST ?= $(ECO_SYNTH_NETLIST)
+SIGNOFF_NAME := $(DESIGN)_compact
+ROUTE_ECO := 1
+SCAN_LAYOUT := $(BUILD_ROOT)/$(DESIGN)
+SCAN_DIR := $(BUILD_ROOT)/scan_shift
+else
+$(error OUTLINE is $(OUTLINE), not specified or compact)
+endif
+PENDING_OUTLINE := $(if $(filter compact,$(OUTLINE)),--outline compact)
+
+# LAYOUT SETTINGS
+FLOW_WORK := $(abspath $(BUILD_ROOT)/flow)
+RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+LAYOUT := $(BUILD_ROOT)/$(DESIGN)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 include tools/synth.mk
 include tools/flow.mk
@@ -15,22 +47,13 @@ include tools/sim.mk
 include tools/equiv.mk
 include tools/scan.mk
 
-# LAYOUT SETTINGS
-NETLIST ?= $(SYNTH_NETLIST)
-FLOW_WORK := $(abspath build/flow)
-RESULTS := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
-REPORTS := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
-FLOW_LOGS := $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
-LAYOUT := build/$(DESIGN)
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-
 # The platform overwrites the design's list of barred cells, so the list goes
 # on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 
 # The stock flow, kept from redoing synthesis
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(FLOW_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
   OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' \
@@ -76,16 +99,16 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc flow/config.mk \
+FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
   flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl \
-  flow/dont_use.tcl tools/flow.mk
+  flow/dont_use.tcl flow/narrow_rows.tcl tools/flow.mk
 PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/scan_stitch.tcl \
   flow/port_buffers.tcl flow/resize_pre.tcl flow/spares.tcl \
   flow/report_timing.tcl
 
 CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \
   flow/report_corners.tcl tools/router_settings.tcl
-ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl
+ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl flow/route_eco.tcl
 FINAL_INPUTS := $(LAYOUT)/route.sha flow/final_report_pre.tcl
 
 $(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
@@ -155,7 +178,15 @@ $(LAYOUT)/route.odb: $(LAYOUT)/route.sha $(LAYOUT)/cts.odb
 	$(call run_flow,global_route,do-5_1_grt BOTH_CORNERS=1)
 	$(call run_flow,global_route_timing,run RUN_SCRIPT=$(abspath flow/report_corners.tcl) \
 	  RUN_LOG_NAME_STEM=5_1_timing REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing BOTH_CORNERS=1)
+ifeq ($(ROUTE_ECO),1)
+	$(call run_flow,detail_route,do-5_2_route BOTH_CORNERS=1)
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_pre_eco.odb
+	$(call run_flow,route_eco,run RUN_SCRIPT=$(abspath flow/route_eco.tcl) RUN_LOG_NAME_STEM=5_2_route_eco \
+	  BOTH_CORNERS=1)
+	$(call run_flow,fill,do-5_3_fillcell do-5_route do-5_route.sdc BOTH_CORNERS=1)
+else
 	$(call run_flow,detail_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc BOTH_CORNERS=1)
+endif
 	cp $(RESULTS)/5_route.odb $@
 	$(call run_flow,route_timing,run RUN_SCRIPT=$(abspath flow/report_corners.tcl) RUN_LOG_NAME_STEM=5_timing \
 	  REPORT_STAGE=5_route REPORT_PARASITICS=extraction BOTH_CORNERS=1)
@@ -204,11 +235,33 @@ $(LAYOUT)/final_timing.txt: $(LAYOUT)/final.spef flow/report_routed.tcl constrai
 
 final: $(LAYOUT)/final.odb $(LAYOUT)/final_timing.txt
 
+# PATHS TO WATCH
+# Worst setup path of each long haul of the floorplan, at placement with ideal
+# clocks and on global routes with the tree
+paths-place: $(LAYOUT)/place.odb flow/report_paths.tcl
+	$(call run_flow,paths_place,run RUN_SCRIPT=$(abspath flow/report_paths.tcl) RUN_LOG_NAME_STEM=3_paths \
+	  REPORT_STAGE=3_place REPORT_PARASITICS=placement)
+	@grep '^paths:' $(LAYOUT)/paths_place.log
+
+paths-grt: $(LAYOUT)/route.odb flow/report_paths.tcl
+	$(call run_flow,paths_grt,run RUN_SCRIPT=$(abspath flow/report_paths.tcl) RUN_LOG_NAME_STEM=5_1_paths \
+	  REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing)
+	@grep '^paths:' $(LAYOUT)/paths_grt.log
+
+# CELL AREA BY UNIT
+# Placed and final cell area of each unit, from which the outline is sized
+unit-area: $(LAYOUT)/place.odb $(LAYOUT)/final.odb flow/unit_area.tcl
+	@for stage in place final; do \
+	  AREA_LEFS='$(LEFS)' AREA_DEF=$(LAYOUT)/$$stage.def openroad -no_init -no_splash -threads 1 -exit \
+	    flow/unit_area.tcl > $(LAYOUT)/unit_area_$$stage.log 2>&1 || { tail -n 20 $(LAYOUT)/unit_area_$$stage.log; exit 1; }; \
+	  echo "$$stage:"; grep -E '^(core|unit) ' $(LAYOUT)/unit_area_$$stage.log; \
+	done
+
 # EARLY SIGN-OFF
 # Constraints and taps of the placed DEF. Its best verdict is PARTIAL, and a
 # FAIL exits nonzero.
 early: $(LAYOUT)/place.odb
-	signoff run signoff/$(DESIGN).toml --early $(LAYOUT)/place.def 2>&1 | tee $(LAYOUT)/early.log
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(LAYOUT)/place.def 2>&1 | tee $(LAYOUT)/early.log
 
 # OUTPUT PORT DRIVERS
 # Every output port of the synthesized netlist has a driver of its own, and
@@ -222,8 +275,8 @@ checks: floorplan-check chains-check slices-check vt-check spares-check
 
 # Placed design and flow settings against the floorplan targets
 floorplan-check: $(LAYOUT)/place.odb
-	python3 scripts/floorplan_check.py $(LAYOUT)/place.def --config flow/config.mk \
-	  --pending signoff/pending | tee $(LAYOUT)/floorplan_check.log
+	python3 scripts/floorplan_check.py $(LAYOUT)/place.def --config $(FLOW_CONFIG) \
+	  --pending signoff/pending $(PENDING_OUTLINE) | tee $(LAYOUT)/floorplan_check.log
 
 # Sixteen chains within 5% of each other, lockups where the clock changes
 chains-check: $(LAYOUT)/place.odb
@@ -237,7 +290,7 @@ slices-check: $(LAYOUT)/place.odb
 # Spare groups by type and place, with tied inputs, open outputs, their
 # clocks, off the chains, and the distance from any cell to a group
 spares-check: $(LAYOUT)/place.odb
-	python3 scripts/check_spares.py $(LAYOUT)/place.def --config flow/config.mk | tee $(LAYOUT)/check_spares.log
+	python3 scripts/check_spares.py $(LAYOUT)/place.def --config $(FLOW_CONFIG) | tee $(LAYOUT)/check_spares.log
 
 # Picture of the final layout with each spare group in red
 spares-picture: $(LAYOUT)/final.odb
@@ -287,8 +340,9 @@ route-checks: $(LAYOUT)/final.odb
 	python3 scripts/check_slices $(LAYOUT)/final.def --record $(LAYOUT)/lane_slices.txt
 	python3 scripts/check_chains $(LAYOUT)/final.def
 	python3 scripts/vt_share.py $(LAYOUT)/final.def
-	python3 scripts/check_spares.py $(LAYOUT)/final.def --config flow/config.mk
-	python3 scripts/floorplan_check.py $(LAYOUT)/final.def --config flow/config.mk --pending signoff/pending
+	python3 scripts/check_spares.py $(LAYOUT)/final.def --config $(FLOW_CONFIG)
+	python3 scripts/floorplan_check.py $(LAYOUT)/final.def --config $(FLOW_CONFIG) --pending signoff/pending \
+	  $(PENDING_OUTLINE)
 
 # SIGN-OFF
 # The whole sign-off run of the current release, 1.2.1: release 1.2's layout
@@ -303,6 +357,17 @@ signoff: eco-signoff
 signoff-1.2: final route-checks scan-shift views views-compare
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 	$(MAKE) --no-print-directory correlation
+
+# The compact derivative's whole sign-off: its layout built from the patched
+# RTL, the project's checks on it, and its own configuration
+signoff-compact:
+	$(MAKE) --no-print-directory OUTLINE=compact compact-signoff
+
+compact-signoff: eco-src $(ECO_SYNTH_NETLIST) final route-checks scan-shift views views-compare
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/signoff.log
+	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(SIGNOFF_NAME)/report.json \
+	  --skip shift hold "registers behind clock gates get no clock in the open timer with scan_en held high" \
+	  | tee $(BUILD_ROOT)/flow_vs_signoff.log
 
 # The flow's routed slacks against those of the last sign-off run, within 1 ps.
 # Hold in shift mode is left out: with scan_en held high the open timer
@@ -339,16 +404,45 @@ power-report: $(LAYOUT_DIR)/final.v
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
 CHECK_STEPS := unit-tests cases-check port-drivers bench bench-four-state read-clocks lanes place early checks equiv \
-  equiv-place final routed route-checks scan-shift eco-bench eco eco-checks eco-equiv
+  equiv-place final routed route-checks scan-shift eco-bench eco-four-state eco-read-clocks eco-lanes eco \
+  eco-checks eco-equiv eco-equiv-fault
+
+# The compact derivative's steps run beside those of the specified block, in
+# a build folder of their own with threads of their own, since both outlines
+# share the layout scripts. The patched RTL and its synthesis come first,
+# before the specified block's steps reach the change.
+COMPACT_STEPS := eco-src eco-synth place early checks paths-place final paths-grt route-checks
+COMPACT_THREADS ?= 4
+
+compact-check:
+	@passed=0; failed=0; failures=""; \
+	for step in $(COMPACT_STEPS); do \
+	  echo "=== compact $$step"; \
+	  if $(MAKE) --no-print-directory OUTLINE=compact FLOW_THREADS=$(COMPACT_THREADS) $$step; then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed compact steps:$$failures"; \
+	echo "compact check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 check:
-	@mkdir -p build
-	@passed=0; failed=0; failures=""; \
+	@mkdir -p build/compact
+	@start=$$(date +%s); \
+	{ $(MAKE) --no-print-directory compact-check > build/compact/check.log 2>&1; \
+	  echo $$? > build/compact/check.status; } & compact=$$!; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CHECK_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
+	wait $$compact; \
+	cat build/compact/check.log; \
+	if [ "$$(cat build/compact/check.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); failures="$$failures compact-check"; fi; \
+	echo "final layouts:"; \
+	sha256sum build/$(DESIGN)/final.def build/eco/final.def build/compact/$(DESIGN)/final.def || true; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
-	echo "check: $$passed passed, $$failed failed"; \
+	echo "check: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]

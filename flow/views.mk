@@ -1,7 +1,7 @@
 # BLOCK VIEWS
 # VIEWS_ODB, VIEWS_DEF and VIEWS_GDS point the rules at another copy of the
 # final layout, VIEWS_DIR at another folder.
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD_ROOT)/views
 VIEWS_ODB ?= $(LAYOUT)/final.odb
 VIEWS_DEF ?= $(LAYOUT)/final.def
 VIEWS_GDS ?= $(LAYOUT)/final.gds
@@ -26,11 +26,11 @@ define views_session
 endef
 
 # CORNER LIBRARIES
-# The layout flow's own lists, SLOW_LIB_FILES and FAST_LIB_FILES of
-# flow/config.mk, one file a line
-$(VIEWS_WORK)/ss.libs $(VIEWS_WORK)/ff.libs: $(VIEWS_WORK)/%.libs: flow/config.mk
+# The layout flow's own lists, SLOW_LIB_FILES and FAST_LIB_FILES of the
+# outline's settings, one file a line
+$(VIEWS_WORK)/ss.libs $(VIEWS_WORK)/ff.libs: $(VIEWS_WORK)/%.libs: $(FLOW_CONFIG)
 	@mkdir -p $(@D) && env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(VIEWS_WORK)/flow) \
+	  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(VIEWS_WORK)/flow) \
 	  print-$(if $(filter ss,$*),SLOW,FAST)_LIB_FILES | sed 's/^[A-Z_]*: *//' | tr -s ' ' '\n' > $@
 	@test $$(grep -c '\.lib' $@) -gt 4 || { echo "no libraries for $*"; exit 1; }
 
