@@ -16,6 +16,21 @@ export FLOORPLAN_ROWS = 2
 export FLOORPLAN_WEST_STRIP = 13.16
 export FLOORPLAN_NORTH_BAND = 2.7
 export FLOORPLAN_TABLE_CHANNEL = 14.0
+# POWER GRID
+# Release 1.2's pitches dropped 5.47% on VDD and 4.88% on VSS at sign-off
+# on this outline, against 3%, at the tops of the south pair channels under
+# the lane band (38 mV against at most 18 mV elsewhere). With the M5 straps
+# that feed the rails and the M9 straps that carry the supply pins halved,
+# the drop was 3.72% and 3.84%, at the same channel tops, where the gated
+# clock buffers of the feature store stand. The M8 straps are halved too
+# (1 um wide, so that the layer stays about half metal), and every channel
+# between macros up to 16 um wide gets a strap pair of its own.
+export PDN_M5_PITCH = 2.7
+export PDN_M8_PITCH = 5.4
+export PDN_M8_WIDTH = 1.0
+export PDN_M9_PITCH = 21.6
+export PDN_CHANNEL_STRAPS_UP_TO = 16.5
+
 # The 2 um of rows in each 6 um gap between two macros take no cells
 export POST_TAPCELL_TCL = $(dir $(DESIGN_CONFIG))narrow_rows.tcl
 export NARROW_ROW_WIDTH = 3.0

@@ -8,19 +8,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 and M2 rails, M5 straps down to the rails, and the mesh on M8 and M9 with
 # the block's supply pins on M9. Signals keep M1 to M7. With the via stacks
 # cut to seven rows below, M5 at 10.8 um and M8 at 21.6 um dropped 3.96% at
-# sign-off against 3%, so both pitches are halved.
+# sign-off against 3%, so both pitches are halved. An outline may set the
+# M5, M8 and M9 pitches and the M8 width (PDN_M5_PITCH, PDN_M8_PITCH,
+# PDN_M8_WIDTH, PDN_M9_PITCH).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 43.2 -offset 10.8
+set m5_pitch [expr {[info exists ::env(PDN_M5_PITCH)] ? $::env(PDN_M5_PITCH) : 5.4}]
+set m9_pitch [expr {[info exists ::env(PDN_M9_PITCH)] ? $::env(PDN_M9_PITCH) : 43.2}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
+set m8_pitch [expr {[info exists ::env(PDN_M8_PITCH)] ? $::env(PDN_M8_PITCH) : 10.8}]
+set m8_width [expr {[info exists ::env(PDN_M8_WIDTH)] ? $::env(PDN_M8_WIDTH) : 1.6}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset [expr {$m8_pitch / 2}]
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $m9_pitch -offset 10.8
 
 # CHANNEL STRAPS
 # A channel between two macros that is too narrow to hold a regular M5 pair
 # whatever its phase (one pitch and a pair's width, inside the 1 um macro
 # halos) gets its own VDD and VSS pair, centred between the macros found in
-# the database. Wider channels are fed by the regular straps.
+# the database. Wider channels are fed by the regular straps alone, unless
+# an outline sets PDN_CHANNEL_STRAPS_UP_TO, the widest channel (um) that
+# gets its own pair.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [[$block getCoreArea] xMin]
@@ -33,6 +41,9 @@ foreach inst [$block getInsts] {
 }
 set macro_boxes [lsort -integer -index 0 $macro_boxes]
 set widest_channel [expr {round((5.4 + 0.312 + 2 * 1.0) * $dbu)}]
+if {[info exists ::env(PDN_CHANNEL_STRAPS_UP_TO)]} {
+  set widest_channel [expr {round($::env(PDN_CHANNEL_STRAPS_UP_TO) * $dbu)}]
+}
 set strap_centers {}
 foreach west $macro_boxes {
   lassign $west west_left west_bottom west_right west_top
@@ -47,8 +58,8 @@ foreach west $macro_boxes {
   if {$nearest ne {} && $nearest - $west_right < $widest_channel} {
     set center [expr {($west_right + $nearest) / 2.0 / $dbu}]
 
-    # Stacked rows share their channels
-    if {$center in $strap_centers} {
+    # Stacked macros share their channels
+    if {[llength [lmap done $strap_centers {expr {abs($done - $center) < 1.0 ? 1 : [continue]}}]]} {
       continue
     }
     lappend strap_centers $center
