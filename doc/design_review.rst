@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), and E5 to E10 from its runs.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs.
 
 .. list-table::
    :header-rows: 1
@@ -576,4 +576,221 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        the new cases at their ends, which the patched copy's bench runs.
        1.2's cases stay as they were.
      - make eco-bench and make cases-check in CI
+     - closed
+   * - C1
+     - With the output buffer at the motion column's east end, pins east,
+       and the track table 6 um east of it, pins west, about 520 buffer
+       pins and 267 table pins face each other across 2 um of rows, and
+       both fail the 12 um pin channel.
+     - high
+     - The output buffer's pins face west into the band under the motion
+       banks, and the track table stands 14 um east of the column with its
+       pins in that channel.
+     - floorplan check pin_channels (14 of 14 at 12 um or more) on every
+       compact placement and final DEF, global route overflow of CT1 to CT6
+       (runs/compact_outline.rst)
+     - closed
+   * - C2
+     - The specified block's slices need 11 rows a bit in a 10.4 um lane,
+       a 56 um band that the outline does not give.
+     - high
+     - Slice columns come from settings. The derivative uses five columns
+       regrouped so that none holds more than 8 registers a bit, packed
+       clear of the taps (C6). Each lane region is at most 60% dense by
+       the measured lane area.
+     - the slice script through global placement (CT1), the slice check on
+       the routed DEF (3,952 registers in place and fixed, make
+       route-checks OUTLINE=compact), the lane densities in
+       runs/compact_outline.rst
+     - closed
+   * - C3
+     - As the same level, the derivative falls under the 4:1 rows
+       kingklip_roi:goals:die_area_um2 and floorplan_check.utilization,
+       under which nothing fails for it, and the floorplan check fails its
+       outline with no row.
+     - high
+     - The derivative's configuration is signoff/kingklip_roi_compact.toml
+       under the name kingklip_roi_compact, which no 4:1 row covers (a row
+       for kingklip_roi covers its variants kingklip_roi-*). The floorplan
+       check keeps 4:1 and 62% and reads a derivative's rows as
+       floorplan_check.compact.ITEM with --outline compact; the outline
+       miss is the row floorplan_check.compact.outline.
+     - sign-off runs S11 and S12 of the derivative and the floorplan check on both
+       final DEFs (make route-checks for each outline), tests of the
+       check's rows by outline
+     - closed
+   * - C4
+     - A 40 um band with a 20 um strip gives a core of 74,000 to 75,200 um2,
+       not 77,500, and the project counts taps, so the outline arithmetic
+       did not close and the die margin was not stated.
+     - medium
+     - The outline is derived from the measured unit areas of 1.2.1
+       (doc/specification.rst, Compact derivative): core 338.202 x
+       227.61 um, die 340.902 x 230.31 um, 78,513 um2, 2,187 um2 under the
+       goal. Utilization stays at 62% or more down to 8,874 um2 of routed
+       cells.
+     - floorplan check utilization and the die area on the first placed
+       trial (61.8% placed, 63.1% routed in CT1), sign-off's die_area_um2
+       in S11
+     - closed
+   * - C5
+     - With the layout scripts common to both outlines, a CI that routes
+       one outline leaves the other unchecked, and routed one after the
+       other CI takes about 45 to 50 minutes.
+     - medium
+     - make check runs the derivative's steps (patched RTL and its
+       synthesis, placement, early sign-off, project checks, routing with
+       the router's checks and the floorplan check) beside the specified
+       block's, in build/compact with 4 threads of its own, and prints
+       both final DEF hashes and its wall time.
+     - .ci/run on a clean clone (runs/README.rst)
+     - closed
+   * - C6
+     - A 2.09 um stage column cannot hold both a 0.108 um tap and a slice
+       register, so pushed registers left their columns and their fences
+       and detailed placement failed its region check on 40 of them.
+     - medium
+     - The derivative's columns are packed side by side clear of the taps
+       in every row of the band (LANE_COLUMN_PACKING), and a register
+       pushed out of its column goes to the next row of its bit.
+     - the slice script through detailed placement, the slice check on
+       the routed DEF
+     - closed
+   * - C7
+     - Upright, the north banks' clock, enable and address pins sit at
+       their top edge, so the clock gates of banks 2 and 3 sat at the north
+       edge and the write port's gate enables crossed the band and the
+       whole bank: -42.6 ps at SS (run CT3).
+     - high
+     - The north pairs are flipped about the x axis (R180 and MX), so that
+       every bank's control pins face the lane band.
+     - routed timing at SS of CT4 to CT6, and S11
+     - closed
+   * - C8
+     - The clk_core root enters on the west edge beside motion banks 0 and
+       1, whose clock pins are at the top of the column. In CT2 their gates
+       found no tree net between 24 and 130 ps ahead at FF, and 220 ps of
+       advance at SS left their enables from box_prop 24 ps short. Taking a
+       net 30 ps short instead (CT3) hung them 200 um from a level-3 buffer,
+       which then put 97 ps of skew into a lane path (-24.8 ps).
+     - medium
+     - None in the scripts. In CT4 to CT9 the tree gave every gate a net
+       59 to 95 ps ahead at FF. In CT10 motion bank 0's gate hung 151 ps
+       ahead again, and the routed repair and ECO stage met its enable
+       path. The climb can still jump on another tree.
+     - the SRAM clock check after the tree and after routing (make
+       route-checks), routed timing at SS
+     - listed
+   * - C9
+     - A spare group planned on a 2 um row piece between two bank pairs was
+       spread up to 28 um from its place by legalization (CT1).
+     - low
+     - Row pieces shorter than 8 um take no group (SPARE_SHORTEST_ROW).
+       At 10 um the 9.9 um pieces of the north pair channels lost theirs,
+       and a hold buffer there stood 110 um from a group (CT5).
+     - make spares-check and route-checks OUTLINE=compact,
+       tests/test_check_spares.py
+     - closed
+   * - C10
+     - Routing took 9.6 ps off the track table's SRAM clock advance at FF,
+       42.6 ps against 45 (CT4), twice the 5 ps that the specified block's
+       target leaves.
+     - medium
+     - The derivative's tree aims at 60 ps at FF.
+     - the SRAM clock check after routing in make route-checks
+     - closed
+   * - C11
+     - The first routed layout had +4.12 ps of setup at SS on a port path
+       (feat_tvalid into the feature store) that had taken four hold
+       buffers, against the 5 ps margin (CT1).
+     - medium
+     - A scripted stage repairs the routed database once more with a
+       12 ps setup aim (flow/route_eco.tcl) before fill.
+     - routed timing at SS in make final OUTLINE=compact, S11
+     - closed
+   * - C13
+     - The compact core draws about the same power on half the area, and
+       release 1.2's grid dropped 5.47% on VDD and 4.88% on VSS at sign-off
+       (S11), against 3%, at the tops of the south pair channels under the
+       lane band. The strap pitch had not been taken again from a placed
+       power run.
+     - high
+     - The derivative's M5 straps are at 2.7 um, its M8 straps at 5.4 um
+       and 1 um wide, its M9 straps at 21.6 um, and every channel up to
+       16 um gets a strap pair of its own: 2.15% and 1.96% (CT10).
+     - sign-off's ir check in S12, and its power and ir checks alone on CT9
+       and CT10
+     - closed
+   * - C12
+     - Sign-off counts its lock item on the limits file only for a
+       configuration named like a locked limits file, so the derivative's
+       lock check counts two items (files and pending rows), not three.
+       A name that the 4:1 rows cannot cover can be neither kingklip_roi nor
+       one of its variants.
+     - low
+     - None. The configuration includes the locked
+       signoff/kingklip_roi.limits.toml all the same, and the specified
+       block's runs keep their three items.
+     - the lock check in S11 and in the specified block's runs
+     - listed
+   * - E11
+     - The equivalence check of the metal-only change had never been seen
+       to fail on a wrong patch. A whole-netlist probe had not ended after
+       17 minutes.
+     - medium
+     - make eco-equiv-fault synthesizes cfg_regs of the patched copy with
+       and without a deliberate fault (the FEATURE_ORIGIN read-back bit
+       inverted) and passes only if the check proves the right unit and
+       refutes the wrong one. Each side takes under a second, and a fault
+       that changes nothing fails the rule.
+     - make eco-equiv-fault in CI
+     - closed
+   * - E12
+     - The eco_* cases had not run in the four-state simulator, with the
+       clock-reading runs, or at LANES 4 and 8.
+     - low
+     - make eco-four-state (12 of 12), eco-read-clocks (2 of 2) and
+       eco-lanes (24 of 24) run them. Each fails on 1.2's unpatched RTL.
+     - the three rules in CI
+     - closed
+   * - E13
+     - Hold at SS and TT on 1.2's worst hold path (into
+       u_cfg_regs.fields_cfg[0]) moved by 0.42 and 0.30 ps in 1.2.1, which
+       does not touch the path.
+     - low
+     - Traced. The data path and launch clock are unchanged within
+       0.03 ps. The capture clock is 0.44 ps later at SS because the net
+       clk_cfg_delay_08075, from the clk_cfg delay chain to the root buffer
+       at (19.9, 144.5) um, gained 0.142 fF. The nets rerouted to spare
+       group r4c00 run on M4 under its M6 jog at y 153.4 um, with 0.122 fF
+       of coupling below the extraction's 0.1 fF threshold for each pair,
+       so the SPEF carries it as ground capacitance. No fix is needed, since
+       hold stays at +16.7 ps.
+     - re-extraction of both layouts at a 0.001 fF coupling threshold and
+       the path timed in both (scripts kept outside the repository)
+     - closed
+   * - E14
+     - Three mutants survive sign-off's mutant run: clock_gate.sv:15,
+       box_prop.sv:146 and feature_store.sv:181.
+     - low
+     - None can be seen at the ports. Each mutated copy ran all twelve runs
+       with every output port traced on every clk_core edge, and each
+       trace equals the original's (100,783 output changes in the
+       workload). clock_gate.sv:15 (enable stuck at 1) adds SRAM clock
+       edges while ce_in is low, which the model ignores. feature_store.sv:181
+       re-reads an unchanged word. Both are caught by make read-clocks
+       (all twelve runs fail the clock monitor). box_prop.sv:146 loads the
+       identity on every edge, but it is read only at result_move, after a
+       capture that holds it, and differs only after a reset during a
+       track word, which returns to idle.
+     - sign-off's mutant run, make read-clocks, the port traces
+     - listed
+   * - E15
+     - Six scripts read DEF with readers of their own.
+     - low
+     - scripts/def_reader.py reads DEF for check_spares, check_chains,
+       compare_layers, spare_picture, splice_nets and eco/patch.py, with
+       their outputs on 1.2's and 1.2.1's DEFs unchanged. floorplan_check,
+       check_slices and vt_share still read COMPONENTS on their own.
+     - tests/test_def_reader.py and the scripts' own tests
      - closed

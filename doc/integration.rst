@@ -712,6 +712,90 @@ again. Release 1.2.1 was made this way. It took 22 spares in 5 groups,
 rerouted 45 nets on M2 to M4 and changed 7 masks (M1, V1, M2, V2, M3, V3
 and M4), and left 1,388 spares (runs/feature_origin.rst).
 
+Compact derivative
+------------------
+
+The compact derivative (compact 1.0) is for an SoC floorplan that can give
+the block a squarer slot. Its function and ID version are release 1.2.1's
+(ID version 2, FEATURE_ORIGIN included), and its ports, stream formats,
+registers, clocks, reset, modes and port budgets are those of this document
+and doc/interface.rst. Its aspect is about 1.48:1, not the specification's
+4:1, so it is not signed off against the specification's outline, and a
+floorplan that needs the 4:1 block takes release 1.2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Specified block (1.2.1)
+     - Compact derivative (compact 1.0)
+   * - die
+     - 685.8 x 171.45 um, 117,580 um2
+     - 340.902 x 230.31 um, 78,513 um2
+   * - core
+     - 683.1 x 168.75 um, inset 1.35 um
+     - 338.202 x 227.61 um, inset 1.35 um
+   * - aspect
+     - 4:1
+     - 1.48:1
+   * - orientations
+     - R0, MX, MY, R180 (Outline and orientation)
+     - the same, for the same reasons
+   * - power on the workload
+     - 87.9 mW (S10)
+     - 91.9 mW (S12)
+   * - views
+     - views/1.2.1/
+     - views/compact/
+
+Its pins keep their groups, layers and edges. Only their spans differ, and
+the NPU groups run roi\_, det\_, feat\_ from west to east. Spans are in R0
+from the west die edge, and exact positions are in the LEF abstract
+(views/compact/kingklip_roi.lef).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge in R0
+     - Layer
+     - Pins
+     - Span
+   * - mv\_ (decoder)
+     - north
+     - M5
+     - 68
+     - over the motion column, about 14.5 to 133.8 um
+   * - roi\_ (NPU)
+     - south
+     - M5
+     - 132
+     - under the output buffer and 40 um west of it, about 60.5 to
+       133.8 um
+   * - det\_ (NPU)
+     - south
+     - M5
+     - 67
+     - 10 um past each side of the track table, about 137.8 to 174.5 um
+   * - feat\_ (NPU)
+     - south
+     - M5
+     - 131
+     - under the feature banks, 170.5 to 337.5 um
+   * - cfg\_, clocks, reset, scan_en, infer_req, scan_in, scan_out
+     - west
+     - M4
+     - 135
+     - as for the specified block, over the 230.31 um edge
+   * - none
+     - east
+     -
+     - 0
+     -
+
+The supply pins are on M9, and the M8 and M9 mesh has the specified block's
+pitches. The SoC grid joins it as described in Supply pins and the SoC grid.
+
 Open items
 ----------
 

@@ -836,6 +836,195 @@ The flow works on 1.2's final DEF as make rebuilds it.
 
 The change's figures are given in the run record runs/feature_origin.rst.
 
+Compact derivative (compact 1.0)
+--------------------------------
+
+The compact derivative is release 1.2.1's function on a squarer outline,
+for an SoC floorplan that can give the block such a slot. It is built
+through the whole flow from the patched copy of the RTL that the metal-only
+change uses (build/eco/src, LANES 16, ID version 2), so rtl/ and the bench
+stay as released. Its settings are flow/config_compact.mk, which reads the
+specified block's flow/config.mk and changes only the outline and the
+regions, and make builds it with OUTLINE=compact in build/compact. Its
+aspect is 1.48:1, not the specification's 4:1, so it is not signed off
+against the specification's outline. The specified block stays as it is.
+
+Outline
+~~~~~~~
+
+The outline is derived from cell areas measured on release 1.2.1's
+placed and routed databases (make unit-area, flow/unit_area.tcl). A logic
+cell joins the unit that most of its loads belong to, and registers and
+macros carry their unit in their names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Placed (um2)
+     - Routed (um2)
+   * - one lane (of 16)
+     - 230.5
+     - 239.1
+   * - west strip (cfg_regs, reset synchronizer)
+     - 104.3
+     - 131.5
+   * - motion_acc
+     - 330.1
+     - 396.1
+   * - box_prop
+     - 876.4
+     - 911.9
+   * - scheduler
+     - 90.5
+     - 110.8
+   * - roi_sampler
+     - 1,164.8
+     - 1,260.5
+   * - feature_store
+     - 1,056.7
+     - 1,169.0
+   * - roi_out (collector and output buffer logic)
+     - 519.7
+     - 551.6
+   * - track_table
+     - 166.9
+     - 208.0
+   * - clock tree, ports, spares, unnamed registers, taps
+     - 908.4
+     - 1,119.0
+   * - all standard cells with taps
+     - 8,905.2
+     - 9,684.1
+   * - macros
+     - 38,852.5
+     - 38,852.5
+
+At 62%, 1.2.1's routed cells and the macros need a core of
+(9,684 + 38,852) / 0.62 = 78,284 um2.
+
+- Height. The motion column sets it: the 7.53 um south band, the
+  46.8 um output buffer, 3.94 um to the motion banks, their 166.6 um and a
+  2.74 um north band give 843 rows, 227.61 um. The feature side then holds
+  the south band, a row of 84 um, the 2 um halos, a lane band of 45.37 um
+  and the north row with its 2.71 um band.
+- Width. A west strip of 13.12 um, the motion column's 119.32 um (four
+  20.33 um banks, two 16 um channels and a 6 um gap), a 14 um channel for
+  the track table's pins, the 16.72 um table, a 6 um gap, two bank pairs of
+  167 um (2 x 33.25 + 14 each, 6 um apart) and 2.01 um at the east edge
+  give 6,263 sites, 338.202 um.
+- Core 338.202 x 227.61 um = 76,978 um2, 63.1% at 1.2.1's routed cell
+  area. The core is not widened to 78,284 um2, because the derivative's
+  own routed cells set its figure and the first placed trial measured
+  them below 1.2.1's at placement. Utilization stays at 62% or more while
+  the routed cells take at least 0.62 x 76,978 - 38,852 = 8,874 um2.
+- Die 340.902 x 230.31 um = 78,513 um2, with the 1.35 um margin. That is
+  2,187 um2 (2.7%) under the specification's 80,700 um2, a margin that the
+  cell area cannot change once the outline is set.
+
+Floorplan
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west strip, 13.1 um
+     - AXI4-Lite and settings, reset synchronizer, scan ports, infer_req
+       register
+   * - motion column, 119.3 um wide, full height
+     - the four 2048x39 SRAMs upright in two mirrored pairs as in 1.2.1,
+       against the north band, pins in 16 um channels, with the motion
+       input registers under the mv\_ pins
+   * - band under the motion column, 58 um tall
+     - the output buffer (64x256) at the column's east end with its pins
+       facing west, and the collector's word register, box_prop and the
+       scheduler west of it
+   * - south row
+     - the track table (256x128) 14 um east of the motion column with its
+       pins facing west into that channel, then the pairs of feature banks
+       0 and 1
+   * - north row
+     - the pairs of feature banks 2 and 3 directly above banks 0 and 1,
+       flipped about the x axis, so that the four pair channels stand in
+       two vertical lines and every bank's clock, enable and address pins
+       face the lane band
+   * - lane band, between the rows
+     - lanes 0 to 15 west to east over the pairs, in regions of
+       10.42 x 45.09 um; sampler and collector at the west end, beside the
+       track table and the output buffer
+
+Every macro's pin edge faces at least 12 um of channel (floorplan check).
+The north banks are flipped because their control pins sit at the top of an
+upright bank (83.4 to 83.7 um of 84). Upright, the clock gates of banks 2
+and 3 sat at the north edge, and the gate enables from the write port came
+42.6 ps short at SS (runs/compact_outline.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, west to east
+     - Pins
+   * - north
+     - mv\_ over the motion column
+     - 68
+   * - south
+     - roi\_ under the output buffer and 40 um west of it, det\_ from 10 um
+       west to 10 um east of the track table, feat\_ under the feature
+       banks
+     - 330
+   * - west
+     - cfg\_, infer_req, clk_core, clk_cfg, rst_n, scan_en, scan_in,
+       scan_out (scan_in[n] and scan_out[n] in the n-th sixteenth)
+     - 135
+   * - east
+     - none
+     - 0
+
+The groups keep their bit order and their edges. Only the order of the
+NPU groups along the south edge differs from the specified block's (det\_,
+feat\_, roi\_ there).
+
+Lane slices
+~~~~~~~~~~~
+
+A lane is 10.42 um wide, so five stage columns are 2.09 um each, one
+SDFHx1 slot, and the band gives 8 rows a bit. The specified block's columns
+would need 11 registers a bit in the input column and 9 in the product
+column. The derivative's columns are input features; the other inputs;
+the product vectors and last row; the product's control bits with the
+corner stage; and the accumulator, bins and result. No column then holds
+more than 8 registers a bit. A tap (0.108 um) inside a 2.09 um column
+leaves room for a 1.35 to 1.46 um register beside it only near the column's
+edges, so the columns are packed side by side clear of the taps
+(LANE_COLUMN_PACKING). Each lane region is 10.42 x
+45.09 um (470.7 um2, the rows inside the band), which 1.2.1's routed lane
+would fill to 50.8%. The derivative's lanes are given in runs/compact_outline.rst,
+all below the plan's 60%.
+
+What differs and what does not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Different from the specified block: the outline and its aspect, the
+arrangement above, the order of the NPU groups on the south edge, the lane
+slice columns, no rows in the 6 um gaps between macros (flow/narrow_rows.tcl),
+the spare grid (27 um pitch, no group on a row piece shorter than 8 um),
+the power grid (M5 straps at 2.7 um, M8 at 5.4 um and 1 um wide, M9 at
+21.6 um, and a strap pair in every channel up to 16 um, because release
+1.2's grid dropped 5.47% on this outline), the tree's target SRAM clock
+advance (60 ps at FF, because routing took 9.6 ps off the track table's),
+and a timing ECO stage on the routed database with a 12 ps setup aim
+(flow/route_eco.tcl).
+
+The same: the function and ID version (1.2.1's), the memories, the pin
+groups and their edges, the constraints and modes, the port budgets, clock
+gating, 16 scan chains within 5%, slices placed and fixed in each lane's
+region, spare groups within about 25 um of every cell, SLVT at most 25%, signals on
+M1 to M7 and power on M8 and M9, the IR drop bar of 3%,
+the bin latency and the 392 cycles a track.
+
 Budgets
 -------
 

@@ -67,6 +67,20 @@ EC2, 21 spares, M2-M4   working   ECO route    +8.65     0          -17.07  n/a 
 EC3, copy in r3c03      working   ECO route    +8.65     0          +8.02   n/a        0           972.8 um, 7 masks
 EC4, buffer before copy 8090785   ECO route    +8.65     0          +8.84   n/a        0           973.6 um, 7 masks, 22 spares
 S10, whole sign-off     e82ec71   GDS          +8.65     0          +8.84   0          0 deck      1.2.1: 42.1%, 87.9 mW, IR 1.61%, OPEN
+CT1, compact outline    working   GDS          +4.12     0          +8.87   0          0           compact; spare group 28 um off
+CT2, short rows, ECO    working   GDS          -24.19    n/a        +10.16  0          0           motion bank gate enable
+CT3, gate 30 ps short   working   GDS          -42.58    n/a        n/a     0          0           north bank gate enable
+CT4, north pairs turned working   GDS          +9.80     0          +9.11   0          0           63.1%, track table advance 42.6 ps
+CT5, 60 ps SRAM advance working   GDS          +5.31     0          +8.62   0          0           63.1%, spare reach 110 um
+CT6, 8 um rows, ECO 12  working   GDS          +8.71     0          +10.13  0          0           63.0%, spare reach 44 um
+CT7, no gap rows        working   GDS          +16.85    0          +9.52   0          0           63.0%, 76 spare groups
+CT8, 27 um spare grid   6150cb6   GDS          +13.71    0          +9.83   0          0           62.9%, all project checks pass
+S11, whole sign-off     6150cb6   GDS          +13.71    0          +9.83   0          0 deck      compact: 62.9%, 91.6 mW, IR 5.47%, FAIL
+CT9, M5 and M9 halved   working   GDS          +10.16    0          +8.93   0          0           63.0%, IR 3.72% (power, ir only)
+CT10, M8 halved         d0c5176   GDS          +12.08    0          +9.90   0          0           63.0%, IR 2.15% (power, ir only)
+release run             6150cb6   GDS          +8.65     0          +8.84   0          0 deck      1.2.1 --release: FAIL on the die-area goal only
+S12, whole sign-off     d0c5176   GDS          +12.08    0          +9.90   0          0 deck      compact 1.0: 63.0%, 91.9 mW, IR 2.15%, PASS
+release run             d0c5176   GDS          +12.08    0          +9.90   0          0 deck      compact --release: running
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
@@ -74,7 +88,25 @@ place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
 (C1 to C4, R1 and R2), signoff_first.rst (S1), signoff_second.rst (S2 to S5),
 turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run),
 power_recovery.rst (F5, T1, B1, B2, F6 and S8), spare_cells.rst (SP1 to
-SP6 and S9), feature_origin.rst (EC1 to EC4 and S10).
+SP6 and S9), feature_origin.rst (EC1 to EC4 and S10), compact_outline.rst
+(CT1 to CT10, S11 and S12, the compact derivative).
+
+Final DEF hashes (sha256). S9 and S10 recorded none. Their layouts as make
+rebuilds them, from dafd633 before the layout scripts took the outline from
+settings and again from the parameterized scripts, are byte for byte
+equal, and their routed timing equals S9's and S10's figures:
+
+======================================= ==================================================================
+layout                                  sha256 of the final DEF
+======================================= ==================================================================
+1.2 (build/kingklip_roi/final.def)      a5bab86649c042a22a44d9edc331349aa1aeda04a0774566bb83366de90f7bd3
+1.2.1 (build/eco/final.def)             eaa067ff347e49294d99deb7caf4ff9dc23251d4d5af15009d242abd4d55c623
+compact, CT8 and S11                    31c52deee8aa0e99db3cf23fb0f1981ed8c336cf3608b5e003307015a5f290c9
+compact 1.0, CT10 (build/compact/...)   c3483452dd593eaac6f25a40ee4649b3e177afe972413fc79b2298be0b0b4314
+======================================= ==================================================================
+
+The CT runs are the compact derivative's, timed like the F runs. Their
+TNS column is 0 where setup was met and n/a where it was not read.
 
 "working" marks a run on RTL or scripts that were not committed as they
 stood. The first-synthesis slack is synthesis's own timer with ideal clocks

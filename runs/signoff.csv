@@ -13,3 +13,17 @@ kingklip_roi,setup_slack_ns,0.008654
 kingklip_roi,synth_cells,42659
 kingklip_roi,timed_endpoints,53204
 kingklip_roi,wire_length_um,676744
+kingklip_roi_compact,bench_track_cycles,392
+kingklip_roi_compact,cell_area_um2,9396.62
+kingklip_roi_compact,core_area_um2,76978.2
+kingklip_roi_compact,die_area_um2,78513.1
+kingklip_roi_compact,excepted_endpoints,4
+kingklip_roi_compact,exceptions,6
+kingklip_roi_compact,hold_slack_ns,0.009902
+kingklip_roi_compact,max_delays_ns,0.678
+kingklip_roi_compact,period_ns,0.678
+kingklip_roi_compact,power_mw,91.8711
+kingklip_roi_compact,setup_slack_ns,0.012078
+kingklip_roi_compact,synth_cells,42659
+kingklip_roi_compact,timed_endpoints,53214
+kingklip_roi_compact,wire_length_um,613939

@@ -10,21 +10,38 @@ table, eight 256x256 feature banks and a 64x256 output buffer.
 
 ![Release 1.2.1: spares taken in yellow, rerouted nets by layer](runs/feature_origin.png)
 
-**The block is not signed off.** The current release is 1.2.1, commit
-e82ec71. The whole sign-off run S10, `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of e82ec71 beside the locked files, with an empty HOME
-(66 minutes 36 seconds), ended SIGNOFF OPEN: 29 checks passed, the lock
-check and the frozen check among them, and the only open item is the
-specification's die-area goal (117,580 um2 against at most 80,700 um2),
-listed in signoff/pending with its reasons. Every other figure below meets
-its target, except utilization, which follows from the same outline. Of
-the commits after e82ec71, 3a40486 adds a slack check to `make eco-checks`
-(it passes on S10's layout, 198 slacks, none negative); the others change
-only documents, records, the pending list's wording and runs/signoff.csv,
-which S10 wrote. Earlier releases: 1.2 is
-commit 352a826 (run S9), 1.1 is commit e104488 (code of 469a3c7, run S8)
-and 1.0 is commit fb7359a (run S6). Tags `1.0` and `1.1` name the same
-commits in the repository they were made in.
+Two products are built here from the same RTL and flow.
+
+- **The specified block, release 1.2.1** (commit e82ec71, run S10), on the
+  specification's 4:1 outline. **It is not signed off.** The whole sign-off
+  run S10, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+  e82ec71 beside the locked files, with an empty HOME (66 minutes 36
+  seconds), ended SIGNOFF OPEN: 29 checks passed, the lock check and the
+  frozen check among them, and the only open item is the specification's
+  die-area goal (117,580 um2 against at most 80,700 um2), listed in
+  signoff/pending with its reasons. Every other figure below meets its
+  target, except utilization, which follows from the same outline. Its
+  layout, rebuilt by the current scripts, is byte for byte S10's
+  (runs/README.rst, final DEF hashes).
+- **The compact derivative, compact 1.0** (commit d0c5176, run S12), release
+  1.2.1's function on a 340.902 x 230.31 um die, 1.48:1, at 62.9%
+  utilization, for an SoC floorplan that can give the block a squarer slot
+  (doc/specification.rst and doc/integration.rst, Compact derivative;
+  runs/compact_outline.rst). The whole sign-off run S12, `make
+  signoff-compact SIGNOFF_FLAGS=--record` in a clean clone of d0c5176
+  beside the locked files, with an empty HOME, ended **SIGNOFF PASS**: 29
+  checks passed, the die-area goal met at 78,513 um2 and every other locked
+  limit met. `signoff run --release` on the same layout gave a verdict that is recorded in runs/compact_outline.rst. Its aspect is not the specification's
+  4:1, so the derivative is not signed off against the specification's
+  outline whatever the command's verdict (the row
+  floorplan_check.compact.outline in signoff/pending), and the specified
+  block's die-area item stays open.
+
+Earlier releases: 1.2 is commit 352a826 (run S9), 1.1 is commit e104488
+(code of 469a3c7, run S8) and 1.0 is commit fb7359a (run S6). Tags `1.0`
+and `1.1` name the same commits in the repository they were made in.
+
+![Compact 1.0: routed layout of run CT8, as S11 rebuilt it](runs/compact_final.png)
 
 Release 1.2.1 adds FEATURE_ORIGIN, a read-write bit that places a feature
 position at the centre of its cell (0, the reset value and 1.2's only
@@ -103,6 +120,34 @@ row says otherwise. The last column gives release 1.2's figure (S9, commit
 | size | about 78,000 placed cells (the locked limit of 156,000 is a ceiling) | 42,659 synthesized cells of the patched copy at LANES 16; 57,072 placed, 1,598 of them spares | S10 | 42,572; 57,072 |
 | bench | self-checking | 12 runs of the patched copy pass, new cases for the setting at both values and every 1.2 case at 0; lines 99.8%, branches 99.4%; mutants 96.7%, 90% in control logic (bars 85% and 70%) | S10 | as S10 on 1.2's RTL |
 
+## Compact 1.0 against release 1.2.1
+
+Figures of compact 1.0 are from S12 (`make signoff-compact
+SIGNOFF_FLAGS=--record` in a clean clone of d0c5176; runs/compact_outline.rst,
+runs/signoff.csv) and the flow's routed report of the same layout (CT10);
+those of 1.2.1 are S10's.
+
+| target | specification | compact 1.0 (S12) | 1.2.1 (S10) |
+|---|---|---|---|
+| outline | 4:1, die at most 80,700 um2 | 340.902 x 230.31 um, 1.48:1 (open by design), 78,513 um2 (goal met) | 685.8 x 171.45 um, 4:1, 117,580 um2 (goal open) |
+| utilization | 62% | 63.0% of the 76,978 um2 core | 42.1% (open) |
+| clk_core setup at SS, 5% OCV | at least +5 ps | +12.1 ps (sign-off; the flow reads the same) | +8.7 ps |
+| hold at FF | at least +8 ps | +9.9 ps (sign-off) | +8.8 ps |
+| shift mode at 100 MHz | met | setup +630.4 ps at SS, hold +16.2 ps at FF (flow) | +633.2, +8.8 ps |
+| power on the workload | at most 98.0 mW | 91.9 mW (sign-off, an estimate as for 1.2.1) | 87.9 mW |
+| static IR drop | 3% per rail | 2.15% on VDD (15.1 mV), 1.96% on VSS (sign-off) | 1.61%, 1.51% |
+| SRAM clock ahead at FF | at least 45 ps | 65.1 to 151.3 ps after routing | 52.8 to 90.9 ps |
+| port registers near the mean arrival | 33.9 ps | within the 33.9 ps limit (sign-off's clocks check, 16 of 16) | 30.4 ps |
+| clock slew at the registers, TT | at most 60 ps | within the 60 ps limit (sign-off's clocks check) | 53.3 ps |
+| scan chains | 16 within 5% | 16 of 719 to 720 flops (0.14%), 83 spare flops off the chains; all 16 shift in the routed netlist | 16 of 718 to 719 |
+| lane slices | placed and fixed in each lane region | 3,952 in place after routing; regions 10.42 x 45.09 um, 51.8% filled | 3,952 in place; about 21 x 35 um |
+| spare cells | about 2%, within about 25 um of every cell | 83 groups, 1,411 cells, 1.7%; every cell within 23.3 um | 94 groups, 2.06%; 26.6 um |
+| SLVT share | at most 25% | 0% | 0% |
+| bin latency, throughput | 12 cycles, 392 cycles a track | 8 cycles, 392 | 8, 392 |
+| DRC, LVS, equivalence, gate-level simulation | pass | pass; DRC breaks no judged rule (118,632 markers in 12 classes that stock blocks break too) | pass |
+| timing models against the block | within 1 ps or 1% | 52 of 52 (views/compact) | 52 of 52 |
+| lock | the project's copies equal the locked files | 2 of 2 items (a third, the limits file of the name, is not counted for this name; review row C12) | 3 of 3 |
+
 ## Closed and open
 
 Closed:
@@ -126,6 +171,22 @@ Closed:
   routing of the changed nets alone, the comparison of every mask and net
   with 1.2's (`make eco-checks`), the change's own sign-off configuration
   with a [frozen] table, and the whole run S10 (runs/feature_origin.rst).
+- The compact derivative, compact 1.0: its outline derived from the
+  measured unit areas of 1.2.1 (`make unit-area`), the floorplan, pin, grid,
+  slice, spare and floorplan-check scripts taking the outline and regions
+  from settings (flow/config.mk gives 1.2's layout back byte for byte,
+  flow/config_compact.mk the derivative's), the trials CT1 to CT8 judged at
+  placement and global route (`make paths-place`, `make paths-grt`), a
+  timing ECO stage on the routed database, its own sign-off configuration
+  and pending row, its views in views/compact, review rows C1 to C12, and
+  the whole run S11 (runs/compact_outline.rst). CI builds it beside the
+  specified block.
+- From a later reading of 1.2.1 (review rows E11 to E15): the change's
+  equivalence check seen failing on a wrong unit (`make eco-equiv-fault`),
+  the eco_* cases run in the four-state simulator, with the clock reads and
+  at LANES 4 and 8 (`make eco-four-state`, `eco-read-clocks`, `eco-lanes`),
+  the hold shift at SS and TT traced to coupling on the clk_cfg root, one
+  DEF reader for six scripts, and the three surviving mutants explained.
 - Spare cells for release 1.2: the plan in the specification (Spare
   cells), the flow stage (flow/spares.tcl), the check on every placed and
   final layout (`make spares-check`, in CI, with tests on bad inputs), the
@@ -172,13 +233,13 @@ Open:
 - Seven masks change in 1.2.1. Keeping the old wiring of the nets that only
   gain a load, and adding a branch, would leave M4 and V3 untouched, but the
   router routes a changed net whole.
-- The eco_* bench runs of 1.2.1 are not run in the four-state simulator, by
-  make read-clocks or at LANES 4 and 8, which run 1.2's cases.
-- Three mutants survive sign-off's draw in S10, as in S9 and S8. box_prop.sv:146
-  (the identity capture condition stuck at 1) changes no output, as in 1.0. The other
-  two change power alone (a feature macro's gate enable stuck at 1, the
-  feature store's written flag set in every cycle); no bench run can see
-  them, and `make read-clocks` fails on both.
+- Three mutants survive sign-off's draw in S10, as in S9 and S8, and none
+  can be seen at the ports: each mutated copy's outputs, traced on every
+  clock edge of all twelve runs, equal the original's (review row E14).
+  Two of them (a feature macro's gate enable stuck at 1, the feature
+  store's written flag set in every cycle) change power alone and fail
+  `make read-clocks`; box_prop.sv:146 (the identity captured on every edge)
+  differs only after a reset during a track word.
 - Power classes left as they are (runs/power_recovery.rst): the lanes'
   register clock pins (their input is valid in 87% of the workload's
   cycles), repair buffers (3.5 mW), hold buffers (0.8 mW), the motion
@@ -202,8 +263,21 @@ Open:
 - The scan shift simulation is zero-delay; shift timing rests on sign-off's
   shift mode. The SRAM timing views are typical only, so paths through the
   macros, power and IR drop are estimates.
-- `signoff run --release` was not run on 1.1, 1.2 or 1.2.1; on 1.0 it
+- `signoff run --release` on 1.2.1 (clean clone of 6150cb6, whose 1.2.1
+  layout and configuration are e82ec71's, 44 minutes 17 seconds) ended
+  SIGNOFF FAIL with 30 checks passed and only the die-area goal failing,
+  the item that S10 carries as open, and its record check matching S10's
+  figures (16 of 16). On compact 1.0 it was run on the same layout (runs/compact_outline.rst).
+  (runs/compact_outline.rst). It was not run on 1.1 or 1.2; on 1.0 it
   failed only on the same die-area goal.
+- Compact 1.0's open items: its outline is 1.48:1, not the specification's
+  4:1 (by design, floorplan_check.compact.outline); its spares are 83
+  groups, 1.7% of the cell area against about 2%; its lock check counts two
+  items, because sign-off counts the limits item only for a configuration
+  named like a locked limits file (C12); the motion banks' SRAM clock gates
+  got a good tree net in CT4 to CT8 but not in CT2, so the climb can still
+  jump on another tree (C8); its margins, like 1.2's, rest on one draw of
+  the tree; and its SRAM views, like 1.2's, are typical only.
 
 ## Building and testing
 
@@ -230,11 +304,24 @@ patch, the routing of the changed nets, the GDS and the routed timing of
 every corner and mode (`make eco`), the mask and net comparison with 1.2
 and the chain, slice, Vt, spare and floorplan checks on the patched layout
 (`make eco-checks`), and the equivalence check of its netlist against the
-patched RTL (`make eco-equiv`). A router violation or a negative slack that
-signoff/pending does not list fails it. It ends with `check: N passed, N
-failed`.
+patched RTL (`make eco-equiv`), with the change's cases in the four-state
+simulator, with the clock reads and at LANES 4 and 8, and the equivalence
+check seen failing on a wrong unit (`make eco-equiv-fault`). Beside all of
+that, in build/compact with 4 threads of its own, it builds the compact
+derivative (`make compact-check`): the patched copy and its synthesis,
+placement, the early sign-off, the floorplan, chain, slice, Vt and spare
+checks, the paths to watch at placement and global route, routing with the
+ECO stage, fill and GDS, and the routed checks with the floorplan check.
+A router violation or a negative slack that signoff/pending does not list
+fails it. It prints the three final DEF hashes and ends with `check: N
+passed, N failed in N s`.
 
-On a clean clone of 3a40486 (release 1.2.1) with an empty HOME, `.ci/run`
+On a clean clone of d0c5176 with an empty HOME, `.ci/run` passed all 25
+steps (the specified block's 24 and the derivative's `compact-check`, 9 of
+9) in 38 minutes 45 seconds, beside the sign-off run S12, and printed the
+final DEF hashes of 1.2, 1.2.1 and compact 1.0 given in runs/README.rst.
+
+Earlier, on a clean clone of 3a40486 (release 1.2.1), `.ci/run`
 passed all 20 steps in 32 minutes 43 seconds, and its base and patched final DEFs were those of S10.
 The 1.2.1 steps add about 11 minutes to 1.2's. On a clean clone of 352a826
 (release 1.2) it passed all 16 steps in 23 minutes 34 seconds, and its
@@ -242,7 +329,20 @@ final DEF was the one of S9. For release 1.1 (e104488) it passed 16 steps in 26
 minutes 10 seconds, and for release 1.0 (fb7359a) 15 steps in 20 minutes
 23 seconds.
 
-`make signoff` signs off the current release, 1.2.1: it rebuilds 1.2's
+`make signoff-compact` signs off compact 1.0: it builds the patched copy,
+its synthesis and the derivative's layout from a clean checkout with the
+routed checks, the scan shift and the views with their comparison, runs the
+whole sign-off under signoff/kingklip_roi_compact.toml and compares the
+flow's routed figures with sign-off's (build/compact/flow_vs_signoff.log).
+In a clean clone of d0c5176 the layout, its checks and views took 10
+minutes 30 seconds and `make signoff-compact SIGNOFF_FLAGS=--record` then 42
+minutes 51 seconds (run S12). Run S11 on 6150cb6, from an empty build
+folder in one command, took 47 minutes 9 seconds. Any layout target runs on
+the derivative with `OUTLINE=compact` (for example `make final
+OUTLINE=compact`, `make route-checks OUTLINE=compact`), with its results
+under build/compact.
+
+`make signoff` signs off the current release of the specified block, 1.2.1: it rebuilds 1.2's
 layout from a clean checkout with its routed checks, builds the patched copy
 and its synthesis, patches and routes the layout, runs the project's checks
 on it and the scan shift through its netlist, builds 1.2.1's views
@@ -287,10 +387,10 @@ which also says which tool runs each step.
 | model/ | bit-exact reference model |
 | tests/ | case generator, generated cases and test inputs (tests/cases/), unit tests of the scripts |
 | constraints/ | SDC by mode (func, shift) and the flow's SDC |
-| flow/ | flow settings, the floorplan, pin, power grid, scan, lane slice, port buffer and spare cell scripts, the routed reports and the views |
+| flow/ | flow settings (config.mk for the specified block, config_compact.mk for the derivative), the floorplan, pin, power grid, scan, lane slice, port buffer and spare cell scripts, the routed ECO stage, the routed reports and the views |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| views/ | the LEF abstract and the SS and FF timing models of release 1.2, written by `make views`, and of release 1.2.1 in views/1.2.1/, written by `make eco-views` |
+| views/ | the LEF abstract and the SS and FF timing models of release 1.2, written by `make views`, of release 1.2.1 in views/1.2.1/, written by `make eco-views`, and of compact 1.0 in views/compact/, written by `make views OUTLINE=compact` |
 | eco/ | release 1.2.1: the RTL change set, the patched copy's bench runs, the patch on 1.2's layout, the routing of the changed nets and its make include |
 | tools/ | tool-specific scripts and make includes |
 | doc/ | specification, interface, review table, integration notes |
