@@ -749,8 +749,9 @@ floorplan that needs the 4:1 block takes release 1.2.1.
      - views/compact/
 
 Its pins keep their groups, layers and edges. Only their spans differ, and
-the NPU groups run roi\_, det\_, feat\_ from west to east. Spans are in R0
-from the west die edge, and exact positions are in the LEF abstract
+the NPU groups run roi\_, det\_, feat\_ from west to east. Spans are the
+pin centres of compact 1.0 in R0 from the west die edge (run S12), within
+the spans the settings allow, and exact positions are in the LEF abstract
 (views/compact/kingklip_roi.lef).
 
 .. list-table::
@@ -765,23 +766,24 @@ from the west die edge, and exact positions are in the LEF abstract
      - north
      - M5
      - 68
-     - over the motion column, about 14.5 to 133.8 um
+     - 14.6 to 101.4 um, over the motion column
    * - roi\_ (NPU)
      - south
      - M5
      - 132
-     - under the output buffer and 40 um west of it, about 60.5 to
-       133.8 um
+     - 79.3 to 95.6 um, in the span from 40 um west of the output buffer
+       to its east side
    * - det\_ (NPU)
      - south
      - M5
      - 67
-     - 10 um past each side of the track table, about 137.8 to 174.5 um
+     - 140.0 to 146.6 um, in the span 10 um past each side of the track
+       table
    * - feat\_ (NPU)
      - south
      - M5
      - 131
-     - under the feature banks, 170.5 to 337.5 um
+     - 185.3 to 300.9 um, under the feature banks
    * - cfg\_, clocks, reset, scan_en, infer_req, scan_in, scan_out
      - west
      - M4

@@ -80,7 +80,7 @@ CT9, M5 and M9 halved   working   GDS          +10.16    0          +8.93   0   
 CT10, M8 halved         d0c5176   GDS          +12.08    0          +9.90   0          0           63.0%, IR 2.15% (power, ir only)
 release run             6150cb6   GDS          +8.65     0          +8.84   0          0 deck      1.2.1 --release: FAIL on the die-area goal only
 S12, whole sign-off     d0c5176   GDS          +12.08    0          +9.90   0          0 deck      compact 1.0: 63.0%, 91.9 mW, IR 2.15%, PASS
-release run             d0c5176   GDS          +12.08    0          +9.90   0          0 deck      compact --release: running
+release run             d0c5176   GDS          +12.08    0          +9.90   0          0 deck      compact --release: PASS, 30 checks
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,

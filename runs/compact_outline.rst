@@ -240,7 +240,8 @@ Release runs
   17 seconds: SIGNOFF FAIL, 30 checks passed, goals 6 of 7 with only
   die_area_um2 failing, the item that signoff/pending carries as open, and
   record 16 of 16 against S10's figures.
-- Compact 1.0, on S12's layout in the same clean clone: running when this record was written.
+- Compact 1.0, on S12's layout in the same clean clone: 41 minutes 42 seconds: SIGNOFF PASS,
+  30 checks passed, record 16 of 16 against S12's figures.
 
 1.2.1 against compact 1.0
 -------------------------
@@ -261,8 +262,8 @@ shift setup at SS                      +633.19                +630.38
 power on the workload (mW, at most 98) 87.90                  91.87
 IR drop VDD, VSS (at most 3%)          1.61%, 1.51%           2.15%, 1.96%
 SRAM advance at FF, routed (45 ps)     52.8 to 90.9           65.1 to 151.3
-port register skew (33.9 ps)           30.4                   within limit
-clock slew at TT (60 ps)               53.3                   within limit
+port register skew (33.9 ps)           30.4                   20.9
+clock slew at TT (60 ps)               53.3                   46.6
 spare groups                           94, 2.06%              83, 1.7%
 scan chains                            16 of 718 to 719       16 of 719 to 720
 DRC markers in unjudged classes        88,112                 118,632
