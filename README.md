@@ -179,7 +179,7 @@ Closed:
   placement and global route (`make paths-place`, `make paths-grt`), a
   timing ECO stage on the routed database, its own sign-off configuration
   and pending row, its views in views/compact, review rows C1 to C12, and
-  the whole run S11 (runs/compact_outline.rst). CI builds it beside the
+  the whole runs S11 and S12 (runs/compact_outline.rst). CI builds it beside the
   specified block.
 - From a later reading of 1.2.1 (review rows E11 to E15): the change's
   equivalence check seen failing on a wrong unit (`make eco-equiv-fault`),
