@@ -365,18 +365,16 @@ signoff-compact:
 
 compact-signoff: eco-src $(ECO_SYNTH_NETLIST) final route-checks scan-shift views views-compare
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/signoff.log
-	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(SIGNOFF_NAME)/report.json \
-	  --skip shift hold "registers behind clock gates get no clock in the open timer with scan_en held high" \
-	  | tee $(BUILD_ROOT)/flow_vs_signoff.log
+	$(MAKE) --no-print-directory correlation
 
 # The flow's routed slacks against those of the last sign-off run, within 1 ps.
 # Hold in shift mode is left out: with scan_en held high the open timer
 # passes no clock through the clock gates, so their registers go untimed,
 # where sign-off times them.
 correlation:
-	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(DESIGN)/report.json \
+	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(SIGNOFF_NAME)/report.json \
 	  --skip shift hold "registers behind clock gates get no clock in the open timer with scan_en held high" \
-	  | tee build/flow_vs_signoff.log
+	  | tee $(BUILD_ROOT)/flow_vs_signoff.log
 
 # POWER BREAKDOWN
 # Sign-off's power of a final layout on the workload, by group and by unit.
