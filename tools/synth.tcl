@@ -84,7 +84,14 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L -max_bits 16
 # The port budgets count from the registers' mean clock arrival. gatesyn adds
 # its own clock tree estimate to delays on a real clock, so for synthesis
 # at_mean_arrival gives a virtual clock of the same period instead.
-set port_periods {clk_core 678 clk_cfg 1356}
+# The period is the specified block's 678 ps, or a speed grade's from
+# CLK_CORE_PERIOD, as in the constraints; clk_cfg runs at half the rate.
+if {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set core_period $::env(CLK_CORE_PERIOD)
+} else {
+  set core_period 678
+}
+set port_periods [list clk_core $core_period clk_cfg [expr {2 * $core_period}]]
 set sdc_file [open constraints/func.sdc]
 set sdc_text [read $sdc_file]
 close $sdc_file
