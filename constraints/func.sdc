@@ -1,5 +1,18 @@
+# PERIOD
+# clk_core's period in ps: the specified block's 678, or a speed grade's from
+# CLK_CORE_PERIOD, a Tcl variable that sign-off sets from its mode's vars or
+# an environment variable that the grade's layout settings export. Every
+# constraint derived from the period follows it.
+if {[info exists ::CLK_CORE_PERIOD]} {
+  set clk_core_period $::CLK_CORE_PERIOD
+} elseif {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set clk_core_period $::env(CLK_CORE_PERIOD)
+} else {
+  set clk_core_period 678
+}
+
 # CLOCKS
-create_clock -name clk_core -period 678 [get_ports clk_core]
+create_clock -name clk_core -period $clk_core_period [get_ports clk_core]
 create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 [get_ports clk_cfg]
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -76,9 +89,10 @@ set_output_delay {*}$core -min 0 [get_ports infer_req]
 # CLK_CORE: SCAN PORTS
 # The chains carry no data in functional operation. Their end registers are still clocked,
 # so the ports keep half a period outside the block instead of a false path.
-set_input_delay {*}$core -max 339 [get_ports scan_in*]
+set scan_budget [expr {$clk_core_period / 2.0}]
+set_input_delay {*}$core -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 339 [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 # CLK_CFG: CONFIGURATION
@@ -90,6 +104,6 @@ set_output_delay {*}$cfg -min 0 [get_ports cfg_* -filter "direction == output"]
 # RESET
 # rst_n is asynchronous and reaches only the first synchronizer stage. Its wire is bounded to one
 # clk_core period, so that reset entry and exit keep the six-edge latency of the interface.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves any arrival, so rst_n has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,3 +1,13 @@
+# FUNCTIONAL PERIOD
+# clk_core's functional period in ps, as in func.sdc, for the reset bound
+if {[info exists ::CLK_CORE_PERIOD]} {
+  set clk_core_period $::CLK_CORE_PERIOD
+} elseif {[info exists ::env(CLK_CORE_PERIOD)]} {
+  set clk_core_period $::env(CLK_CORE_PERIOD)
+} else {
+  set clk_core_period 678
+}
+
 # CLOCKS
 # Both clock ports carry the tester's 100 MHz shift clock in phase.
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -66,6 +76,6 @@ set_output_delay {*}$cfg -min 0 [get_ports cfg_* -filter "direction == output"]
 # RESET
 # rst_n is asynchronous and reaches only the first synchronizer stage. Its wire is bounded to one
 # functional clk_core period, the same bound as in functional operation.
-set_max_delay 678 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_core_period -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves any arrival, so rst_n has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
