@@ -370,11 +370,15 @@ compact-signoff: eco-src $(ECO_SYNTH_NETLIST) final route-checks scan-shift view
 # The flow's routed slacks against those of the last sign-off run, within 1 ps.
 # Hold in shift mode is left out: with scan_en held high the open timer
 # passes no clock through the clock gates, so their registers go untimed,
-# where sign-off times them.
+# where sign-off times them. The timing, report and log can be those of
+# another layout (eco-correlation).
+CORRELATION_TIMING ?= $(LAYOUT)/final_timing.txt
+CORRELATION_REPORT ?= build/signoff/$(SIGNOFF_NAME)/report.json
+CORRELATION_LOG ?= $(BUILD_ROOT)/flow_vs_signoff.log
 correlation:
-	python3 scripts/flow_vs_signoff.py $(LAYOUT)/final_timing.txt build/signoff/$(SIGNOFF_NAME)/report.json \
+	python3 scripts/flow_vs_signoff.py $(CORRELATION_TIMING) $(CORRELATION_REPORT) \
 	  --skip shift hold "registers behind clock gates get no clock in the open timer with scan_en held high" \
-	  | tee $(BUILD_ROOT)/flow_vs_signoff.log
+	  | tee $(CORRELATION_LOG)
 
 # POWER BREAKDOWN
 # Sign-off's power of a final layout on the workload, by group and by unit.

@@ -145,6 +145,5 @@ eco-signoff: route-checks eco-src $(ECO_SYNTH_NETLIST) eco eco-checks eco-scan-s
 	$(MAKE) --no-print-directory eco-correlation
 
 eco-correlation:
-	python3 scripts/flow_vs_signoff.py $(ECO_DIR)/final_timing.txt build/signoff/$(DESIGN)/report.json \
-	  --skip shift hold "registers behind clock gates get no clock in the open timer with scan_en held high" \
-	  | tee $(ECO_DIR)/flow_vs_signoff.log
+	$(MAKE) --no-print-directory correlation CORRELATION_TIMING=$(ECO_DIR)/final_timing.txt \
+	  CORRELATION_REPORT=build/signoff/$(DESIGN)/report.json CORRELATION_LOG=$(ECO_DIR)/flow_vs_signoff.log

@@ -31,6 +31,7 @@ Row = collections.namedtuple("Row", "name site x y orientation columns rows step
 Region = collections.namedtuple("Region", "name boxes type")
 Group = collections.namedtuple("Group", "name members region")
 Pin = collections.namedtuple("Pin", "name net direction use text")
+PinShape = collections.namedtuple("PinShape", "layer box status x y orientation")
 Net = collections.namedtuple("Net", "name connections attributes paths shapes")
 Path = collections.namedtuple("Path", "layer style steps")
 
@@ -335,6 +336,32 @@ def read_pin(text):
     if len(tokens) < 3 or tokens[0] != "-" or tokens[-1] != ";":
         raise DefError(f"cannot read pin {text[:100]}")
     return Pin(tokens[1], clause(tokens, "NET"), clause(tokens, "DIRECTION"), clause(tokens, "USE"), text)
+
+
+def read_pin_shapes(text):
+    """LAYER rectangles of a PINS statement, each with the place of its port. The
+    shapes of a pin without '+ PORT' form one port."""
+    tokens = text.split()
+    ports = []
+    for index in range(1, len(tokens) - 1):
+        word = tokens[index]
+        if tokens[index - 1] != "+" or word not in ("PORT", "LAYER", *PLACEMENTS):
+            continue
+        if word == "PORT" or not ports:
+            ports.append([[], ("UNPLACED", None, None, None)])
+        if word == "LAYER":
+            start = next((position for position in range(index, len(tokens)) if tokens[position] == "("), index)
+            points = read_points(tokens[start:start + 8])
+            if points is None or len(points) != 2:
+                raise DefError(f"cannot read the shape of pin {plain(tokens[1])} on {tokens[index + 1]}")
+            ports[-1][0].append((tokens[index + 1], (*points[0], *points[1])))
+        elif word in PLACEMENTS:
+            points = read_points(tokens[index + 1:index + 5])
+            orientation = " ".join(tokens[index + 5:index + 6])
+            if points is None or orientation not in ORIENTATIONS:
+                raise DefError(f"cannot read the place of pin {plain(tokens[1])}")
+            ports[-1][1] = (word, *points[0], orientation)
+    return [PinShape(layer, box, *place) for shapes, place in ports for layer, box in shapes]
 
 
 def read_via(text):

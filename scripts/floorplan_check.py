@@ -5,6 +5,10 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_reader
+from def_reader import DefError
+
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LEF_DIR = FLOW_HOME / "platforms" / "asap7" / "lef"
 
@@ -69,74 +73,39 @@ def read_lefs(paths):
 
 
 # DEF
-def sections(text):
-    found = {}
-    for section in ("COMPONENTS", "PINS", "SPECIALNETS", "NETS"):
-        match = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
-        statements = match.group(1).split(";") if match else []
-        found[section] = [s.replace("(", " ( ").replace(")", " ) ").split() for s in statements]
-    return found
-
-
-def points(words, start):
-    """Numbers of the next '( x y )' group at or after start."""
-    index = words.index("(", start)
-    return float(words[index + 1]), float(words[index + 2]), index + 4
-
-
 def read_def(path):
-    text = Path(path).read_text()
-    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [float(v) / units for v in re.search(
-        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    parts = sections(text)
+    source = def_reader.read(path)
+    units = float(source.units())
+    (x1, y1), (x2, y2) = source.die_area()[:2]
+    die = [value / units for value in (x1, y1, x2, y2)]
 
     components = []
-    for words in parts["COMPONENTS"]:
-        if len(words) < 3 or words[0] != "-":
-            continue
-        status = next((w for w in words if w in ("PLACED", "FIXED", "COVER", "UNPLACED")), "UNPLACED")
-        location = None
-        orient = None
-        if status != "UNPLACED":
-            x, y, after = points(words, words.index(status))
-            location = (x / units, y / units)
-            orient = words[after]
-        components.append({"name": words[1], "master": words[2], "status": status,
-                           "location": location, "orient": orient})
+    for component in source.components().values():
+        location = None if component.x is None else (component.x / units, component.y / units)
+        components.append({"name": component.name, "master": component.master, "status": component.status,
+                           "location": location, "orient": component.orientation})
 
+    # Shapes of ports that are not placed are left out
     pins = []
-    for words in parts["PINS"]:
-        if len(words) < 2 or words[0] != "-":
-            continue
-        pin = {"name": words[1], "use": "SIGNAL", "shapes": []}
-        if "USE" in words:
-            pin["use"] = words[words.index("USE") + 1]
-        layers = [(i, words[i + 1]) for i, w in enumerate(words) if w == "LAYER"]
-        places = [i for i, w in enumerate(words) if w in ("PLACED", "FIXED", "COVER")]
-        for (index, layer), place in zip(layers, places):
-            x1, y1, after = points(words, index)
-            x2, y2, _ = points(words, after)
-            px, py, after = points(words, place)
-            box = transform((x1, y1, x2, y2), words[after], px, py)
-            pin["shapes"].append((layer, tuple(v / units for v in box)))
-        pins.append(pin)
+    for pin in source.pins().values():
+        shapes = []
+        for shape in def_reader.read_pin_shapes(pin.text):
+            if shape.x is not None:
+                box = transform(shape.box, shape.orientation, shape.x, shape.y)
+                shapes.append((shape.layer, tuple(value / units for value in box)))
+        pins.append({"name": pin.name, "use": pin.use or "SIGNAL", "shapes": shapes})
 
     supply_layers = {}
-    for words in parts["SPECIALNETS"]:
-        if len(words) < 2 or words[0] != "-":
-            continue
-        used = {words[i + 1] for i, w in enumerate(words) if w in ("ROUTED", "NEW", "RECT", "POLYGON")}
-        supply_layers[words[1]] = {layer for layer in used if layer_number(layer)}
+    for statement in source.statements("SPECIALNETS"):
+        net = def_reader.read_net(statement.text, special=True)
+        used = {path.layer for path in net.paths} | {shape[1] for shape in net.shapes if shape[0] != "via"}
+        supply_layers[net.name] = {layer for layer in used if layer_number(layer)}
 
     signal_layers = set()
-    for words in parts["NETS"]:
-        signal_layers |= {words[i + 1] for i, w in enumerate(words)
-                          if w in ("ROUTED", "NEW", "RECT") and layer_number(words[i + 1])}
-
-    rows = [tuple(float(v) / units for v in match.groups()) for match in re.finditer(
-        r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)]
-    return {"die": die, "components": components, "pins": pins, "rows": rows,
+    for statement in source.statements("NETS"):
+        signal_layers |= {path.layer for path in def_reader.read_net(statement.text).paths
+                          if layer_number(path.layer)}
+    return {"die": die, "components": components, "pins": pins,
             "supply_layers": supply_layers, "signal_layers": signal_layers}
 
 
@@ -369,7 +338,7 @@ def main():
         design = read_def(args.def_file)
         settings = read_config(args.config)
         results = check(design, masters, settings)
-    except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
+    except (OSError, AttributeError, KeyError, ValueError, IndexError, DefError) as error:
         print(f"FAIL floorplan check could not run: {error!r}")
         return 1
     pending = read_pending(args.pending, args.outline)

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import gzip
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_reader
+from def_reader import DefError, open_text
 
 # ASAP7 cell names end in the threshold: _ASAP7_75t_SL, _L, _R or _SRAM
 CELL_NAME = re.compile(r"^(\w+)_ASAP7_75t_(SL|L|R|SRAM)$")
@@ -13,26 +17,6 @@ THRESHOLDS = {"SL": "SLVT", "L": "LVT", "R": "RVT", "SRAM": "SRAM"}
 PHYSICAL_ONLY = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
 
 VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
-DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
-
-
-def open_text(path):
-    if path.endswith(".gz"):
-        return gzip.open(path, "rt")
-    return open(path)
-
-
-def def_cells(lines):
-    inside = False
-    for line in lines:
-        if line.startswith("COMPONENTS"):
-            inside = True
-        elif line.startswith("END COMPONENTS"):
-            return
-        elif inside:
-            match = DEF_COMPONENT.match(line)
-            if match:
-                yield match.group(2)
 
 
 def verilog_cells(lines):
@@ -45,8 +29,10 @@ def verilog_cells(lines):
 def count(path):
     with open_text(path) as stream:
         lines = stream.readlines()
-    is_def = any(line.startswith("COMPONENTS") for line in lines)
-    cells = def_cells(lines) if is_def else verilog_cells(lines)
+    if any(line.startswith("COMPONENTS") for line in lines):
+        cells = (component.master for component in def_reader.DefFile(lines, path).components().values())
+    else:
+        cells = verilog_cells(lines)
     counts = collections.Counter()
     for cell in cells:
         match = CELL_NAME.match(cell)
@@ -64,7 +50,11 @@ def main():
                         help="largest allowed SLVT share of the standard cells (default 25)")
     arguments = parser.parse_args()
 
-    counts = count(arguments.design)
+    try:
+        counts = count(arguments.design)
+    except DefError as error:
+        print(f"cannot count: {error}", file=sys.stderr)
+        return 2
     total = sum(counts.values())
     if total == 0:
         print(f"{arguments.design}: no ASAP7 standard cells found", file=sys.stderr)

@@ -1,6 +1,7 @@
 import pathlib
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -46,6 +47,16 @@ class CheckSlicesTest(unittest.TestCase):
         result = run("slices_unrecorded.def")
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("bin_valid$_DFF_P_ (SDFHx1_ASAP7_75t_R) has no slice position", result.stdout)
+
+    def test_unended_section_cannot_pass(self):
+        text = (CASES / "slices_good.def").read_text()
+        with tempfile.TemporaryDirectory() as folder:
+            path = pathlib.Path(folder) / "slices_unended.def"
+            path.write_text(text.replace("END COMPONENTS\n", "", 1))
+            result = run(path)
+        self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
+        self.assertIn("section COMPONENTS has no end", result.stderr)
+        self.assertNotIn("PASS", result.stdout)
 
     def test_empty_record_cannot_pass(self):
         result = subprocess.run([sys.executable, str(SCRIPT), str(CASES / "slices_good.def"),

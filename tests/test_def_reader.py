@@ -101,6 +101,35 @@ class DefReaderTest(unittest.TestCase):
         self.assertEqual((pin.net, pin.direction, pin.use), ("data_in", "INPUT", "SIGNAL"))
         self.assertEqual(def_reader.read_via(source.statements("VIAS")[0].text), ("VIA23_wide", ["M2", "M3", "V2"]))
 
+    def test_pin_shapes_by_port(self):
+        shapes = def_reader.read_pin_shapes(parse(GOOD).pins()["data_in"].text)
+        self.assertEqual(shapes, [("M4", (-12, -60, 12, 60), "PLACED", 500, 0, "N")])
+        two_ports = ("- VDD + NET VDD + SPECIAL + USE POWER + PORT + LAYER M9 ( -800 -900 ) ( 800 900 ) "
+                     "+ LAYER M9 MASK 1 ( 4000 -900 ) ( 5600 900 ) + FIXED ( 1000 2000 ) N "
+                     "+ PORT + LAYER M8 ( -10 -10 ) ( 10 10 ) + COVER ( 0 0 ) FS ;")
+        self.assertEqual(def_reader.read_pin_shapes(two_ports),
+                         [("M9", (-800, -900, 800, 900), "FIXED", 1000, 2000, "N"),
+                          ("M9", (4000, -900, 5600, 900), "FIXED", 1000, 2000, "N"),
+                          ("M8", (-10, -10, 10, 10), "COVER", 0, 0, "FS")])
+        no_port = "- clk + NET clk + PLACED ( 0 700 ) E + LAYER M3 ( -9 0 ) ( 9 30 ) ;"
+        self.assertEqual(def_reader.read_pin_shapes(no_port), [("M3", (-9, 0, 9, 30), "PLACED", 0, 700, "E")])
+        unplaced = "- rst_n + NET rst_n + LAYER M3 ( -9 0 ) ( 9 30 ) ;"
+        self.assertEqual(def_reader.read_pin_shapes(unplaced), [("M3", (-9, 0, 9, 30), "UNPLACED", None, None, None)])
+        self.assertEqual(def_reader.read_pin_shapes("- tie + NET tie + USE SIGNAL ;"), [])
+
+    def test_bad_pin_shapes_fail(self):
+        text = parse(GOOD).pins()["data_in"].text
+        bad = {
+            "short box": ("( 12 60 ) + PLACED", "( 12 ) + PLACED", "cannot read the shape of pin data_in on M4"),
+            "no box": ("M4 ( -12 -60 ) ( 12 60 )", "M4", "cannot read the shape of pin data_in on M4"),
+            "short place": ("PLACED ( 500 0 ) N", "PLACED ( 500 ) N", "cannot read the place of pin data_in"),
+            "no orientation": ("( 500 0 ) N ;", "( 500 0 ) ;", "cannot read the place of pin data_in"),
+        }
+        for name, (good, bad_text, message) in bad.items():
+            with self.subTest(name):
+                with self.assertRaisesRegex(DefError, message):
+                    def_reader.read_pin_shapes(changed(text, good, bad_text))
+
     def test_sections_and_their_lines(self):
         source = parse(GOOD)
         for section in source.sections.values():

@@ -1,6 +1,7 @@
 import pathlib
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -69,6 +70,16 @@ class FloorplanCheckTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertRegex(result.stdout, r"(?m)^FAIL utilization ")
         self.assertIn("FAIL outline passes but is listed as pending", result.stdout)
+
+    def test_unreadable_pin_cannot_pass(self):
+        text = (CASES / "floorplan_good.def").read_text()
+        self.assertIn("+ PLACED ( 50000 49930 ) N ;", text)
+        with tempfile.TemporaryDirectory() as folder:
+            path = pathlib.Path(folder) / "floorplan_bad_pin.def"
+            path.write_text(text.replace("+ PLACED ( 50000 49930 ) N ;", "+ PLACED ( 50000 ) N ;", 1))
+            result = run(path)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertRegex(result.stdout, r"^FAIL floorplan check could not run: DefError\('cannot read the place of pin ")
 
     def test_missing_input_cannot_pass(self):
         result = run("floorplan_missing.def")

@@ -1,6 +1,7 @@
 import pathlib
 import subprocess
 import sys
+import tempfile
 import unittest
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -36,6 +37,16 @@ class VtShareTest(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertRegex(result.stdout, r"(?m)^total +3$")
         self.assertIn("FAIL SLVT share 66.67%", result.stdout)
+
+    def test_unended_section_cannot_pass(self):
+        text = (CASES / "vt_share_over.def").read_text()
+        with tempfile.TemporaryDirectory() as folder:
+            path = pathlib.Path(folder) / "vt_share_unended.def"
+            path.write_text(text.replace("END COMPONENTS\n", "", 1))
+            result = run(path)
+        self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
+        self.assertIn("section COMPONENTS has no end", result.stderr)
+        self.assertNotIn("PASS", result.stdout)
 
     def test_empty_input_cannot_pass(self):
         result = subprocess.run([sys.executable, str(SCRIPT), "/dev/null"], capture_output=True, text=True)
