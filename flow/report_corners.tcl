@@ -64,5 +64,38 @@ dict for {macro scenes} $advance {
   puts [format "%-52s %8s %8s %8s %8s %8s %8s" {*}$row]
 }
 
+# SRAM CLOCK WINDOWS
+# An SRAM's advance is inside its window while it is at least 45 ps at FF
+# (input hold), its inputs and its gate's enable still meet setup at SS
+# (each picosecond of advance costs them one) and its read path into the
+# read registers (E0 to E1, which the advance lengthens) meets setup at SS.
+puts "\n=== SRAM clock windows (ps)"
+puts [format "%-52s %8s %8s %8s" macro "FF ahead" "SS in" "SS read"]
+proc worst_setup {args} {
+  set ends [find_timing_paths {*}$args -path_delay max -scene slow -group_path_count 1]
+  if {$ends eq {}} {
+    return "-"
+  }
+  format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set gates [dict create]
+foreach cell [get_cells -hierarchical *] {
+  if {[regexp {^(.*)\.u_sram\.u_gate\.u_icg$} [string map {\\ {}} [get_full_name $cell]] -> unit]} {
+    dict set gates $unit $cell
+  }
+}
+dict for {macro scenes} $advance {
+  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+  set data [lmap pin $inputs {expr {[get_name $pin] eq "clk" ? [continue] : $pin}}]
+  regexp {^(.*)\.u_sram\.u_macro$} [string map {\\ {}} $macro] -> unit
+  if {[dict exists $gates $unit]} {
+    lappend data [get_pins -of_objects [dict get $gates $unit] -filter "name == ENA"]
+  }
+  set in [worst_setup -to $data]
+  set read [worst_setup -from [get_cells $macro]]
+  set fast [lindex [dict get $scenes fast] 2]
+  puts [format "%-52s %8s %8s %8s" $macro [expr {$fast eq "" ? "-" : [format %.1f $fast]}] $in $read]
+}
+
 # AREA
 report_design_area

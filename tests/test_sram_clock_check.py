@@ -49,6 +49,30 @@ class SramClockCheckTest(unittest.TestCase):
         result = run("absent.log")
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
 
+    def test_windows_met_pass(self):
+        result = run("windows_good.log", "--windows")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("PASS SRAM clock windows: inputs at least 3.0 ps and read paths at least 140.0 ps", result.stdout)
+
+    def test_inputs_past_window_fail(self):
+        result = run("windows_inputs_late.log", "--windows")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL u_bank[1].u_macro inputs miss setup at SS by 4.5 ps, past its window", result.stdout)
+
+    def test_read_path_short_of_window_fails(self):
+        result = run("windows_read_short.log", "--windows")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("FAIL u_bank[0].u_macro read path misses setup at SS by 2.0 ps", result.stdout)
+
+    def test_windows_asked_without_table_fail(self):
+        result = run("good.log", "--windows")
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("0 SRAM clock window tables", result.stdout)
+
+    def test_windows_ignored_without_option(self):
+        result = run("windows_inputs_late.log")
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
 
 if __name__ == "__main__":
     unittest.main()
