@@ -26,3 +26,11 @@ report_checks -path_delay max -fields {slew cap fanout}
 puts "\n=== worst hold paths"
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -fields {slew cap fanout}
+
+# ENDPOINTS
+# The worst setup path to every endpoint, for scripts/slack_groups.py
+if {[info exists ::env(REPORT_ENDPOINTS)]} {
+  sta::redirect_file_begin $::env(REPORT_ENDPOINTS)
+  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format summary
+  sta::redirect_file_end
+}

@@ -1,0 +1,31 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
+
+# PARASITICS
+# Ideal clocks at placement, the tree's arrivals on global routes
+switch $::env(REPORT_PARASITICS) {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+}
+
+# PORT BUDGETS
+# With the tree built, the constraints are read again in this one-corner
+# session, so that the port budgets count from the registers' mean clock
+# arrival at SS, as sign-off counts them. The stage's own SDC holds budgets
+# that the flow wrote with both corners loaded.
+if {$::env(REPORT_PARASITICS) ne "placement"} {
+  set ::clock_tree_built 1
+  source $::env(LAYOUT_SDC_FILE)
+}
+
+# WORST SETUP PATH TO EVERY ENDPOINT
+# One line an endpoint at the slow corner, with its startpoint, for
+# scripts/slack_groups.py to sort into groups
+sta::redirect_file_begin $::env(REPORT_ENDPOINTS)
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format summary
+sta::redirect_file_end
+puts "groups: endpoints written to $::env(REPORT_ENDPOINTS)"
