@@ -19,6 +19,8 @@ source $::env(LAYOUT_SDC_FILE)
 # Setup and hold are repaired on the routed design at both corners. The
 # command extracts, repairs, routes the changed nets again and takes back a
 # round that loses.
+# ROUTED_REPAIR_OPTIONS adds options of the command where a stage sets it.
 set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}]
+set options [expr {[info exists ::env(ROUTED_REPAIR_OPTIONS)] ? $::env(ROUTED_REPAIR_OPTIONS) : {}}]
 repair_routed_timing -setup_margin $setup_margin -hold_margin $::env(ROUTED_HOLD_MARGIN) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)]
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] {*}$options
