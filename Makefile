@@ -4,9 +4,9 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all floorplan place cts route final early paths-place paths-grt unit-area checks floorplan-check chains-check slices-check vt-check \
+.PHONY: all floorplan place cts route final early paths-place paths-grt groups-place groups-grt groups-route unit-area checks floorplan-check chains-check slices-check vt-check \
   cases-check bench unit-tests check routed route-checks signoff signoff-1.2 port-drivers correlation power-report \
-  spares-check spares-picture signoff-compact compact-signoff
+  spares-check spares-picture signoff-compact compact-signoff signoff-compact-fast fast-signoff
 all: place
 
 # OUTLINES
@@ -28,10 +28,25 @@ SIGNOFF_NAME := $(DESIGN)_compact
 ROUTE_ECO := 1
 SCAN_LAYOUT := $(BUILD_ROOT)/$(DESIGN)
 SCAN_DIR := $(BUILD_ROOT)/scan_shift
+else ifeq ($(OUTLINE),fast)
+BUILD_ROOT := build/fast
+FLOW_CONFIG := flow/config_fast.mk
+NETLIST ?= $(FAST_SYNTH_NETLIST)
+SIGNOFF_NAME := $(DESIGN)_compact_fast
+ROUTE_ECO := 1
+SCAN_LAYOUT := $(BUILD_ROOT)/$(DESIGN)
+SCAN_DIR := $(BUILD_ROOT)/scan_shift
+# Every tool that reads the constraints outside the stock flow, the views
+# too, takes the grade's period from the environment
+export CLK_CORE_PERIOD := $(shell sed -n 's/^export CLK_CORE_PERIOD = //p' flow/config_fast.mk)
 else
-$(error OUTLINE is $(OUTLINE), not specified or compact)
+$(error OUTLINE is $(OUTLINE), not specified, compact or fast)
 endif
-PENDING_OUTLINE := $(if $(filter compact,$(OUTLINE)),--outline compact)
+# The fast grade's SRAMs are also checked against their clock windows
+SRAM_WINDOWS := $(if $(filter fast,$(OUTLINE)),--windows)
+PENDING_OUTLINE := $(if $(filter compact,$(OUTLINE)),--outline compact)$(if $(filter fast,$(OUTLINE)),--outline compact_fast)
+# Settings files that the outline's settings include
+FLOW_CONFIGS := flow/config.mk $(if $(filter fast,$(OUTLINE)),flow/config_compact.mk) $(FLOW_CONFIG)
 
 # LAYOUT SETTINGS
 FLOW_WORK := $(abspath $(BUILD_ROOT)/flow)
@@ -66,6 +81,10 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+# The fast grade also places SLVT cells
+ifeq ($(OUTLINE),fast)
+LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+endif
 
 # The views for the SoC: GDS, LEF abstract, Liberty at SS and FF, netlist,
 # parasitics and constraints, from the final layout
@@ -73,6 +92,9 @@ include flow/views.mk
 
 # Release 1.2.1, a metal-only change on the routed database of 1.2
 include eco/eco.mk
+
+# The 1.6 GHz grade of the compact derivative: its RTL, synthesis and bench
+include fast/fast.mk
 
 # Stock flow targets $(2), logged in $(LAYOUT)/$(1).log
 define run_flow
@@ -99,7 +121,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc flow/config.mk $(filter-out flow/config.mk,$(FLOW_CONFIG)) \
+FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc $(sort $(FLOW_CONFIGS)) \
   flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl \
   flow/dont_use.tcl flow/narrow_rows.tcl tools/flow.mk
 PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/scan_stitch.tcl \
@@ -108,7 +130,7 @@ PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/sc
 
 CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \
   flow/report_corners.tcl tools/router_settings.tcl
-ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl flow/route_eco.tcl
+ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl flow/route_eco.tcl flow/global_route_pre.tcl
 FINAL_INPUTS := $(LAYOUT)/route.sha flow/final_report_pre.tcl
 
 $(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
@@ -248,6 +270,30 @@ paths-grt: $(LAYOUT)/route.odb flow/report_paths.tcl
 	  REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing)
 	@grep '^paths:' $(LAYOUT)/paths_grt.log
 
+# SETUP BY ENDPOINT GROUP
+# The worst setup slack of every endpoint group at SS, ports and lane stages
+# included (scripts/slack_groups.py), at placement with ideal clocks, on
+# global routes with the tree, and on extracted wires after routing
+define report_groups
+	$(call run_flow,groups_$(1),run RUN_SCRIPT=$(abspath flow/report_groups.tcl) RUN_LOG_NAME_STEM=$(2)_groups \
+	  REPORT_STAGE=$(2) REPORT_PARASITICS=$(3) REPORT_ENDPOINTS=$(abspath $(LAYOUT)/endpoints_$(1).txt) $(4))
+	@python3 scripts/slack_groups.py $(LAYOUT)/endpoints_$(1).txt | tee $(LAYOUT)/groups_$(1).txt
+endef
+
+groups-place: $(LAYOUT)/place.odb flow/report_groups.tcl scripts/slack_groups.py
+	$(call report_groups,place,3_place,placement)
+
+groups-grt: $(LAYOUT)/route.odb flow/report_groups.tcl scripts/slack_groups.py
+	$(call report_groups,grt,5_1_grt,global_routing)
+
+# After routing, the final layout is timed at SS in functional mode by the
+# open timer on sign-off's extraction, as for the routed timing.
+groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl scripts/slack_groups.py
+	$(call run_flow,groups_route,run RUN_SCRIPT=$(abspath flow/report_routed.tcl) RUN_LOG_NAME_STEM=6_groups \
+	  OPENROAD_EXE=$(OPEN_TIMER) REPORT_DEF=$(abspath $(LAYOUT)/final.def) REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) \
+	  REPORT_SDC=$(abspath constraints/func.sdc) CORNER=WC REPORT_ENDPOINTS=$(abspath $(LAYOUT)/endpoints_route.txt))
+	@python3 scripts/slack_groups.py $(LAYOUT)/endpoints_route.txt | tee $(LAYOUT)/groups_route.txt
+
 # CELL AREA BY UNIT
 # Placed and final cell area of each unit, from which the outline is sized
 unit-area: $(LAYOUT)/place.odb $(LAYOUT)/final.odb flow/unit_area.tcl
@@ -335,8 +381,8 @@ routed: $(LAYOUT)/final.odb
 # routing
 route-checks: $(LAYOUT)/final.odb
 	python3 scripts/router_drc_check.py $(FLOW_LOGS)/5_2_route.log $(REPORTS)/5_route_drc.rpt
-	python3 scripts/sram_clock_check.py $(FLOW_LOGS)/4_timing.log
-	python3 scripts/sram_clock_check.py $(FLOW_LOGS)/5_timing.log
+	python3 scripts/sram_clock_check.py $(FLOW_LOGS)/4_timing.log $(SRAM_WINDOWS)
+	python3 scripts/sram_clock_check.py $(FLOW_LOGS)/5_timing.log $(SRAM_WINDOWS)
 	python3 scripts/check_slices $(LAYOUT)/final.def --record $(LAYOUT)/lane_slices.txt
 	python3 scripts/check_chains $(LAYOUT)/final.def
 	python3 scripts/vt_share.py $(LAYOUT)/final.def
@@ -364,6 +410,15 @@ signoff-compact:
 	$(MAKE) --no-print-directory OUTLINE=compact compact-signoff
 
 compact-signoff: eco-src $(ECO_SYNTH_NETLIST) final route-checks scan-shift views views-compare
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/signoff.log
+	$(MAKE) --no-print-directory correlation
+
+# The 1.6 GHz grade's whole sign-off: its RTL and synthesis, its layout, the
+# project's checks on it, and its own configuration
+signoff-compact-fast:
+	$(MAKE) --no-print-directory OUTLINE=fast fast-signoff
+
+fast-signoff: fast-src $(FAST_SYNTH_NETLIST) final route-checks scan-shift views views-compare
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/signoff.log
 	$(MAKE) --no-print-directory correlation
 
@@ -428,11 +483,32 @@ compact-check:
 	echo "compact check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The 1.6 GHz grade's steps run beside both, in the same way, once 1.2.1's
+# patched copy that all three start from is made: its RTL and bench, its synthesis, and its layout through detailed routing with the
+# router's checks, the floorplan check and the early sign-off.
+FAST_STEPS := fast-src fast-bench fast-synth place early checks final route-checks
+FAST_THREADS ?= 4
+
+fast-check:
+	@passed=0; failed=0; failures=""; \
+	for step in $(FAST_STEPS); do \
+	  echo "=== fast $$step"; \
+	  if $(MAKE) --no-print-directory OUTLINE=fast FLOW_THREADS=$(FAST_THREADS) SIGNOFF_JOBS=4 $$step; then \
+	    passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed fast steps:$$failures"; \
+	echo "fast check: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 check:
-	@mkdir -p build/compact
+	@mkdir -p build/compact build/fast
 	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory eco-src; \
 	{ $(MAKE) --no-print-directory compact-check > build/compact/check.log 2>&1; \
 	  echo $$? > build/compact/check.status; } & compact=$$!; \
+	{ $(MAKE) --no-print-directory fast-check > build/fast/check.log 2>&1; \
+	  echo $$? > build/fast/check.status; } & fast=$$!; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CHECK_STEPS); do \
 	  echo "=== $$step"; \
@@ -443,8 +519,13 @@ check:
 	cat build/compact/check.log; \
 	if [ "$$(cat build/compact/check.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures compact-check"; fi; \
+	wait $$fast; \
+	cat build/fast/check.log; \
+	if [ "$$(cat build/fast/check.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); failures="$$failures fast-check"; fi; \
 	echo "final layouts:"; \
-	sha256sum build/$(DESIGN)/final.def build/eco/final.def build/compact/$(DESIGN)/final.def || true; \
+	sha256sum build/$(DESIGN)/final.def build/eco/final.def build/compact/$(DESIGN)/final.def \
+	  build/fast/$(DESIGN)/final.def || true; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "check: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ]

@@ -80,7 +80,125 @@ foreach net $taps {
   dict set tap_times $net [clock_rise_arrival $pin fast]
 }
 
-foreach entry $::sram_clock_gates {
+# SRAM CLOCK GATES ON BRANCHES OF THEIR OWN
+# Where SRAM_GATE_BRANCH is set, each gate stands beside its macro's clock
+# pin instead, on the nearest tree net that clocks the SRAM early enough
+# through it, and buffers beside the gate delay that branch until the SRAM
+# is at most SRAM_BRANCH_SPAN ps past the target. Climbing the tree from a
+# late leaf had hung one motion bank's gate on a net next to the root
+# (151 ps ahead at FF after routing in compact 1.0), which its address and
+# enable paths paid for at SS.
+proc place_beside_pin {inst macro gap} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set pin [[$block findInst $macro] findITerm clk]
+  set box [[$block findInst $macro] getBBox]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [[$inst getMaster] getWidth]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - int($gap * $units) - $width}]
+  } else {
+    set x [expr {[$box xMax] + int($gap * $units)}]
+  }
+  $inst setLocation $x $pin_y
+  $inst setPlacementStatus PLACED
+}
+
+# Distance from an instance to the nearest cell on a net
+proc net_distance {net inst} {
+  lassign [$inst getLocation] x1 y1
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x0 y0
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+proc sram_advance {macro launch_mean} {
+  estimate_parasitics -placement
+  expr {$launch_mean - [clock_rise_arrival [get_pins $macro/clk] fast]}
+}
+
+set branch_gates [expr {[info exists ::env(SRAM_GATE_BRANCH)] && $::env(SRAM_GATE_BRANCH)}]
+if {$branch_gates} {
+  set branch_master BUFx4_ASAP7_75t_L
+  set branch_span $::env(SRAM_BRANCH_SPAN)
+  set branch_cells 0
+  foreach entry $::sram_clock_gates {
+    lassign $entry gate_name macro
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $gate_master
+    place_beside_pin $gate $macro 2.5
+    set gate_clock [$gate findITerm CLK]
+    set launch_mean [mean_clock_rise [sram_launch_pins $macro] fast]
+
+    # Source net: of the tree nets early enough through the gate, the latest
+    # within SRAM_BRANCH_REACH of it, else within twice and four times that,
+    # so that the branch needs the fewest buffers and no gate hangs on a net
+    # near the root. The port's own net is never taken.
+    set candidates {}
+    foreach net $taps {
+      set time [dict get $tap_times $net]
+      if {$time eq "" || $time > $launch_mean - $early_needed - 15.0 || [llength [$net getBTerms]]} {
+        continue
+      }
+      set reach [net_distance $net $gate]
+      set tier [expr {$reach <= $::env(SRAM_BRANCH_REACH) ? 0 : $reach <= 2 * $::env(SRAM_BRANCH_REACH) ? 1 :
+        $reach <= 4 * $::env(SRAM_BRANCH_REACH) ? 2 : 3}]
+      lappend candidates [list $net $time $reach $tier]
+    }
+    set ranked {}
+    foreach tier {0 1 2 3} {
+      lappend ranked {*}[lsort -real -decreasing -index 1 [lsearch -all -inline -index 3 $candidates $tier]]
+    }
+    set source ""
+    foreach candidate [lrange $ranked 0 39] {
+      lassign $candidate net time reach
+      $gate_clock connect $net
+      set advance [sram_advance $macro $launch_mean]
+      if {$advance >= $early_needed} {
+        set source $net
+        break
+      }
+      $gate_clock disconnect
+    }
+    if {$source eq ""} {
+      error "no tree net clocks $macro $early_needed ps ahead through its gate"
+    }
+
+    # Branch buffers beside the gate
+    set buffers 0
+    lassign [$gate getLocation] gate_x gate_y
+    while {$advance > $early_needed + $branch_span && $buffers < 12} {
+      set buffer [insert_buffer -buffer_cell $branch_master -load_pins [list [get_pins $gate_name/CLK]] \
+        -buffer_name sram_clock_branch -net_name sram_clock_branch]
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      $buffer_inst setLocation $gate_x $gate_y
+      set_dont_touch $buffer
+      set advance [sram_advance $macro $launch_mean]
+      incr buffers
+      incr branch_cells
+      if {$advance < $early_needed} {
+        puts [format "%-52s branch buffer %d takes it to %6.1f ps, under the target" $macro $buffers $advance]
+        break
+      }
+    }
+    puts [format "%-52s on %-28s %6.1f um  %d branch buffers  early by %6.1f ps" $macro [$source getName] \
+      $reach $buffers $advance]
+    if {$advance < $early_needed} {
+      lassign [delay_launch $macro [get_pins $macro/clk] $early_needed] advance
+    }
+  }
+  puts "SRAM clock branch buffers: $branch_cells"
+}
+
+foreach entry [expr {$branch_gates ? {} : $::sram_clock_gates}] {
   lassign $entry gate_name macro
   set gate [$block findInst $gate_name]
   $gate swapMaster $gate_master

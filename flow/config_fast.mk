@@ -1,0 +1,34 @@
+# The 1.6 GHz grade of the compact derivative: the same function, outline,
+# macros, pins and floorplan, with clk_core at 625 ps and clk_cfg at
+# 1,250 ps. Every setting not changed here is the compact derivative's.
+include $(dir $(DESIGN_CONFIG))config_compact.mk
+
+# CLOCK
+# The constraints and synthesis take clk_core's period from this variable,
+# and the reset bound and the functional scan port budgets follow it.
+export CLK_CORE_PERIOD = 625
+
+# CELLS
+# SLVT cells are open to timing repair, which swaps a cell's threshold by
+# the slack of its paths. Flops and clock buffers stay on RVT and LVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# CLOCK TREE
+# Each SRAM clock gate stands beside its macro on a branch of its own (flow/clock_tree_post.tcl).
+export SRAM_GATE_BRANCH = 1
+export SRAM_BRANCH_SPAN = 15
+export SRAM_BRANCH_REACH = 40
+
+# GLOBAL ROUTING
+# Port budgets read again, and hold buffers that setup pays for taken out,
+# before the repair on global routes (flow/global_route_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_pre.tcl
+export HOLD_TRIM_SETUP = 20
+export HOLD_TRIM_GUARD = 3
+
+# ROUTED TIMING ECO
+# The first routed trials of the grade read 3 to 4 ps less hold at FF in the
+# open timer on sign-off's extraction than the router's repair had kept, on
+# scan inputs inside the lanes (+6.4 ps against the 8 ps margin), so the
+# stage aims 4 ps further on hold.
+export ECO_HOLD_MARGIN = 14
