@@ -1103,10 +1103,11 @@ def stress(**options):
     return case
 
 
-def spot_cell(box):
+def spot_cell(box, corner=False):
     """The feature cell that every point of a still box reads, or None when the points read more than one
     cell or leave a corner without weight."""
     probe = KingklipRoi()
+    probe.origin_copy = int(corner)
     current = tuple(16 * value for value in box[:4])
     cells = set()
     for v in range(2 * BINS):
@@ -1365,6 +1366,118 @@ def origin_reset(case):
     case.read_all()
 
 
+# 1.6 GHZ GRADE
+
+# The map's last four beats write positions (58, 33) and (59, 33), the last words of banks 2 and 3.
+LAST_POSITIONS = ((58, 33), (59, 33))
+LAST_CELL = (58, 32)
+
+
+def stale_read_shows(features, before, box, corner=False):
+    """True when reading either last position from the map before changes every channel of a still box's
+    first bin."""
+    probe = KingklipRoi()
+    probe.origin_copy = int(corner)
+    current = tuple(16 * value for value in box[:4])
+    probe.features[:] = features
+    fresh = probe.pool_bin(current, 0, 0)
+    for x, y in LAST_POSITIONS:
+        probe.features[:] = features
+        probe.features[y, x] = before[y, x]
+        if (probe.pool_bin(current, 0, 0) == fresh).any():
+            return False
+    return True
+
+
+def last_spot(rng, features, before, corner):
+    """A still box whose every point reads the four positions of cell (58, 32), the lower two of which come
+    from the map's last beats."""
+    left, top = (1856, 1024) if corner else (1872, 1040)
+    while True:
+        width, height = (int(size) for size in rng.integers(0, 3, size=2))
+        x0 = int(rng.integers(left, left + 32 - width))
+        y0 = int(rng.integers(top, top + 32 - height))
+        box = (x0, y0, x0 + width, y0 + height)
+        if spot_cell(box, corner) == LAST_CELL and stale_read_shows(features, before, box, corner):
+            return box + (int(rng.integers(0, 256)), int(rng.integers(0, 4096)))
+
+
+def map_to_pass():
+    """Passes that start at the end of a field whose last beat comes on the edge of the map's last beat."""
+    case = Case("map_to_pass", 1313, version=2)
+    case.name = "fast_map_to_pass"
+    rng = case.rng
+    case.all_gaps(15, 20, 20)
+    case.reset()
+    case.write(REG_INTERVAL, 0)
+
+    # a first map, so that each later one overwrites known words
+    before = random_map(rng)
+    case.short_field(key=True)
+    case.loads(before, random_boxes(rng, 2, small=True))
+    assert case.field(motion_words(*random_motion(rng, 60)))
+    case.check_requests()
+
+    columns = np.arange(BLOCKS) % BLOCK_COLUMNS
+    rows = np.arange(BLOCKS) // BLOCK_COLUMNS
+    still_corner = (columns >= 112) & (rows >= 60)
+    beats = {MOTION: FIELD_BEATS, FEATURE: MAP_BEATS}
+    for epoch in range(6):
+        corner = epoch % 2 == 1
+        first, second = (MOTION, FEATURE) if epoch % 4 < 2 else (FEATURE, MOTION)
+
+        # the last positions take the other sign from the map before
+        features = random_map(rng)
+        shape = features[33, 56:].shape
+        features[33, 56:] = np.where(before[33, 56:] >= 0, rng.integers(-128, -96, size=shape),
+                                     rng.integers(96, 128, size=shape))
+        spot = last_spot(rng, features, before, corner)
+        boxes = [spot] + random_boxes(rng, 3, small=True)
+        vx, vy, intra = random_motion(rng, 60)
+        vx[still_corner] = 0
+        vy[still_corner] = 0
+        intra[still_corner] = False
+
+        case.write(REG_INTRA_THRESHOLD, int(corner) << 5)
+        case.short_field(key=True)
+        case.detection_list(boxes)
+
+        # field and map held one beat short
+        field_entries = case.motion_entries(motion_words(vx, vy, intra))
+        map_entries = case.map_entries(features)
+        case.send(MOTION, field_entries, pause=FIELD_BEATS - 1, align=1, note="field held before its last beat")
+        case.send(FEATURE, map_entries, pause=MAP_BEATS - 1, align=1, note="map held before its last beat")
+        case.command(OP_WAIT_PAUSED, MOTION)
+        case.command(OP_WAIT_PAUSED, FEATURE)
+        case.gaps(MOTION, 0)
+        case.gaps(FEATURE, 0)
+
+        # The command after a blocking access runs just after a rising clk_cfg edge. Both streams show
+        # beats only before rising clk_cfg edges, so the last beats, released a cycle apart, are taken
+        # together on the next such edge. The second stream's count, checked a cycle later, confirms it.
+        case.read(REG_ID)
+        case.command(OP_RESUME, first, note="last beats")
+        case.command(OP_RESUME, second)
+        case.command(OP_EXPECT_TAKEN, second, beats[second])
+        case.command(OP_EXPECT_TAKEN, first, beats[first])
+
+        # the map counts before the field end, which starts the pass
+        assert case.model.feature_map([data for _, data in map_entries])
+        assert case.model.motion_field([(data, user) for user, _, data in field_entries])
+        assert case.model.tracks[0].current == tuple(16 * value for value in spot[:4])
+        case.wait(SETTLE)
+        case.roi_wait()
+        case.gaps(MOTION, 15)
+        case.gaps(FEATURE, 15)
+        case.check_requests()
+        case.read(REG_PASSES)
+        case.read(REG_STATUS)
+        before = features
+    case.read_all()
+    case.finish()
+    return case
+
+
 RUNS = {function.__name__: function for function in
         (workload, requests, tracks, edges, framing, reset_roi, errors, config, random_start, stress,
          reload)}
@@ -1378,6 +1491,7 @@ ECO_TAILS = {
 }
 for function, tail in ECO_TAILS.items():
     RUNS[f"eco_{function.__name__}"] = functools.partial(function, version=2, tail=tail)
+RUNS["fast_map_to_pass"] = map_to_pass
 
 # plusargs of the testbench runs; a case folder may serve several timing seeds
 PLUSARGS = [

@@ -3,7 +3,11 @@ import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from gen_cases import spot_cell  # noqa: E402
+import numpy as np  # noqa: E402
+
+from gen_cases import (  # noqa: E402
+    FEATURE, MOTION, OP_CFG_READ, OP_EXPECT_TAKEN, OP_RESUME, OP_SEND, map_to_pass, random_map, spot_cell,
+    stale_read_shows)
 
 
 # SPOTS OF THE RELOAD CASE
@@ -22,3 +26,52 @@ def test_box_across_cells_is_refused():
 def test_point_on_a_cell_centre_is_refused():
     # x = 16 pel falls on the centre of cell 0, so the corners to its right get no weight
     assert spot_cell((16, 320, 16, 320)) is None
+
+
+def test_corner_origin_moves_the_spot():
+    assert spot_cell((1870, 1045, 1870, 1045), corner=True) == (58, 32)
+    assert spot_cell((1870, 1045, 1870, 1045)) == (57, 32)
+
+
+# LAST WORDS OF THE MAP-TO-PASS CASE
+LAST_SPOT = (1888, 1056, 1888, 1056)
+
+
+def flipped_last_row(features):
+    before = features.copy()
+    before[33, 58:] = np.where(features[33, 58:] >= 0, -128, 127)
+    return before
+
+
+def test_stale_last_word_changes_every_channel():
+    features = random_map(np.random.default_rng(1))
+    assert spot_cell(LAST_SPOT) == (58, 32)
+    assert stale_read_shows(features, flipped_last_row(features), LAST_SPOT)
+
+
+def test_stale_read_of_an_equal_word_is_refused():
+    features = random_map(np.random.default_rng(1))
+    assert not stale_read_shows(features, features.copy(), LAST_SPOT)
+
+
+def test_one_equal_channel_is_refused():
+    features = random_map(np.random.default_rng(1))
+    before = flipped_last_row(features)
+    before[33, 59, 5] = features[33, 59, 5]
+    assert not stale_read_shows(features, before, LAST_SPOT)
+
+
+def test_last_beats_are_released_after_a_blocking_read():
+    # both streams aligned to rising clk_cfg edges, released on the two cycles after the read,
+    # and the one released second checked on the next cycle
+    commands = map_to_pass().commands
+    resumes = [n for n, command in enumerate(commands) if command[0] == OP_RESUME]
+    assert len(resumes) == 12
+    for first in resumes[::2]:
+        read, released, second, checked, other = commands[first - 1:first + 4]
+        assert read[0] == OP_CFG_READ and not read[1] >> 16 & 1
+        assert second[0] == OP_RESUME and {released[1], second[1]} == {MOTION, FEATURE}
+        assert checked[0] == OP_EXPECT_TAKEN and checked[1] == second[1] and checked[2] == 4080
+        assert other[0] == OP_EXPECT_TAKEN and other[1] == released[1]
+    sends = [command for command in commands if command[0] == OP_SEND and command[4] == 4079]
+    assert len(sends) == 12 and all(command[1] >> 8 == 1 for command in sends)
