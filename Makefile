@@ -65,6 +65,13 @@ include tools/scan.mk
 # The platform overwrites the design's list of barred cells, so the list goes
 # on the command line. DFFHQx4 and DFFLQx4 have no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+# In the fast grade the repairs take no RVT buffer, so that hold buffers are
+# LVT. An LVT BUFx2 takes 1.74 ps at SS for each ps of hold it gives at FF,
+# an RVT one 1.90, and the input ports' paths carry 60 to 70 ps of hold
+# padding at FF that setup pays for at SS.
+ifeq ($(OUTLINE),fast)
+DONT_USE += BUF*_ASAP7_75t_R
+endif
 
 # The stock flow, kept from redoing synthesis
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -121,7 +128,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc $(sort $(FLOW_CONFIGS)) \
+FLOORPLAN_INPUTS := $(NETLIST) constraints/flow.sdc constraints/func.sdc $(sort $(FLOW_CONFIGS)) $(LAYOUT)/dont_use.txt \
   flow/floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl flow/grid_check.tcl flow/picture.tcl \
   flow/dont_use.tcl flow/narrow_rows.tcl tools/flow.mk
 PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/scan_stitch.tcl \
@@ -132,6 +139,13 @@ CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.t
   flow/report_corners.tcl tools/router_settings.tcl
 ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl flow/route_eco.tcl flow/global_route_pre.tcl
 FINAL_INPUTS := $(LAYOUT)/route.sha flow/final_report_pre.tcl
+
+# The barred cells go on the command line, so their list is kept in a file
+# of its own for the stamp, rewritten only when it changes
+$(LAYOUT)/dont_use.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(DONT_USE)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LAYOUT)/floorplan.sha: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS))

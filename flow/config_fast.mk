@@ -32,3 +32,17 @@ export HOLD_TRIM_GUARD = 3
 # scan inputs inside the lanes (+6.4 ps against the 8 ps margin), so the
 # stage aims 4 ps further on hold.
 export ECO_HOLD_MARGIN = 14
+
+# REPAIR
+# Setup repair goes on closing the ends within reach when the worst end
+# stays missed (tools/router_settings.tcl)
+export REPAIR_CLOSE_REACHABLE = 1
+
+# PORT BUFFERS
+# Each input port's own buffer is an SLVT BUFx6f (flow/port_buffers.tcl)
+export PORT_INPUT_BUFFER = BUFx6f_ASAP7_75t_SL
+
+# SPARE CELLS
+# The compact derivative's 27 um grid left 83 groups, 1.6% of the grade's
+# larger cell area. A 24 um grid brings the spares to about 2%.
+export SPARE_PITCH = 24

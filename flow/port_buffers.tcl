@@ -4,10 +4,13 @@
 # block. A timing model lumps that wire into the pin's capacitance, which put
 # the mv_ setup of the model 2 to 4 ps off the block. Each buffer that serves
 # one port alone is moved next to its pin, and detailed placement legalizes
-# it.
+# it. Where PORT_INPUT_BUFFER is set, each input's buffer also becomes that
+# cell, because the repairs leave a port's own buffer as it is, and a BUFx2
+# at a pin drove the 17 fF run to its registers with a 105 ps slew.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
+set resized 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
@@ -21,6 +24,10 @@ foreach port [$block getBTerms] {
   if {![string match BUF* [[$buffer getMaster] getName]]} {
     continue
   }
+  if {[info exists ::env(PORT_INPUT_BUFFER)] && [$port getIoType] eq "INPUT"} {
+    $buffer swapMaster [[ord::get_db] findMaster $::env(PORT_INPUT_BUFFER)]
+    incr resized
+  }
   set pin [$port getBBox]
   set width [[$buffer getMaster] getWidth]
   set height [[$buffer getMaster] getHeight]
@@ -31,4 +38,8 @@ foreach port [$block getBTerms] {
   $buffer setLocation $x $y
   incr moved
 }
-puts "Port buffers: $moved moved next to their pins"
+if {$resized} {
+  puts "Port buffers: $moved moved next to their pins, $resized inputs given $::env(PORT_INPUT_BUFFER)"
+} else {
+  puts "Port buffers: $moved moved next to their pins"
+}
