@@ -44,5 +44,7 @@ export PORT_INPUT_BUFFER = BUFx6f_ASAP7_75t_SL
 
 # SPARE CELLS
 # The compact derivative's 27 um grid left 83 groups, 1.6% of the grade's
-# larger cell area. A 24 um grid brings the spares to about 2%.
+# larger cell area. A 24 um grid gives 93 groups, 1.8%. A 22 um grid gave
+# 102 groups, 2.0%, but moved the intake registers of the mv_ ports so that
+# their setup at SS fell from +15.0 to +3.4 ps, under the 5 ps margin.
 export SPARE_PITCH = 24
