@@ -48,3 +48,9 @@ export PORT_INPUT_BUFFER = BUFx6f_ASAP7_75t_SL
 # 102 groups, 2.0%, but moved the intake registers of the mv_ ports so that
 # their setup at SS fell from +15.0 to +3.4 ps, under the 5 ps margin.
 export SPARE_PITCH = 24
+
+# SLVT RECOVERY
+# After the routed ECO, SLVT cells with 30 ps of setup in hand go back to
+# LVT (flow/slvt_recover.tcl). FT6 came out with 28.3% SLVT, 17,623 of its
+# 18,304 SLVT cells with 30 ps in hand.
+export SLVT_RECOVER_SLACK = 30

@@ -13,6 +13,22 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 }
 source $::env(ROUTED_REPAIR_TCL)
 
+# SLVT RECOVERY
+# Where SLVT_RECOVER_SLACK is set, SLVT cells with that much setup in hand go
+# back to LVT on the repaired wires (flow/slvt_recover.tcl).
+if {[info exists ::env(SLVT_RECOVER_SLACK)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
+  }
+  set ::clock_tree_built 1
+  source $::env(LAYOUT_SDC_FILE)
+  source [file join [file dirname [info script]] slvt_recover.tcl]
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "route ECO: the design has unrouted nets"
