@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs. G1 to G5 came from the review of the 1.6 GHz grade of the compact derivative, and G6 to G11 from its trials.
 
 .. list-table::
    :header-rows: 1
@@ -611,7 +611,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - high
      - The derivative's configuration is signoff/kingklip_roi_compact.toml
        under the name kingklip_roi_compact, which no 4:1 row covers (a row
-       for kingklip_roi covers its variants kingklip_roi-*). The floorplan
+       for kingklip_roi covers its variants ``kingklip_roi-*``). The floorplan
        check keeps 4:1 and 62% and reads a derivative's rows as
        floorplan_check.compact.ITEM with --outline compact; the outline
        miss is the row floorplan_check.compact.outline.
@@ -794,3 +794,141 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        check_slices and vt_share still read COMPONENTS on their own.
      - tests/test_def_reader.py and the scripts' own tests
      - closed
+   * - G1
+     - The SRAM clock advance was traded against read paths of about
+       100 ps, but that is E1 to E2, which the macro clock does not touch.
+       Input hold keeps the advance at 45 ps or more at FF, so at the
+       60 ps aim a macro gives its inputs about 28 ps at SS, and the
+       feature writes into banks 2 and 3 (+8.1 ps at global route at
+       678 ps) come to -44.9 ps at 625 ps.
+     - high
+     - Each macro has a window from its input hold at FF to the advance at
+       which its inputs still meet setup at SS, and its read path (E0 to
+       E1) must meet setup inside it. Each gate stands beside its macro on
+       a branch of its own (SRAM_BRANCH_SPAN). The feature writes take a
+       register beside the north pairs, and the load-complete event passes
+       through the same register.
+     - the arrival of each macro against its window after the tree and
+       after routing (make route-checks, scripts/sram_clock_check.py
+       --windows), the bench case fast_map_to_pass, whose map's last beat
+       comes on the edge of the field's last beat (the latest point at
+       which the interface guarantees a pass; the bench cannot drive the
+       first cycle allowed, see G9), and the routed setup of the write group
+       (make groups-route, scripts/slack_groups.py)
+     - open
+   * - G2
+     - CT10's worst global-route slack was -6.67 ps while every named
+       class stood at +5.63 ps or better, so the worst path lay in a class
+       that the gap list did not name, near -60 ps at 625 ps. The port
+       paths lose the whole 53 ps (AXI4-Lite 106 ps), and CT1's
+       feat_tvalid path at +4.12 ps comes to -48.9 ps.
+     - medium
+     - The classes are taken again from the reports by endpoint group,
+       ports and lane stages included. The first trial at 625 ps, with no
+       change, reports every group, and each class gets its lever before
+       the next run.
+     - the first trial's record with slack by endpoint group at placement,
+       global route and after routing (runs/compact_fast.rst, FT1, make
+       groups-place groups-grt groups-route)
+     - open
+   * - G3
+     - The 39.0 mW of SRAM estimates and 1.8 mW of SRAM leakage do not
+       scale with the clock. Scaling the whole 98.0 mW gave 106.3 mW,
+       which would pass a grade that spends more energy a cycle than the
+       1.475 GHz goal allows.
+     - medium
+     - Only the clock-dependent 57.2 mW scales, to 62.0 mW, so the goal is
+       at most 102.8 mW (doc/specification.rst, 1.6 GHz grade). The drop
+       is estimated at about 2.35%.
+     - sign-off's power on the workload against 102.8 mW, and the
+       breakdown by group in the grade's record (runs/compact_fast.rst)
+     - open
+   * - G4
+     - A limits file locked under the compact or the grade's name must have
+       a copy in the project, so a clean clone of compact 1.0 (d0c5176) or
+       of 1.2.1 would fail its own lock check, although both passed.
+     - medium
+     - The lock is not changed. The grade's configuration includes the
+       locked limits under its own name, and its lock check counts two
+       items, for the reason of C12.
+     - the grade's release run, and ``signoff lock`` on the project
+     - open
+   * - G5
+     - The rst_n bound of one clk_core period stayed at 678 ps. At 625 ps a
+       650 ps rst_n route passes, and a fall just after an edge reaches the
+       first synchronizer stage one edge late, past the six-edge reset
+       latency. The functional-mode scan ports kept 339 ps as half a
+       period.
+     - low
+     - Both follow CLK_CORE_PERIOD in the constraints, 625 ps and 312.5 ps
+       in the grade.
+     - the constraints as sign-off reads them in the grade's run (the mode
+       vars CLK_CORE_PERIOD), and the rst_n path's slack against its 625 ps
+       bound at SS
+     - open
+   * - G6
+     - After the tree's repair and detailed placement the reference
+       registers that the constraints chose when the tree was built stood 30
+       to 40 ps from the mean clock arrival, so the repair on global routes
+       read the input port paths 35 ps worse and the output paths better
+       than sign-off (FT1, FT2a).
+     - medium
+     - The constraints are read again before global routing
+       (flow/global_route_pre.tcl), as the routed repair already did.
+     - setup by endpoint group at global route and after routing in FT2c
+       to FT6 (runs/compact_fast.rst)
+     - closed
+   * - G7
+     - Input port paths carried four to six hold buffers (up to 200 ps at
+       SS) and still kept 33 to 43 ps of hold at FF at sign-off, because
+       each stage's repair padded them against its own view of the port
+       budgets. After FT3 they were the only failing class (-2.19 ps).
+     - high
+     - Hold buffers that setup pays for are taken out before global
+       routing where hold keeps 13 ps without them, and the grade's repairs
+       take no RVT buffer, so that hold buffers are LVT (1.74 ps at SS for
+       each ps of hold at FF against 1.90).
+     - routed setup of the port groups in FT4 and FT5 (+0.62 to +11.10 ps)
+       and hold at FF in the grade's sign-off
+     - closed
+   * - G8
+     - Near the motion column no tree net within 40 um of a gate is early
+       enough, so the branches of the motion banks' gates start on level 2
+       or 3 nets up to 212 um away (FT5, FT6). The gate stands beside its
+       macro, and the advance is held to its window, but a long wire into
+       the gate can move with the tree.
+     - low
+     - None further. Each macro's arrival is checked against its window
+       after the tree and after routing.
+     - make route-checks (scripts/sram_clock_check.py --windows)
+     - listed
+   * - G9
+     - A pass's first feature read comes at least 53 edges after its start
+       and 58 edges after a map's last write, so no bench case can see the
+       map's end come one or two edges early against its last write; the
+       bench also cannot drive the first cycle that the rules allow after a
+       map's last beat, because the field end that starts a pass is not
+       visible at the ports. A copy whose last write is 64 cycles late fails
+       fast_map_to_pass, and copies 1 or 2 cycles late or early pass every
+       case.
+     - medium
+     - None in the RTL. The ordering rests on that distance, as in 1.2.1.
+     - fast_map_to_pass and the mutant runs on copies of 1.2.1
+     - listed
+   * - G10
+     - The spares reach 1.8% of the grade's cell area on a 24 um grid
+       (93 groups). A 22 um grid gave 2.0% (102 groups) but moved the mv\_
+       intake registers, whose setup at SS fell from +15.0 to +3.4 ps.
+     - low
+     - The 24 um grid is kept, since the setup margin is a release bar.
+     - make checks and route-checks (scripts/check_spares.py), FT6 and FT7
+     - listed
+   * - G11
+     - Mutant 104 of the grade's bench run, the reset value of
+       propagate_request inverted, survives. It gives one false sample valid
+       as reset ends, which box_prop clears at the start of every track, so
+       no port shows it.
+     - low
+     - None. The mutants check passes at 29 of 30 and 17 of 20.
+     - make fast-bench (mutants)
+     - listed

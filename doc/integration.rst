@@ -795,8 +795,69 @@ the spans the settings allow, and exact positions are in the LEF abstract
      - 0
      -
 
-The supply pins are on M9, and the M8 and M9 mesh has the specified block's
-pitches. The SoC grid joins it as described in Supply pins and the SoC grid.
+The supply pins are on M9. The M8 and M9 mesh is denser than the specified
+block's, with M8 straps 1 um wide at a 5.4 um pitch and M9 straps at a
+21.6 um pitch (10.8 and 43.2 um in the specified block), so that the static
+drop stays within 3% on the smaller core. The SoC grid joins it as
+described in Supply pins and the SoC grid.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade (compact-fast 1.0) is the compact derivative for an SoC
+that runs the NPU at 1.6 GHz. Its outline, orientations, pins and supply
+pins are compact 1.0's, and its ports and stream formats are those of
+doc/interface.rst. It shares compact 1.0's outline miss against 4:1. The
+grade's figures are taken from its release record in runs/compact_fast.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative (compact 1.0)
+     - 1.6 GHz grade (compact-fast 1.0)
+   * - clk_core
+     - 678 ps (1.475 GHz)
+     - 625 ps (1.6 GHz)
+   * - clk_cfg, clk_core divided by two
+     - 1,356 ps
+     - 1,250 ps (800 MHz)
+   * - pin skew between the two clock pins
+     - 20 ps either way
+     - 20 ps either way
+   * - power on the workload
+     - 91.9 mW (S12)
+     - goal of at most 102.8 mW
+   * - views
+     - views/compact/
+     - views/fast/
+
+The rules of Clocks hold with the grade's periods. ``make views
+OUTLINE=fast`` writes the grade's views from its final layout, as for the
+other products, and the LEF abstract and the Liberty models at SS and FF are
+committed in views/fast/.
+
+What differs from compact 1.0:
+
+- Period. clk_core runs at 625 ps and clk_cfg at 1,250 ps. The rst_n wire
+  is held within one clk_core period, 625 ps, which keeps the six-edge reset
+  latency, and in functional mode the scan ports keep half a period,
+  312.5 ps, outside the block.
+- Port budgets. The budgets outside the block are those of Port budgets,
+  in absolute time, so the SoC side keeps what it had and the block keeps
+  53 ps less inside on every clk_core port and 106 ps less on cfg\_.
+- SLVT cells. Timing repair may use SLVT cells, at most 25% of the
+  standard cells. Flops and clock buffers stay on RVT and LVT.
+- SRAM clock gates. Each stands beside its macro on a clock branch of its
+  own.
+- RTL. The grade carries a change set on top of 1.2.1's RTL. The cycle-level
+  effect of each change is given in doc/specification.rst, section 1.6 GHz
+  grade (compact-fast 1.0).
+
+The power goal keeps the energy a cycle of the block's 98.0 mW goal,
+because the SRAM estimates and the SRAM leakage do not scale with the clock
+(doc/specification.rst, 1.6 GHz grade). The share of the 3% left to the
+SoC grid (IR drop) is worked out again from the grade's run.
 
 Open items
 ----------

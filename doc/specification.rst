@@ -1025,6 +1025,287 @@ region, spare groups within about 25 um of every cell, SLVT at most 25%, signals
 M1 to M7 and power on M8 and M9, the IR drop bar of 3%,
 the bin latency and the 392 cycles a track.
 
+1.6 GHz grade (compact-fast 1.0)
+--------------------------------
+
+The 1.6 GHz grade is the compact derivative with clk_core at 625 ps. Its
+outline, macros, pins, floorplan, lane slices, spares and power grid are
+compact 1.0's, and so are its modes, clock gating, scan chains and port
+budgets. Its function is compact 1.0's with the change set under RTL
+changes. Its settings are flow/config_fast.mk, which reads
+flow/config_compact.mk and changes the period, the cell flavors, the SRAM
+clock gates, the reading of the port budgets and the hold buffers before
+global routing, the input port buffers, the spare grid (24 um) and the
+routed ECO's hold aim and SLVT recovery, and make builds it with
+OUTLINE=fast in build/fast. It
+shares the compact derivative's outline miss against 4:1. Compact 1.0 and
+the 4:1 releases stay as they are, each with its own configuration. The
+grade's measured figures are given in its record, runs/compact_fast.rst.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Registers
+   * - clk_core
+     - 625 ps (1.6 GHz)
+     - NPU clock
+     - every unit except cfg_regs
+   * - clk_cfg
+     - 1,250 ps (800 MHz)
+     - clk_core divided by two outside the block, rising edges aligned
+     - cfg_regs
+
+The uncertainty (20 ps for setup, 8 ps for hold), the 5% derates, SS for
+setup and FF for hold, the 20 ps pin skew and the release margins (setup at
+SS at least +5 ps, hold at FF at least +8 ps) are unchanged.
+constraints/func.sdc and constraints/shift.sdc take clk_core's period from
+CLK_CORE_PERIOD, which flow/config_fast.mk exports to synthesis and layout
+and the grade's sign-off modes set as a variable. Without it they give
+678 ps. The locked limits keep 678 ps as the longest period, so the grade's
+configuration holds the constraints to 625 ps with a goal on period_ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets outside the block stay in absolute time, as Budgets gives them,
+so every port path loses the whole 53 ps inside the block and an AXI4-Lite
+path 106 ps. The 20 ps setup uncertainty still comes out of the inside
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ps)
+     - Inside at 625 ps (ps)
+     - Inside at 678 ps (ps)
+   * - mv\_ (decoder)
+     - 305
+     - 320
+     - 373
+   * - det\_, feat\_, roi\_ (NPU)
+     - 270
+     - 355
+     - 408
+   * - infer_req
+     - 370
+     - 255
+     - 308
+   * - cfg\_ (AXI4-Lite)
+     - 745
+     - 505 of 1,250
+     - 611 of 1,356
+
+Two constraints follow the period instead.
+
+- The rst_n wire to the first synchronizer stage is bounded by
+  set_max_delay of one clk_core period, 625 ps in both modes, so that reset
+  entry and exit keep their six clk_core edges (doc/interface.rst, Reset).
+  Left at 678 ps, a 650 ps route would pass and a fall just after an edge
+  would reach the first stage one edge late.
+- In functional mode the scan ports keep half a period outside the block,
+  312.5 ps (339 ps at 678).
+
+SRAM clock
+~~~~~~~~~~
+
+The SRAM input hold of 50 ps at every corner is met by the tree, so every
+SRAM clock must be at least 45 ps ahead of its launching registers at FF.
+Each picosecond of advance takes one from the setup of the macro's inputs
+and its gate enable at SS, and gives one to its read path into the read
+register (E0 to E1, 240 ps of derated access and the select). E1 to E2 runs
+from register to register and does not see it. Each macro therefore has a
+window, from 45 ps at FF up to the advance at which its inputs still meet
+setup at SS, and its read path must meet setup inside it.
+
+The flow aims at 60 ps at FF, as for compact 1.0 (SRAM_EARLY_CLOCK). Each
+gate is placed beside its macro's clock pin on a branch of its own, taken
+from the nearest tree net that clocks the macro early enough, and buffers
+beside the gate delay the branch until the macro is at most
+SRAM_BRANCH_SPAN = 15 ps past the aim (flow/clock_tree_post.tcl). This
+replaces the climb up the tree from a late leaf, which hung a motion bank's
+gate near the root in compact 1.0 (doc/design_review.rst, C8).
+scripts/sram_clock_check.py checks every macro's arrival against its window
+after the tree and after routing (make route-checks).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+SLVT cells are open to timing repair, which swaps a cell's flavor by the
+slack of its paths (ASAP7_USE_VT). Flops and clock buffers stay on RVT and
+LVT, and the repairs take no RVT buffer, so that hold buffers are LVT. The
+repairs swap to SLVT but never back, and left between 14.5 and 28.3% of the
+standard cells on SLVT in the trials, so after the routed ECO every SLVT
+cell whose paths keep 30 ps of setup at SS goes back to its LVT twin, which
+has the same footprint (flow/slvt_recover.tcl). SLVT stays at most 25% of
+the standard cells, as scripts/vt_share.py counts it on every run. SLVT
+lowers the minimum delay at FF, so hold at FF is read again after every
+repair.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grade's power goal keeps the energy a cycle of the 98.0 mW goal. Of
+sign-off's power, the 39.0 mW of SRAM estimates and about 1.8 mW of SRAM
+leakage do not scale with the clock (runs/power_recovery.rst, Breakdown of
+F6). The rest scales by 1.6/1.475.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the goal
+     - 1.475 GHz (mW)
+     - 1.6 GHz (mW)
+   * - SRAM estimates
+     - 39.0
+     - 39.0
+   * - SRAM leakage
+     - 1.8
+     - 1.8
+   * - the rest, which scales with the clock
+     - 57.2
+     - 62.0
+   * - goal, at most
+     - 98.0
+     - 102.8
+
+Compact 1.0's 91.87 mW (run S12) scales the same way to about 96.2 mW,
+before any SLVT cell, register or repair buffer that the grade adds. Its
+static drop of 2.15% scales to about 2.35%, against 3%. The measured power,
+its breakdown by group and the drop are in the grade's record in
+runs/compact_fast.rst.
+
+Sign-off
+~~~~~~~~
+
+The grade's configuration, signoff/kingklip_roi_compact_fast.toml, is named
+kingklip_roi_compact_fast at the same level as the compact derivative's,
+and includes the locked limits as that one does. Its goals hold period_ns
+to 0.625 and power_mw to 102.8, and ``make signoff-compact-fast`` builds the
+grade and runs it. Its lock check counts two items, for the reason given in
+review row C12. No limits file is added to the lock, because a locked file
+that a released commit lacks would fail that release's own sign-off (review
+row G4).
+
+RTL changes
+~~~~~~~~~~~
+
+The grade's change set is applied to a copy on top of release 1.2.1's RTL
+(FAST_PATCHES in fast/fast.mk), so rtl/ and the bench stay as released, and
+each change's cycle-level effect is given below. Neither change touches the
+feature read path, the lanes, the collector or the output buffer, so the
+bin latency stays 8 cycles and a track 392 cycles. No register was added
+inside the four-corner sum, because SLVT by slack left the lanes over 25 ps
+of setup after routing (runs/compact_fast.rst).
+
+Feature write stage (fast/feature_write_stage.patch)
+
+- Each bank pair ``u_feature_store.g_bank[k]`` gets its own write enables
+  (``pair_write_enable``, one a half) and write address
+  (``pair_write_address``), loaded one edge after the shared write
+  registers. The macro's address mux and its clock gate's enable take the
+  write part from these registers alone, so the 130 to 220 um run from the
+  shared registers to the north pairs is register to register and no longer
+  meets the early SRAM clock.
+- The pair's word register ``g_bank[k].write_data`` is not copied. It is
+  loaded one edge ahead and holds through the extra edge, because
+  consecutive positions fall in different pairs and a pair's next word comes
+  at least four edges later.
+- All four pairs take the stage, so that every word of a map lands the same
+  number of edges after its beat.
+- The map's end (``map_done``, ``error_map_short``) passes through the same
+  stage, so it still leads the map's last write by two edges, as in 1.2.1.
+  The pending count therefore takes a map one edge later, and
+  ``feat_tready`` stays low for two cycles after every ``feat_tlast``
+  instead of one, so that the next map's first beat is judged against a
+  count that has taken the previous map.
+
+Motion bank registers (fast/motion_bank_stage.patch)
+
+- Each bank ``u_motion_acc.g_bank[k]`` gets ``bank_enable`` (its clock
+  gate's enable and ``ce_in``), ``bank_write``, ``bank_address`` and
+  ``bank_write_data`` after its read/write mux. They load on every edge, so
+  that synthesis puts no clock gate with an enable from across the column in
+  front of them.
+- The intake is retimed so that a write still follows its read by three
+  edges. The old write registers (``write_low``, ``write_high``) are gone,
+  and the field end waits for the write that sits in the bank registers.
+- Pass reads take one edge more. box_prop's read data valid follows through
+  a request stage (``propagate_request``), and the sampler, whose
+  displacement latency is fixed, gains a transit stage (``transit_*``).
+
+Cycle-level effect at the ports, counted from the edge that takes the tlast
+beat, for complete fields and maps (a monitor on the bench's runs of 1.2.1
+and of the grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - 1.2.1 (edges)
+     - Grade (edges)
+   * - feat_tlast to feat_tready high again
+     - 2
+     - 3
+   * - feat_tlast to the map counted
+     - 1
+     - 2
+   * - mv_tlast to mv_tready high again, no pass
+     - 8
+     - 9
+   * - mv_tlast to the field end
+     - 6
+     - 7
+   * - mv_tlast to the pass start and infer_req (start or interval)
+     - 7
+     - 8
+   * - pass start to the first roi_tvalid
+     - 63
+     - 65
+   * - pass start to the first motion read and the first feature read
+     - 9 and 51
+     - 10 and 53
+   * - track spacing with roi_tready high
+     - 392
+     - 392
+
+Map throughput drops by one cycle in 4,081 and field throughput by one
+cycle a field. ROI data, order and framing are unchanged. Against the rows
+of doc/interface.rst, Requests that meet:
+
+- A map or list completing on the edge at which a field ends still counts
+  for that field. The map's end and the field's end both move one edge
+  later, so a map whose last beat is taken on the field's last beat still
+  starts the pass (bench case fast_map_to_pass). Lists are not delayed, so a
+  list whose det_tlast comes up to one edge after the old limit now also
+  counts for that field end.
+- A map or list whose first beat comes while its count is zero is judged as
+  before, on the first beat's edge. The second idle cycle of feat_tready
+  makes sure that the count has taken the previous map by then.
+- A register write during a pass is taken as before. INTERVAL and
+  INTRA_THRESHOLD are taken at the field end and FEATURE_ORIGIN at the pass
+  start, each one edge later after mv_tlast.
+- Every other row (keyframe field with maps or lists pending, field ending
+  with a count not zero, beats during a pass, roi_tready low, two triggers
+  at once, a trigger while a request is outstanding, error and clear on one
+  edge, a list over 256 beats) is unchanged.
+- In STATUS, maps pending drops one edge later after feat_tlast and pass
+  running rises one edge later after mv_tlast. Reset entry and exit are
+  unchanged.
+
+The first feature read of a pass comes at least 53 edges after its start,
+and 58 edges after a map's last write in fast_map_to_pass (56 in 1.2.1).
+That distance, not an interlock, keeps a pass from reading a position
+before its write lands, as in 1.2.1. The bench sees a last write that is
+64 cycles late (fast_map_to_pass fails) but not one that is 1 or 2 cycles
+late.
+
 Budgets
 -------
 
