@@ -428,13 +428,17 @@ compact-signoff: eco-src $(ECO_SYNTH_NETLIST) final route-checks scan-shift view
 	$(MAKE) --no-print-directory correlation
 
 # The 1.6 GHz grade's whole sign-off: its RTL and synthesis, its layout, the
-# project's checks on it, and its own configuration
+# project's checks on it, and its own configuration. The comparison of its
+# timing models with the block comes last, because it misses on two
+# figures of the scan ports (doc/design_review.rst, G12), and the target
+# still fails on it after sign-off has run.
 signoff-compact-fast:
 	$(MAKE) --no-print-directory OUTLINE=fast fast-signoff
 
-fast-signoff: fast-src $(FAST_SYNTH_NETLIST) final route-checks scan-shift views views-compare
+fast-signoff: fast-src $(FAST_SYNTH_NETLIST) final route-checks scan-shift views
 	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_ROOT)/signoff.log
 	$(MAKE) --no-print-directory correlation
+	$(MAKE) --no-print-directory views-compare
 
 # The flow's routed slacks against those of the last sign-off run, within 1 ps.
 # Hold in shift mode is left out: with scan_en held high the open timer

@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs. G1 to G5 came from the review of the 1.6 GHz grade of the compact derivative, and G6 to G11 from its trials.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs. G1 to G5 came from the review of the 1.6 GHz grade of the compact derivative, and G6 to G12 from its trials.
 
 .. list-table::
    :header-rows: 1
@@ -931,4 +931,16 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - low
      - None. The mutants check passes at 29 of 30 and 17 of 20.
      - make fast-bench (mutants)
+     - listed
+   * - G12
+     - The grade's timing models miss the block on two of 52 figures: the
+       scan ports' setup in func mode is 1.85 ps apart at SS and 2.19 ps at
+       FF, against 1 ps or 1%. The cause was not traced. Each scan_in pin
+       drives a hold buffer, and a wire between a pin and its first cell,
+       which the model lumps into the pin's capacitance, is what put the
+       mv\_ model 2 to 4 ps off in release 1.0 (flow/port_buffers.tcl).
+     - low
+     - None yet. The scan ports carry no data in functional operation.
+     - make views-compare OUTLINE=fast, run last by make
+       signoff-compact-fast
      - listed
