@@ -5,9 +5,8 @@
 FAST_DIR := build/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_PATCHES := fast/feature_write_stage.patch fast/motion_bank_stage.patch
-FAST_PERIOD := $(shell sed -n 's/^export CLK_CORE_PERIOD = //p' flow/config_fast.mk)
 
-.PHONY: fast-src fast-synth fast-bench
+.PHONY: fast-src fast-bench
 fast-src: $(FAST_SRC)/stamp
 
 $(FAST_SRC)/stamp: $(ECO_SRC)/stamp $(FAST_PATCHES)
@@ -18,26 +17,8 @@ $(FAST_SRC)/stamp: $(ECO_SRC)/stamp $(FAST_PATCHES)
 	touch $@
 
 # SYNTHESIS
-# The same script and settings as the other products, at the grade's period
-FAST_SYNTH_DIR := $(FAST_DIR)/synth
-FAST_SYNTH_NETLIST := $(FAST_SYNTH_DIR)/kingklip_roi.v
-
-# The period is kept in a file of its own, rewritten only when it changes,
-# so that other edits of the layout settings do not synthesize again
-$(FAST_DIR)/period.txt: FORCE
-	@mkdir -p $(@D)
-	@echo $(FAST_PERIOD) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(FAST_SYNTH_NETLIST): $(FAST_SRC)/stamp tools/synth.tcl tools/equiv.yaml constraints/func.sdc $(FAST_DIR)/period.txt
-	rm -rf $(FAST_SYNTH_DIR) $(FAST_SRC)/tools $(FAST_SRC)/constraints
-	mkdir -p $(FAST_SYNTH_DIR) $(FAST_SRC)/tools
-	cp -r constraints $(FAST_SRC)/
-	cp tools/synth.tcl tools/equiv.yaml $(FAST_SRC)/tools/
-	cd $(FAST_SRC) && CLK_CORE_PERIOD=$(FAST_PERIOD) gatesyn --run-record ../synth/synth.run.json tools/synth.tcl \
-	  $(LANES) ../synth $(SYNTH_THREADS) > ../synth/synth.log 2>&1 || { tail -n 30 ../synth/synth.log; exit 1; }
-
-fast-synth: $(FAST_SYNTH_NETLIST)
+# The grade's synthesis rule stands with the others in tools/synth.mk
+# (fast-synth, FAST_SYNTH_NETLIST).
 
 # BENCH
 # The locked bench, coverage and mutants on the grade's RTL, at the block's bars
