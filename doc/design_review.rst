@@ -815,7 +815,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        which the interface guarantees a pass; the bench cannot drive the
        first cycle allowed, see G9), and the routed setup of the write group
        (make groups-route, scripts/slack_groups.py)
-     - open
+     - closed
    * - G2
      - CT10's worst global-route slack was -6.67 ps while every named
        class stood at +5.63 ps or better, so the worst path lay in a class
@@ -830,7 +830,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - the first trial's record with slack by endpoint group at placement,
        global route and after routing (runs/compact_fast.rst, FT1, make
        groups-place groups-grt groups-route)
-     - open
+     - closed
    * - G3
      - The 39.0 mW of SRAM estimates and 1.8 mW of SRAM leakage do not
        scale with the clock. Scaling the whole 98.0 mW gave 106.3 mW,
@@ -842,7 +842,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        is estimated at about 2.35%.
      - sign-off's power on the workload against 102.8 mW, and the
        breakdown by group in the grade's record (runs/compact_fast.rst)
-     - open
+     - closed
    * - G4
      - A limits file locked under the compact or the grade's name must have
        a copy in the project, so a clean clone of compact 1.0 (d0c5176) or
@@ -852,7 +852,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        locked limits under its own name, and its lock check counts two
        items, for the reason of C12.
      - the grade's release run, and ``signoff lock`` on the project
-     - open
+     - closed
    * - G5
      - The rst_n bound of one clk_core period stayed at 678 ps. At 625 ps a
        650 ps rst_n route passes, and a fall just after an edge reaches the
@@ -865,7 +865,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - the constraints as sign-off reads them in the grade's run (the mode
        vars CLK_CORE_PERIOD), and the rst_n path's slack against its 625 ps
        bound at SS
-     - open
+     - closed
    * - G6
      - After the tree's repair and detailed placement the reference
        registers that the constraints chose when the tree was built stood 30
@@ -894,9 +894,10 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
    * - G8
      - Near the motion column no tree net within 40 um of a gate is early
        enough, so the branches of the motion banks' gates start on level 2
-       or 3 nets up to 212 um away (FT5, FT6). The gate stands beside its
-       macro, and the advance is held to its window, but a long wire into
-       the gate can move with the tree.
+       to 5 nets up to 212 um away (FT5, FT6; 120.9 um in FT8). The gate
+       stands beside its macro, and the advance is held to its window
+       (58.3 to 79.5 ps at FF routed in FT8), but a long wire into the gate
+       can move with the tree.
      - low
      - None further. Each macro's arrival is checked against its window
        after the tree and after routing.

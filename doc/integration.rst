@@ -827,7 +827,7 @@ grade's figures are taken from its release record in runs/compact_fast.rst.
      - 20 ps either way
    * - power on the workload
      - 91.9 mW (S12)
-     - goal of at most 102.8 mW
+     - 101.6 mW (S13), goal at most 102.8 mW
    * - views
      - views/compact/
      - views/fast/
@@ -856,8 +856,9 @@ What differs from compact 1.0:
 
 The power goal keeps the energy a cycle of the block's 98.0 mW goal,
 because the SRAM estimates and the SRAM leakage do not scale with the clock
-(doc/specification.rst, 1.6 GHz grade). The share of the 3% left to the
-SoC grid (IR drop) is worked out again from the grade's run.
+(doc/specification.rst, 1.6 GHz grade). The block's own static drop is
+2.43% on VDD (17.0 mV, S13), against 2.15% in compact 1.0, so the SoC grid
+has that much less of the 3% for the grade.
 
 Open items
 ----------

@@ -81,6 +81,18 @@ CT10, M8 halved         d0c5176   GDS          +12.08    0          +9.90   0   
 release run             6150cb6   GDS          +8.65     0          +8.84   0          0 deck      1.2.1 --release: FAIL on the die-area goal only
 S12, whole sign-off     d0c5176   GDS          +12.08    0          +9.90   0          0 deck      compact 1.0: 63.0%, 91.9 mW, IR 2.15%, PASS
 release run             d0c5176   GDS          +12.08    0          +9.90   0          0 deck      compact --release: PASS, 30 checks
+FT1, grade at 625 ps     working   GDS          -11.47    n/a        +4.86   0          0           grade: compact 1.0 unchanged but the period
+FT2a, SLVT, branches    working   GDS          +2.03     0          +9.61   0          0           grade: 20.5% SLVT, ports the worst
+FT2b, branch reach      working   GDS          -1.08     n/a        n/a     0          0           grade: motion gates on the root net
+FT2c, budgets again     working   GDS          +3.56     0          +6.38   0          0           grade: hold short on lane scan inputs
+FT3, RTL change set     working   GDS          -2.19     n/a        +10.25  0          0           grade: input ports fail
+FT4, port buffers       working   GDS          +0.62     0          +10.89  0          0           grade: hold padding on inputs
+FT5, LVT hold buffers   working   GDS          +11.10    0          +10.45  0          0           grade: 14.5% SLVT, spares 1.7%
+FT6, 24 um spare grid   e885ef6   GDS          +15.03    0          +11.92  0          0           grade: 28.3% SLVT, over 25%
+FT7, 22 um spare grid   working   GDS          +3.40     0          +9.42   0          0           grade: spares 2.0%, mv\_ setup short
+FT8, SLVT recovery      7a89c49   GDS          +15.18    0          +11.92  0          0           grade: 63.8%, 2.33% SLVT, all checks pass
+S13, whole sign-off     7a89c49   GDS          +15.18    0          +11.92  0          0 deck      compact-fast 1.0: 101.6 mW, IR 2.43%, PASS
+release run             7a89c49   GDS          +15.18    0          +11.92  0          0 deck      compact-fast --release: PASS, 30 checks
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
@@ -89,7 +101,8 @@ place_first.rst (P1 to P3), place_scan.rst (P4 to P10), route_trial.rst
 turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run),
 power_recovery.rst (F5, T1, B1, B2, F6 and S8), spare_cells.rst (SP1 to
 SP6 and S9), feature_origin.rst (EC1 to EC4 and S10), compact_outline.rst
-(CT1 to CT10, S11 and S12, the compact derivative).
+(CT1 to CT10, S11 and S12, the compact derivative), compact_fast.rst
+(FT1 to FT8, S13 and its release run, the 1.6 GHz grade).
 
 Final DEF hashes (sha256). S9 and S10 recorded none. Their layouts as make
 rebuilds them, from dafd633 before the layout scripts took the outline from
@@ -103,6 +116,7 @@ layout                                  sha256 of the final DEF
 1.2.1 (build/eco/final.def)             eaa067ff347e49294d99deb7caf4ff9dc23251d4d5af15009d242abd4d55c623
 compact, CT8 and S11                    31c52deee8aa0e99db3cf23fb0f1981ed8c336cf3608b5e003307015a5f290c9
 compact 1.0, CT10 (build/compact/...)   c3483452dd593eaac6f25a40ee4649b3e177afe972413fc79b2298be0b0b4314
+compact-fast 1.0, FT8 and S13 (fast)    58234b2cee71c1613855a5b5737fdb5e9b15685d7b27b3fca240691fe727f97c
 ======================================= ==================================================================
 
 The CT runs are the compact derivative's, timed like the F runs. Their
@@ -117,7 +131,8 @@ Releases
 
 Each release rests on a whole sign-off run in a clean clone, made with
 ``make signoff SIGNOFF_FLAGS=--record`` (``make signoff-compact`` for
-compact 1.0).
+compact 1.0, ``make signoff-compact-fast`` for compact-fast 1.0, named
+compact-fast 1.0 in full).
 
 ============ ======= ============================= ====================================================
 release      commit  whole sign-off run            verdict
@@ -127,6 +142,7 @@ release      commit  whole sign-off run            verdict
 1.2          352a826 S9                            OPEN on the die-area goal
 1.2.1        e82ec71 S10                           OPEN on the die-area goal, and ``--release`` FAIL on it alone
 compact 1.0  d0c5176 S12                           PASS, and ``--release`` PASS
+compact-fast 7a89c49 S13                           PASS, and ``--release`` PASS
 ============ ======= ============================= ====================================================
 
 Tags ``1.0`` and ``1.1`` name the same commits in the repository they were
@@ -648,14 +664,20 @@ synthesis, placement, the early sign-off, the floorplan, chain, slice, Vt
 and spare checks, the paths to watch at placement and global route, routing
 with the ECO stage, fill and GDS, and the routed checks with the floorplan
 check. A router violation or a negative slack that signoff/pending does not
-list fails it. ``make check`` prints the three final DEF hashes and ends
-with ``check: N passed, N failed in N s``.
+list fails it. In build/fast, with 4 threads too, it builds the 1.6 GHz
+grade (``make fast-check``): the grade's RTL copy, its bench with coverage
+and mutants through the sign-off command, its synthesis at 625 ps,
+placement, the early sign-off, the placed checks, routing with the ECO
+stage and SLVT recovery, fill and GDS, and the routed checks with the SRAM
+clock windows and the floorplan check. ``make check`` prints the four final
+DEF hashes and ends with ``check: N passed, N failed in N s``.
 
 CI on clean clones:
 
 ============ ================== ================== ====================================================
 commit       release            steps passed       wall time and final DEFs
 ============ ================== ================== ====================================================
+7a89c49      compact-fast 1.0   26 of 26           38 minutes 44 seconds, empty HOME, beside S13; DEFs of 1.2, 1.2.1, compact 1.0 and compact-fast 1.0 as above
 d0c5176      compact 1.0        25 of 25           38 minutes 45 seconds, empty HOME, beside S12; DEFs of 1.2, 1.2.1 and compact 1.0 as above
 3a40486      1.2.1              20 of 20           32 minutes 43 seconds; base and patched DEFs S10's
 352a826      1.2                16 of 16           23 minutes 34 seconds; DEF S9's
