@@ -677,6 +677,7 @@ CI on clean clones:
 ============ ================== ================== ====================================================
 commit       release            steps passed       wall time and final DEFs
 ============ ================== ================== ====================================================
+8018b80      compact-fast 1.0   26 of 26           42 minutes 27 seconds, empty HOME, beside the release run; the same four DEFs
 7a89c49      compact-fast 1.0   26 of 26           38 minutes 44 seconds, empty HOME, beside S13; DEFs of 1.2, 1.2.1, compact 1.0 and compact-fast 1.0 as above
 d0c5176      compact 1.0        25 of 25           38 minutes 45 seconds, empty HOME, beside S12; DEFs of 1.2, 1.2.1 and compact 1.0 as above
 3a40486      1.2.1              20 of 20           32 minutes 43 seconds; base and patched DEFs S10's
