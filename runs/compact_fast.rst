@@ -98,8 +98,12 @@ Levers
   early enough through it, first within 40 um, then within 80 and 160 um,
   with LVT buffers beside the gate until the advance is at most 15 ps past
   the 60 ps aim. FT2a took the nearest driver instead and hung all four
-  motion gates on the root's own net with 8 to 10 buffers. The motion gate
-  enables went from -15.78 ps (FT1, global route) to +67.85 ps.
+  motion gates on the root's own net with 8 buffers each, the most it
+  allowed, still 83 to 95 ps ahead at FF after the tree. FT2b took the
+  latest net within 40 um but found none near the motion column and fell
+  back on the root's net with 9 and 10 buffers (62 to 72 ps), so FT2c
+  widens the reach in tiers and never takes the port's net. The motion gate
+  enables went from -15.78 ps (FT1, global route) to +67.85 ps (FT2a).
 - Port budgets read again before global routing (FT2c). The references
   that the constraints chose when the tree was built had drifted 30 to
   40 ps from the registers' mean arrival after the tree's repair, which
