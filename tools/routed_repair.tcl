@@ -7,13 +7,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # again on them, so that the port budgets count from the routed layout's mean
 # clock arrival, as sign-off counts them. With the references chosen at the
 # clock tree, port hold at FF read 6 to 9 ps better here than at sign-off.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_repair.spef
+# The routed ECO stage calls the same procedure after its own repairs.
+proc read_routed_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  source $::env(LAYOUT_SDC_FILE)
 }
-set ::clock_tree_built 1
-source $::env(LAYOUT_SDC_FILE)
+read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_repair.spef
 
 # REPAIR ON EXTRACTED WIRES
 # Setup and hold are repaired on the routed design at both corners. The
