@@ -16,14 +16,10 @@ source $::env(ROUTED_REPAIR_TCL)
 # SLVT RECOVERY
 # Where SLVT_RECOVER_SLACK is set, SLVT cells with that much setup in hand go
 # back to LVT on the repaired wires (flow/slvt_recover.tcl).
+# The parasitics and constraints are read as the routed repair reads them
+# (read_routed_parasitics, defined by ROUTED_REPAIR_TCL).
 if {[info exists ::env(SLVT_RECOVER_SLACK)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco.spef
-  }
-  set ::clock_tree_built 1
-  source $::env(LAYOUT_SDC_FILE)
+  read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_eco.spef
   source [file join [file dirname [info script]] slvt_recover.tcl]
   report_worst_slack -max
   report_worst_slack -min
