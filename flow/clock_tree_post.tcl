@@ -141,7 +141,9 @@ if {$branch_gates} {
     # Source net: of the tree nets early enough through the gate, the latest
     # within SRAM_BRANCH_REACH of it, else within twice and four times that,
     # so that the branch needs the fewest buffers and no gate hangs on a net
-    # near the root. The port's own net is never taken.
+    # near the root. The port's own net is never taken. Every candidate is
+    # tried before the search gives up, since one grade trial found none
+    # among the first 40 for a motion bank.
     set candidates {}
     foreach net $taps {
       set time [dict get $tap_times $net]
@@ -158,7 +160,7 @@ if {$branch_gates} {
       lappend ranked {*}[lsort -real -decreasing -index 1 [lsearch -all -inline -index 3 $candidates $tier]]
     }
     set source ""
-    foreach candidate [lrange $ranked 0 39] {
+    foreach candidate $ranked {
       lassign $candidate net time reach
       $gate_clock connect $net
       set advance [sram_advance $macro $launch_mean]
