@@ -4,7 +4,8 @@ SHELL := bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all floorplan place cts route final early paths-place paths-grt groups-place groups-grt groups-route unit-area checks floorplan-check chains-check slices-check vt-check \
+.PHONY: all floorplan place cts route final early paths-place paths-grt groups-place groups-grt groups-route hold-groups-grt \
+  hold-groups-route unit-area checks floorplan-check chains-check slices-check vt-check \
   cases-check bench unit-tests check routed route-checks signoff signoff-1.2 port-drivers correlation power-report \
   spares-check spares-picture signoff-compact compact-signoff signoff-compact-fast fast-signoff
 all: place
@@ -289,7 +290,7 @@ paths-grt: $(LAYOUT)/route.odb flow/report_paths.tcl
 # included (scripts/slack_groups.py), at placement with ideal clocks, on
 # global routes with the tree, and on extracted wires after routing
 define report_groups
-	$(call run_flow,groups_$(1),run RUN_SCRIPT=$(abspath flow/report_groups.tcl) RUN_LOG_NAME_STEM=$(2)_groups \
+	$(call run_flow,groups_$(1),run RUN_SCRIPT=$(abspath flow/report_groups.tcl) RUN_LOG_NAME_STEM=$(2)_$(1)_groups \
 	  REPORT_STAGE=$(2) REPORT_PARASITICS=$(3) REPORT_ENDPOINTS=$(abspath $(LAYOUT)/endpoints_$(1).txt) $(4))
 	@python3 scripts/slack_groups.py $(LAYOUT)/endpoints_$(1).txt | tee $(LAYOUT)/groups_$(1).txt
 endef
@@ -307,6 +308,20 @@ groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl scripts/slack_groups.p
 	  OPENROAD_EXE=$(OPEN_TIMER) REPORT_DEF=$(abspath $(LAYOUT)/final.def) REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) \
 	  REPORT_SDC=$(abspath constraints/func.sdc) CORNER=WC REPORT_ENDPOINTS=$(abspath $(LAYOUT)/endpoints_route.txt))
 	@python3 scripts/slack_groups.py $(LAYOUT)/endpoints_route.txt | tee $(LAYOUT)/groups_route.txt
+
+# HOLD BY ENDPOINT GROUP
+# The same groups' worst hold, on global routes with both corners loaded as
+# the flow repairs them (the stage's constraints name the slow libraries),
+# and on extracted wires at BC as for the routed timing
+hold-groups-grt: $(LAYOUT)/route.odb flow/report_groups.tcl scripts/slack_groups.py
+	$(call report_groups,grt_hold,5_1_grt,global_routing,BOTH_CORNERS=1 REPORT_DELAY=min)
+
+hold-groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl scripts/slack_groups.py
+	$(call run_flow,groups_route_hold,run RUN_SCRIPT=$(abspath flow/report_routed.tcl) RUN_LOG_NAME_STEM=6_groups_hold \
+	  OPENROAD_EXE=$(OPEN_TIMER) REPORT_DEF=$(abspath $(LAYOUT)/final.def) REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) \
+	  REPORT_SDC=$(abspath constraints/func.sdc) CORNER=BC REPORT_DELAY=min \
+	  REPORT_ENDPOINTS=$(abspath $(LAYOUT)/endpoints_route_hold.txt))
+	@python3 scripts/slack_groups.py $(LAYOUT)/endpoints_route_hold.txt | tee $(LAYOUT)/groups_route_hold.txt
 
 # CELL AREA BY UNIT
 # Placed and final cell area of each unit, from which the outline is sized

@@ -22,10 +22,11 @@ if {$::env(REPORT_PARASITICS) ne "placement"} {
   source $::env(LAYOUT_SDC_FILE)
 }
 
-# WORST SETUP PATH TO EVERY ENDPOINT
-# One line an endpoint at the slow corner, with its startpoint, for
-# scripts/slack_groups.py to sort into groups
+# WORST PATH TO EVERY ENDPOINT
+# One line an endpoint, with its startpoint, for scripts/slack_groups.py to
+# sort into groups. REPORT_DELAY min gives hold in place of setup.
+set delay [expr {[info exists ::env(REPORT_DELAY)] ? $::env(REPORT_DELAY) : "max"}]
 sta::redirect_file_begin $::env(REPORT_ENDPOINTS)
-report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format summary
+report_checks -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -format summary
 sta::redirect_file_end
 puts "groups: endpoints written to $::env(REPORT_ENDPOINTS)"

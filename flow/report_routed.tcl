@@ -28,9 +28,11 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -fields {slew cap fanout}
 
 # ENDPOINTS
-# The worst setup path to every endpoint, for scripts/slack_groups.py
+# The worst path to every endpoint, setup or (REPORT_DELAY min) hold, for
+# scripts/slack_groups.py
 if {[info exists ::env(REPORT_ENDPOINTS)]} {
+  set delay [expr {[info exists ::env(REPORT_DELAY)] ? $::env(REPORT_DELAY) : "max"}]
   sta::redirect_file_begin $::env(REPORT_ENDPOINTS)
-  report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -format summary
+  report_checks -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -format summary
   sta::redirect_file_end
 }

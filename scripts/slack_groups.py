@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Worst setup slack by endpoint group, from the flow's endpoint summary.
+"""Worst slack by endpoint group, from the flow's endpoint summary.
 
-flow/report_groups.tcl writes one line for the worst setup path to each
+flow/report_groups.tcl writes one line for the worst setup (or hold) path to each
 endpoint (report_checks -format summary): startpoint, endpoint and slack in
 ps. This script sorts the endpoints into groups by the unit and kind of
 their endpoint (a register of a unit, a lane stage, an SRAM's inputs, an
