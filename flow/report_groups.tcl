@@ -13,10 +13,11 @@ switch $::env(REPORT_PARASITICS) {
 }
 
 # PORT BUDGETS
-# With the tree built, the constraints are read again in this one-corner
-# session, so that the port budgets count from the registers' mean clock
-# arrival at SS, as sign-off counts them. The stage's own SDC holds budgets
-# that the flow wrote with both corners loaded.
+# With the tree built, the constraints are read again in this session, so
+# that the port budgets count from the registers' mean clock arrival, as
+# sign-off counts them (at SS where the session has the slow corner alone).
+# The stage's own SDC holds budgets that the flow wrote with both corners
+# loaded.
 if {$::env(REPORT_PARASITICS) ne "placement"} {
   set ::clock_tree_built 1
   source $::env(LAYOUT_SDC_FILE)
