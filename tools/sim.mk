@@ -20,6 +20,12 @@ xreset:
 	  status=$$?; tail -n 3 $(XRESET_DIR)/xreset.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^XRESET PASS' $(XRESET_DIR)/xreset.log; then exit 1; fi
 
+# A unit bench in the four-state simulator, as $(call unit-sim,FILE LIST,TOP,LOG).
+# The bench's verdict is read from the log by the caller.
+UNIT_SIM_SEED ?= 1
+unit-sim = poppy sim -f $(1) --top $(2) --seed $(UNIT_SIM_SEED) --timescale 1ns/1ps \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) < /dev/null > $(3) 2>&1
+
 # The bench's runs in the four-state simulator, which starts every register unknown
 BENCH_DIR ?= build/bench_four_state
 
