@@ -812,8 +812,9 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        after routing (make route-checks, scripts/sram_clock_check.py
        --windows), the bench case fast_map_to_pass, whose map's last beat
        comes on the edge of the field's last beat (the latest point at
-       which the interface guarantees a pass; the bench cannot drive the
-       first cycle allowed, see G9), and the routed setup of the write group
+       which the interface guarantees a pass), the feature store's unit
+       bench with passes from the first cycle allowed (G9), and the routed
+       setup of the write group
        (make groups-route, scripts/slack_groups.py)
      - closed
    * - G2
@@ -914,8 +915,22 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        case.
      - medium
      - None in the RTL. The ordering rests on that distance, as in 1.2.1.
-     - fast_map_to_pass and the mutant runs on copies of 1.2.1
-     - listed
+       A unit bench of the feature store drives the count, the field end
+       and the reads at its own ports. It starts a pass on the edge that
+       counts the map (feat_tlast + 2, the first that the rules allow) and
+       on the four edges after it, and reads from the second edge after
+       the start (feat_tlast + 4, the first edge after the last write). It
+       checks every read against the words written and the count on
+       feat_tlast + 2. Copies whose last write is 1 or 2 edges late fail
+       on the read of the last position at feat_tlast + 4, and copies whose
+       map end is 1 or 2 edges early fail on the count, which comes at
+       feat_tlast + 1 or on the feat_tlast edge itself (doc/specification.rst,
+       1.6 GHz grade, RTL changes).
+     - make fast-feature-store (fast/feature_store_tb.sv) and make
+       fast-feature-store-faults, which each faulty copy must fail
+       (tests/cases/feature_store_write_late_1.patch, write_late_2,
+       map_end_early_1 and map_end_early_2)
+     - closed
    * - G10
      - The spares reach 1.8% of the grade's cell area on a 24 um grid
        (93 groups). A 22 um grid gave 2.0% (102 groups) but moved the mv\_

@@ -1302,9 +1302,33 @@ of doc/interface.rst, Requests that meet:
 The first feature read of a pass comes at least 53 edges after its start,
 and 58 edges after a map's last write in fast_map_to_pass (56 in 1.2.1).
 That distance, not an interlock, keeps a pass from reading a position
-before its write lands, as in 1.2.1. The bench sees a last write that is
-64 cycles late (fast_map_to_pass fails) but not one that is 1 or 2 cycles
-late.
+before its write lands, as in 1.2.1. The block bench sees a last write that
+is 64 cycles late (fast_map_to_pass fails) but not one that is 1 or 2
+cycles late, so the feature store has a unit bench of its own.
+
+The first pass that the rules allow after a map starts on the edge that
+counts the map, because a map completing on the edge at which a field ends
+counts first (doc/interface.rst, Requests that meet). We count edges from
+the one that takes feat_tlast (edge 0):
+
+- map_done is high for one cycle after edge 1, and the count takes the map
+  on edge 2. A field end taken on edge 2 starts the pass on that edge.
+- A field end taken on edge 1 or earlier meets a count that has not taken
+  the map, and starts no pass.
+- The map's last write lands on edge 3, one edge after the earliest pass
+  start, so a read that the feature store captures on edge 4 or later
+  returns the new map. A read of the last position captured on edge 3
+  returns the word that it held before the map.
+
+The unit bench (fast/feature_store_tb.sv, make fast-feature-store) drives
+the feature store's own ports, with the pending count, the field end and
+the pass's reads modelled from these rules. It starts passes on edges 2 to
+6 and reads from the second edge after each start, 51 edges earlier than
+the sampler. It checks every read against the words written, the count on
+edge 2, and feat_tready, which must take no beat on edges 1 and 2 nor from
+the second edge after a pass start. Copies whose last write lands one or
+two edges late, and copies whose map end comes one or two edges early, each
+fail it (make fast-feature-store-faults).
 
 Budgets
 -------
