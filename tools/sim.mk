@@ -90,3 +90,41 @@ eco-read-clocks: eco-src
 	$(MAKE) --no-print-directory -f tools/sim.mk read-clocks READ_CLOCKS_RTL=$(ECO_SIM_SRC)/rtl \
 	  READ_CLOCKS_BENCH=$(ECO_SIM_SRC)/tb/kingklip_roi_tb.sv READ_CLOCKS_DIR=$(ECO_SIM_DIR)/read_clocks \
 	  READ_CLOCKS_RUNS="'+test=workload' '+test=eco_reload +seed=12'" SIM_THREADS=$(SIM_THREADS)
+
+# RUNS OF A DESIGN FILE
+# Every run of BENCH_RUNS_DESIGN in four states, every register starting
+# unknown, at the design file's first clock period. BENCH_RUNS_NETLIST puts
+# a netlist with the kit's cell models in place of the RTL, without timing
+# and with scan_en held low. BENCH_RUNS_TESTS keeps the runs of those tests.
+# Every run goes ahead even when an earlier one fails, and a crash or a
+# time-out fails the run.
+BENCH_RUNS_DESIGN ?= design.json
+BENCH_RUNS_DIR ?= build/bench_runs
+BENCH_RUNS_NETLIST ?=
+BENCH_RUNS_TESTS ?=
+BENCH_RUNS_TIMEOUT ?= 3600
+FLOW_HOME ?= /opt/orfs/flow
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_RUNS_GATES := $(if $(BENCH_RUNS_NETLIST),--netlist $(BENCH_RUNS_NETLIST) --cells $(CELL_MODELS) \
+  --models tb/models --extra tests/monitors/scan_hold.sv)
+BENCH_RUNS_TOPS := --top kingklip_roi_tb $(if $(BENCH_RUNS_NETLIST),--top scan_hold -nospecify)
+
+.PHONY: bench-runs
+bench-runs:
+	rm -rf $(BENCH_RUNS_DIR)
+	mkdir -p $(BENCH_RUNS_DIR)
+	python3 scripts/bench_files.py $(BENCH_RUNS_DESIGN) --out $(BENCH_RUNS_DIR) $(BENCH_RUNS_GATES) \
+	  $(if $(BENCH_RUNS_TESTS),--tests $(BENCH_RUNS_TESTS))
+	period=$$(cat $(BENCH_RUNS_DIR)/period.txt); runs=0; passed=0; total=$$SECONDS; \
+	while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); log=$(BENCH_RUNS_DIR)/$$name.log; start=$$SECONDS; \
+	  timeout $(BENCH_RUNS_TIMEOUT) poppy sim -f $(BENCH_RUNS_DIR)/files.f $(BENCH_RUNS_TOPS) --seed 1 \
+	    --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=$$period \
+	    < /dev/null > $$log 2>&1; run=$$?; \
+	  verdict=$$(tail -n 1 $$log); runs=$$((runs + 1)); \
+	  if [ $$run -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    passed=$$((passed + 1)); echo "$$name: PASS ($$((SECONDS - start)) s)"; \
+	  else echo "$$name: FAIL ($$((SECONDS - start)) s), exit $$run, last line: $$verdict, see $$log"; fi; \
+	done < $(BENCH_RUNS_DIR)/runs.txt; \
+	echo "$(BENCH_RUNS_DIR): $$passed of $$runs runs passed in $$((SECONDS - total)) s"; \
+	[ $$runs -gt 0 ] && [ $$passed -eq $$runs ]
