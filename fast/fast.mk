@@ -6,7 +6,7 @@ FAST_DIR := build/fast
 FAST_SRC := $(FAST_DIR)/src
 FAST_PATCHES := fast/feature_write_stage.patch fast/motion_bank_stage.patch
 
-.PHONY: fast-src fast-bench
+.PHONY: fast-src fast-bench fast-lanes fast-four-state fast-gatesim fast-gatesim-fault
 fast-src: $(FAST_SRC)/stamp
 
 $(FAST_SRC)/stamp: $(ECO_SRC)/stamp $(FAST_PATCHES)
@@ -25,3 +25,47 @@ $(FAST_SRC)/stamp: $(ECO_SRC)/stamp $(FAST_PATCHES)
 fast-bench: fast-src
 	signoff run signoff/kingklip_roi_compact_fast.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/fast_bench 2>&1 | tee build/fast_bench.log
+
+# LANES 4 AND 8
+# The grade's runs of fast/design.json at LANES 4 and 8, with cases generated
+# at each, as for 1.2.1
+FAST_SIM_DIR ?= build/fast_sim
+FAST_DESIGN ?= fast/design.json
+
+fast-lanes: fast-src
+	python3 scripts/run_lanes.py 4 8 --design $(FAST_DESIGN) --out $(FAST_SIM_DIR)/lanes --threads $(SIM_THREADS)
+
+# FOUR-STATE RUNS
+# The grade's runs in the four-state simulator at 625 ps, every register
+# starting unknown (bench-runs in tools/sim.mk)
+fast-four-state: fast-src
+	$(MAKE) --no-print-directory bench-runs BENCH_RUNS_DESIGN=$(FAST_DESIGN) BENCH_RUNS_DIR=$(FAST_SIM_DIR)/four_state
+
+# GATE-LEVEL RUNS
+# The grade's bench on its routed netlist with the kit's cell models, without
+# timing and with scan held off. FAST_GATESIM_TESTS keeps some of the runs.
+# The netlist is not made here, so that a copy serves without the layout:
+# make OUTLINE=fast build/fast/kingklip_roi/final.v writes it from the final
+# database.
+FAST_NETLIST ?= $(FAST_DIR)/$(DESIGN)/final.v
+FAST_GATESIM_TESTS ?=
+
+fast-gatesim: fast-src
+	$(MAKE) --no-print-directory bench-runs BENCH_RUNS_DESIGN=$(FAST_DESIGN) BENCH_RUNS_DIR=$(FAST_SIM_DIR)/gates \
+	  BENCH_RUNS_NETLIST=$(FAST_NETLIST) BENCH_RUNS_TESTS='$(FAST_GATESIM_TESTS)'
+
+# The same bench on a copy of the netlist with the D pin of one output
+# register tied low. The rule passes only when the workload run ends in
+# BENCH FAIL, so a copy that does not build or run is no catch.
+FAST_FAULT_DIR := $(FAST_SIM_DIR)/fault
+FAST_FAULT_REGISTER ?= u_roi_out.roi_tdata[0]$$_DFFE_PP_
+
+fast-gatesim-fault: fast-src
+	mkdir -p $(FAST_FAULT_DIR)
+	python3 scripts/netlist_fault.py $(FAST_NETLIST) --instance '$(FAST_FAULT_REGISTER)' --pin D --value 0 \
+	  --out $(FAST_FAULT_DIR)/final.v
+	if $(MAKE) --no-print-directory bench-runs BENCH_RUNS_DESIGN=$(FAST_DESIGN) BENCH_RUNS_DIR=$(FAST_FAULT_DIR)/gates \
+	  BENCH_RUNS_NETLIST=$(FAST_FAULT_DIR)/final.v BENCH_RUNS_TESTS=workload; then \
+	  echo "fast-gatesim-fault: FAIL, the faulty netlist passed"; exit 1; fi
+	grep -m 1 '^BENCH FAIL' $(FAST_FAULT_DIR)/gates/test-workload.log
+	echo "fast-gatesim-fault: PASS, the faulty netlist fails the workload run"

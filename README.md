@@ -138,7 +138,11 @@ every step and the runs on clean clones.
   under build/compact and build/fast. `make groups-place`, `groups-grt` and
   `groups-route` give setup by endpoint group at each stage, and `make
   fast-src`, `fast-synth` and `fast-bench` make, synthesize and run the
-  grade's RTL.
+  grade's RTL. `make fast-lanes`, `fast-four-state` and `fast-gatesim` run
+  the grade's bench at LANES 4 and 8, in the four-state simulator and on
+  the routed netlist (build/fast/kingklip_roi/final.v, or `FAST_NETLIST`),
+  and `make fast-gatesim-fault` shows that the gate-level runs catch a
+  netlist with one output register's input tied low.
 
 A stage is redone when the content of its inputs changes. Results go to
 `build/`.
