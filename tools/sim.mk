@@ -5,6 +5,10 @@ XRESET_DIR ?= build/xreset
 XRESET_SEED ?= 1
 SIM_THREADS ?= 4
 
+# One bench run: $(call four_state_run,FILE_LIST,PLUSARGS,LOG)
+four_state_run = poppy sim -f $(1) --top kingklip_roi_tb --seed 1 --timescale 1ns/1ps \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(2) < /dev/null > $(3) 2>&1
+
 .PHONY: lanes xreset bench-four-state read-clocks eco-four-state eco-read-clocks
 
 lanes:
