@@ -1240,6 +1240,18 @@ Motion bank registers (fast/motion_bank_stage.patch)
   a request stage (``propagate_request``), and the sampler, whose
   displacement latency is fixed, gains a transit stage (``transit_*``).
 
+box_prop's displacement port keeps one rule that no port of the block
+shows. A read is granted on an edge at which box_prop's ``read_valid`` and
+``read_ready`` are both high, and ``read_ready`` is low while the sampler
+reads. The word of a granted read arrives with ``read_data_valid`` high
+three edges after the edge that granted it (two in 1.2.1), and
+``read_data_valid`` is high on no other edge after a reset, the first edges
+out of reset included. box_prop clears its sample count at the start of
+every track, so a word without a read would change no output. A monitor
+bound into box_prop checks the rule on every bench run in the four-state
+simulator (``make fast-bench-fault``), because sign-off's bench may not
+reach inside the block (review row G11).
+
 Cycle-level effect at the ports, counted from the edge that takes the tlast
 beat, for complete fields and maps (a monitor on the bench's runs of 1.2.1
 and of the grade):
