@@ -930,8 +930,17 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        as reset ends, which box_prop clears at the start of every track, so
        no port shows it.
      - low
-     - None. The mutants check passes at 29 of 30 and 17 of 20.
-     - make fast-bench (mutants)
+     - The rule of box_prop's displacement port is written in the
+       specification (1.6 GHz grade, RTL changes) and checked by a monitor
+       bound into box_prop. A copy with the mutant's change passes every
+       bench run and fails on the monitor in each. Sign-off cannot count
+       the monitor, because its design check refuses a bench that binds into
+       a unit, and its mutant runs simulate the flattened design, where the
+       monitor has no unit to bind to. The mutants check stays at 29 of 30
+       and 17 of 20 (104 is one of the 20).
+     - make fast-bench-fault (12 of 12 runs pass on the grade's copy, and
+       12 of 12 fail on the monitor with the fault), make fast-bench
+       (mutants)
      - listed
    * - G12
      - The grade's timing models miss the block on two of 52 figures: the

@@ -138,7 +138,8 @@ every step and the runs on clean clones.
   under build/compact and build/fast. `make groups-place`, `groups-grt` and
   `groups-route` give setup by endpoint group at each stage, and `make
   fast-src`, `fast-synth` and `fast-bench` make, synthesize and run the
-  grade's RTL.
+  grade's RTL. `make fast-bench-fault` runs the grade's bench with the
+  displacement read monitor, on its RTL and on a copy with a fault.
 
 A stage is redone when the content of its inputs changes. Results go to
 `build/`.
