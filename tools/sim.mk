@@ -5,8 +5,8 @@ XRESET_DIR ?= build/xreset
 XRESET_SEED ?= 1
 SIM_THREADS ?= 4
 
-# One bench run: $(call four_state_run,FILE_LIST,PLUSARGS,LOG)
-four_state_run = poppy sim -f $(1) --top kingklip_roi_tb --seed 1 --timescale 1ns/1ps \
+# One bench run: $(call four_state_run,FILE_LIST,PLUSARGS,LOG[,MORE_TOPS])
+four_state_run = poppy sim -f $(1) --top kingklip_roi_tb $(foreach top,$(4),--top $(top)) --seed 1 --timescale 1ns/1ps \
   --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(2) < /dev/null > $(3) 2>&1
 
 .PHONY: lanes xreset bench-four-state read-clocks eco-four-state eco-read-clocks
@@ -45,6 +45,7 @@ READ_CLOCKS_RTL ?= rtl
 READ_CLOCKS_BENCH ?= tb/kingklip_roi_tb.sv
 READ_CLOCKS_DIR ?= build/read_clocks
 READ_CLOCKS_RUNS ?= '+test=workload' '+test=reload +seed=12'
+READ_CLOCKS_PERIOD ?= 0.678
 
 read-clocks:
 	mkdir -p $(READ_CLOCKS_DIR)
@@ -53,7 +54,7 @@ read-clocks:
 	status=0; for plusargs in $(READ_CLOCKS_RUNS); do \
 	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); log=$(READ_CLOCKS_DIR)/$$name.log; \
 	  poppy sim -f $(READ_CLOCKS_DIR)/files.f --top kingklip_roi_tb --top feature_clock_monitor --seed 1 \
-	    --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=0.678 \
+	    --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=$(READ_CLOCKS_PERIOD) \
 	    > $$log 2>&1; run=$$?; \
 	  grep -E '^(BENCH|MONITOR) (PASS|FAIL)|^MONITOR [0-9]' $$log | sed "s/^/$$name: /"; \
 	  if [ $$run -ne 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^MONITOR PASS' $$log; then \
