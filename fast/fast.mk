@@ -63,3 +63,119 @@ fast-bench-fault: fast-src $(FAST_MONITOR) $(FAST_FAULT_PATCH)
 	  done; \
 	done < $(FAST_FAULT_DIR)/plusargs.txt; \
 	[ $$status -eq 0 ] && echo "fast-bench-fault PASS" || { echo "fast-bench-fault FAIL"; exit 1; }
+
+# SURVIVING MUTANTS
+# Sign-off's mutant run leaves these alive on the grade's flattened design.
+# Each is made again as a patch on the grade's copy (number:patch).
+FAST_SURVIVORS := 9:tests/cases/feature_gate_open_fault.patch 94:tests/cases/track_word_load_fault.patch \
+  97:tests/cases/output_stale_reset_fault.patch 104:tests/cases/propagate_request_reset_fault.patch
+FAST_SURVIVOR_PATCHES := $(foreach survivor,$(FAST_SURVIVORS),$(lastword $(subst :, ,$(survivor))))
+FAST_BENCH_PERIOD = $(shell python3 -c 'import json; print(json.load(open("fast/design.json"))["clocks"][0]["period_ns"])')
+
+# The grade's copy with a patch: $(call fast_copy,PATCH,FOLDER)
+fast_copy = rm -rf $(2) && mkdir -p $(2) && cp -r $(FAST_SRC)/rtl $(FAST_SRC)/tb $(2)/ && patch -s -p1 -d $(2) < $(1)
+
+.PHONY: fast-port-traces fast-read-clocks
+
+# PORT TRACES
+# Every output port is sampled on every clk_core edge of each run of
+# fast/design.json, on the grade's copy, on each survivor's copy and on a
+# control copy. A survivor whose trace differs from the original's in any run
+# fails the step, because the bench could then be made to catch it. The
+# control copy reads back the feature origin bit inverted, and it must differ
+# in some run, or the comparison is not working.
+FAST_TRACE_DIR ?= build/fast/port_traces
+FAST_TRACE_CONTROL := tests/cases/feature_origin_fault.patch
+FAST_TRACE_JOBS ?= 4
+FAST_TRACE_VERSIONS := original $(foreach survivor,$(FAST_SURVIVORS),mutant-$(firstword $(subst :, ,$(survivor)))) control
+
+fast-port-traces: fast-src tests/monitors/port_trace.sv scripts/compare_traces.py $(FAST_SURVIVOR_PATCHES) $(FAST_TRACE_CONTROL)
+	rm -rf $(FAST_TRACE_DIR)
+	mkdir -p $(FAST_TRACE_DIR)/original
+	cp -r $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_TRACE_DIR)/original/
+	for survivor in $(FAST_SURVIVORS); do \
+	  $(call fast_copy,$${survivor#*:},$(FAST_TRACE_DIR)/mutant-$${survivor%%:*}) || exit 1; \
+	done
+	$(call fast_copy,$(FAST_TRACE_CONTROL),$(FAST_TRACE_DIR)/control)
+	for version in $(FAST_TRACE_VERSIONS); do dir=$(FAST_TRACE_DIR)/$$version; \
+	  printf '%s\n' $$dir/tb/models/*.v $$dir/rtl/*.sv $$dir/tb/kingklip_roi_tb.sv tests/monitors/port_trace.sv > $$dir/files.f; \
+	done
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  fast/design.json > $(FAST_TRACE_DIR)/plusargs.txt
+	$(MAKE) --no-print-directory -j $(FAST_TRACE_JOBS) SIM_THREADS=1 \
+	  $(foreach version,$(FAST_TRACE_VERSIONS),$(FAST_TRACE_DIR)/$(version)/traced)
+
+# each copy against the original, run by run
+	status=0; control=0; runs=0; \
+	for version in $(filter-out original,$(FAST_TRACE_VERSIONS)); do \
+	  while read -r plusargs; do name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); \
+	    result=$$(python3 scripts/compare_traces.py --top $(FAST_SRC)/rtl/kingklip_roi.sv \
+	      $(FAST_TRACE_DIR)/original/$$name.trace $(FAST_TRACE_DIR)/$$version/$$name.trace); compared=$$?; \
+	    echo "$$version $$name: $$(tail -n 1 $(FAST_TRACE_DIR)/$$version/$$name.log), $$result"; \
+	    case $$version:$$compared in \
+	      control:1) control=$$((control + 1)) ;; \
+	      control:0|mutant-*:0) ;; \
+	      *) status=1 ;; \
+	    esac; \
+	  done < $(FAST_TRACE_DIR)/plusargs.txt; \
+	done; \
+	while read -r plusargs; do name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); runs=$$((runs + 1)); \
+	  if [ "$$(cat $(FAST_TRACE_DIR)/original/$$name.exit)" != 0 ] || [ "$$(tail -n 1 $(FAST_TRACE_DIR)/original/$$name.log)" != "BENCH PASS" ]; then \
+	    echo "original $$name: the bench fails, see $(FAST_TRACE_DIR)/original/$$name.log"; status=1; fi; \
+	done < $(FAST_TRACE_DIR)/plusargs.txt; \
+	echo "control copy: differs in $$control of $$runs runs"; \
+	[ $$runs -gt 0 ] && [ $$control -gt 0 ] && [ $$status -eq 0 ] && echo "fast-port-traces PASS" || { echo "fast-port-traces FAIL"; exit 1; }
+
+# The runs of one copy, one thread each, so that FAST_TRACE_JOBS copies run at once
+$(FAST_TRACE_DIR)/%/traced:
+	while read -r plusargs; do name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); \
+	  $(call four_state_run,$(@D)/files.f,$$plusargs +period_ns=$(FAST_BENCH_PERIOD) +port_trace=$(@D)/$$name.trace,$(@D)/$$name.log,port_trace); \
+	  echo $$? > $(@D)/$$name.exit; \
+	done < $(FAST_TRACE_DIR)/plusargs.txt
+	touch $@
+
+# FEATURE MACRO CLOCKS
+# make read-clocks on the grade's copy, which must pass, and on the copies of
+# the survivors that clock a feature macro with no access, which must fail on
+# the monitor at their own macro alone (number:bank:half). The errors run
+# reads no feature, which the monitor refuses, so it is left out.
+FAST_READ_CLOCKS_DIR ?= build/fast/read_clocks
+FAST_READ_CLOCKS_FAULTS := 9:0:0 97:3:0
+
+fast-read-clocks: fast-src tests/monitors/feature_clock_monitor.sv $(FAST_SURVIVOR_PATCHES)
+	rm -rf $(FAST_READ_CLOCKS_DIR)
+	mkdir -p $(FAST_READ_CLOCKS_DIR)/original
+	cp -r $(FAST_SRC)/rtl $(FAST_SRC)/tb $(FAST_READ_CLOCKS_DIR)/original/
+	for fault in $(FAST_READ_CLOCKS_FAULTS); do mutant=$${fault%%:*}; \
+	  patch=$$(for survivor in $(FAST_SURVIVORS); do [ $${survivor%%:*} = $$mutant ] && echo $${survivor#*:}; done); \
+	  [ -n "$$patch" ] || { echo "mutant $$mutant is not in FAST_SURVIVORS"; exit 1; }; \
+	  $(call fast_copy,$$patch,$(FAST_READ_CLOCKS_DIR)/mutant-$$mutant) || exit 1; \
+	done
+
+# the copies side by side, one thread each
+	runs=$$(python3 -c 'import json, sys; print(" ".join(repr(plusargs) for plusargs in json.load(open(sys.argv[1]))["bench"]["plusargs"] \
+	  if not plusargs.startswith("+test=errors ")))' fast/design.json); \
+	for version in original $(foreach fault,$(FAST_READ_CLOCKS_FAULTS),mutant-$(firstword $(subst :, ,$(fault)))); do \
+	  $(MAKE) --no-print-directory -f tools/sim.mk read-clocks READ_CLOCKS_RTL=$(FAST_READ_CLOCKS_DIR)/$$version/rtl \
+	    READ_CLOCKS_BENCH=$(FAST_READ_CLOCKS_DIR)/$$version/tb/kingklip_roi_tb.sv READ_CLOCKS_DIR=$(FAST_READ_CLOCKS_DIR)/$$version \
+	    READ_CLOCKS_RUNS="$$runs" READ_CLOCKS_PERIOD=$(FAST_BENCH_PERIOD) SIM_THREADS=1 \
+	    > $(FAST_READ_CLOCKS_DIR)/$$version.log 2>&1 & \
+	done; wait
+
+# every run passes the bench, and the monitor fails on the faulty macro alone
+	status=0; runs=0; \
+	for log in $(FAST_READ_CLOCKS_DIR)/original/test-*.log; do runs=$$((runs + 1)); \
+	  echo "original $$(basename $$log .log): $$(grep -E '^(BENCH|MONITOR) (PASS|FAIL)' $$log | tr '\n' ' ')"; \
+	  grep -q '^BENCH PASS' $$log && grep -q '^MONITOR PASS' $$log || status=1; \
+	done; \
+	for fault in $(FAST_READ_CLOCKS_FAULTS); do mutant=$${fault%%:*}; place=$${fault#*:}; \
+	  bank=$${place%%:*}; half=$${place#*:}; caught=0; total=0; \
+	  for log in $(FAST_READ_CLOCKS_DIR)/mutant-$$mutant/test-*.log; do total=$$((total + 1)); \
+	    echo "mutant-$$mutant $$(basename $$log .log): $$(grep -E '^BENCH (PASS|FAIL)|^MONITOR FAIL bank' $$log | tr '\n' ' ')"; \
+	    if grep -q '^BENCH PASS' $$log && grep -q "^MONITOR FAIL bank $$bank half $$half: " $$log \
+	      && [ $$(grep -c '^MONITOR FAIL bank' $$log) -eq 1 ]; then caught=$$((caught + 1)); fi; \
+	  done; \
+	  echo "mutant $$mutant: read-clocks fails on bank $$bank half $$half in $$caught of $$total runs"; \
+	  [ $$total -eq $$runs ] && [ $$caught -eq $$total ] || status=1; \
+	done; \
+	[ $$runs -gt 0 ] && [ $$status -eq 0 ] && echo "fast-read-clocks PASS" || { echo "fast-read-clocks FAIL"; exit 1; }
