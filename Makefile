@@ -504,7 +504,7 @@ compact-check:
 # The 1.6 GHz grade's steps run beside both, in the same way, once 1.2.1's
 # patched copy that all three start from is made: its RTL and bench, its synthesis, and its layout through detailed routing with the
 # router's checks, the floorplan check and the early sign-off.
-FAST_STEPS := fast-src fast-bench fast-bench-fault fast-synth place early checks final route-checks
+FAST_STEPS := fast-src fast-bench fast-bench-fault fast-port-traces fast-read-clocks fast-synth place early checks final route-checks
 FAST_THREADS ?= 4
 
 fast-check:

@@ -925,21 +925,34 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - make checks and route-checks (scripts/check_spares.py), FT6 and FT7
      - listed
    * - G11
-     - Mutant 104 of the grade's bench run, the reset value of
-       propagate_request inverted, survives. It gives one false sample valid
-       as reset ends, which box_prop clears at the start of every track, so
-       no port shows it.
+     - Four mutants of the grade's bench run survive. In the first set, 9
+       holds the clock gate of feature bank 0, half 0 open
+       (clock_gate.sv:15). In the control set, 94 loads box_prop's track
+       word on every edge (box_prop.sv:146), 97 inverts the reset term of
+       output_stale in feature bank 3, half 0 (feature_store.sv:225), and
+       104 inverts the reset value of propagate_request (motion_acc.sv:309).
      - low
-     - The rule of box_prop's displacement port is written in the
-       specification (1.6 GHz grade, RTL changes) and checked by a monitor
-       bound into box_prop. A copy with the mutant's change passes every
-       bench run and fails on the monitor in each. Sign-off cannot count
-       the monitor, because its design check refuses a bench that binds into
-       a unit, and its mutant runs simulate the flattened design, where the
-       monitor has no unit to bind to. The mutants check stays at 29 of 30
-       and 17 of 20 (104 is one of the 20).
-     - make fast-bench-fault (12 of 12 runs pass on the grade's copy, and
-       12 of 12 fail on the monitor with the fault), make fast-bench
+     - None in the RTL, because none of them shows at the ports. Each is
+       made again as a patch on the grade's copy, and in all twelve runs its
+       trace of every output port on every clk_core edge equals the
+       original's (128,473 output changes in the workload). A copy with the
+       feature origin fault differs in 10 of the 12 runs. Mutant 9 clocks
+       its macro on every edge, and the macro ignores an edge with ce_in
+       low. Mutant 97 turns every repeated read of its macro into an access
+       that returns the held word again. make read-clocks fails on that
+       macro alone for both, in each of the eleven runs that read features.
+       Mutant 104 gives one false sample valid as reset ends, which box_prop
+       clears at the start of every track, and a monitor bound into box_prop
+       catches it in every run (specification, 1.6 GHz grade, RTL changes).
+       Mutant 94 makes keyframe and identity follow the track table's read
+       register, which only box_prop reads and which changes only when the
+       word that box_prop waits for arrives. Sign-off cannot count these
+       monitors, because its design check refuses a bench that binds into
+       or reads inside a unit, and its mutant runs simulate the flattened
+       design. The mutants check stays at 29 of 30 and 17 of 20.
+     - make fast-port-traces (the four copies equal the original in 12 of
+       12 runs), make fast-read-clocks (9 and 97 fail in 11 of 11 runs, the
+       grade's copy passes), make fast-bench-fault (104), make fast-bench
        (mutants)
      - listed
    * - G12

@@ -139,7 +139,11 @@ every step and the runs on clean clones.
   `groups-route` give setup by endpoint group at each stage, and `make
   fast-src`, `fast-synth` and `fast-bench` make, synthesize and run the
   grade's RTL. `make fast-bench-fault` runs the grade's bench with the
-  displacement read monitor, on its RTL and on a copy with a fault.
+  displacement read monitor, on its RTL and on a copy with a fault. `make
+  fast-port-traces` compares every output port of the grade's runs with
+  copies that carry the mutants left by sign-off's mutant run, and `make
+  fast-read-clocks` runs the feature clock monitor on the grade's RTL and
+  on two of those copies.
 
 A stage is redone when the content of its inputs changes. Results go to
 `build/`.
