@@ -517,9 +517,14 @@ compact-check:
 	[ $$failed -eq 0 ]
 
 # The 1.6 GHz grade's steps run beside both, in the same way, once 1.2.1's
-# patched copy that all three start from is made: its RTL and bench, its synthesis, and its layout through detailed routing with the
-# router's checks, the floorplan check and the early sign-off.
-FAST_STEPS := fast-src fast-bench fast-synth place early checks final route-checks
+# patched copy that all three start from is made: its RTL and bench with the
+# project's own runs (monitors, port traces, unit bench, LANES 4 and 8, four
+# states), its synthesis, its layout through detailed routing with the
+# router's checks, the floorplan check and the early sign-off, and the
+# gate-level runs on its routed netlist.
+FAST_STEPS := fast-src fast-bench fast-bench-fault fast-port-traces fast-read-clocks fast-feature-store-faults \
+  fast-lanes fast-four-state fast-synth place early checks final route-checks $(FAST_DIR)/$(DESIGN)/final.v \
+  fast-gatesim fast-gatesim-fault
 FAST_THREADS ?= 4
 
 fast-check:

@@ -143,6 +143,12 @@ every step and the runs on clean clones.
   the routed netlist (build/fast/kingklip_roi/final.v, or `FAST_NETLIST`),
   and `make fast-gatesim-fault` shows that the gate-level runs catch a
   netlist with one output register's input tied low.
+  `make fast-bench-fault` runs the grade's bench with the
+  displacement read monitor, on its RTL and on a copy with a fault. `make
+  fast-port-traces` compares every output port of the grade's runs with
+  copies that carry the mutants left by sign-off's mutant run, and `make
+  fast-read-clocks` runs the feature clock monitor on the grade's RTL and
+  on two of those copies.
 
 A stage is redone when the content of its inputs changes. Results go to
 `build/`.
