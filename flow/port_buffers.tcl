@@ -4,15 +4,15 @@
 # block. A timing model lumps that wire into the pin's capacitance, which put
 # the mv_ setup of the model 2 to 4 ps off the block. Each buffer that serves
 # one port alone is moved next to its pin, and detailed placement legalizes
-# it.
-# The repairs may still remove a port's buffer and hang hold buffers on the
-# port's net far from the pin. Inputs whose names match PORT_BUFFERS_KEPT
-# keep their buffer and port net dont_touch, so that the repairs work behind
-# the buffer.
+# it. Where PORT_INPUT_BUFFER is set, each input's buffer also becomes that
+# cell. A BUFx2 at a pin drove the 17 fF run to its registers with a 105 ps
+# slew. The repairs later take most of these buffers back, but the placement
+# is made with them, and grade layouts without them came out up to 27 ps
+# worse on the input paths at global route.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set moved 0
-set kept 0
+set resized 0
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
@@ -26,11 +26,9 @@ foreach port [$block getBTerms] {
   if {![string match BUF* [[$buffer getMaster] getName]]} {
     continue
   }
-  if {[info exists ::env(PORT_BUFFERS_KEPT)] && [$port getIoType] eq "INPUT"
-      && [string match $::env(PORT_BUFFERS_KEPT) [$port getName]]} {
-    $buffer setDoNotTouch 1
-    $net setDoNotTouch 1
-    incr kept
+  if {[info exists ::env(PORT_INPUT_BUFFER)] && [$port getIoType] eq "INPUT"} {
+    $buffer swapMaster [[ord::get_db] findMaster $::env(PORT_INPUT_BUFFER)]
+    incr resized
   }
   set pin [$port getBBox]
   set width [[$buffer getMaster] getWidth]
@@ -42,7 +40,8 @@ foreach port [$block getBTerms] {
   $buffer setLocation $x $y
   incr moved
 }
-puts "Port buffers: $moved moved next to their pins"
-if {$kept} {
-  puts "Port buffers: $kept input buffers and their port nets kept from the repairs"
+if {$resized} {
+  puts "Port buffers: $moved moved next to their pins, $resized inputs given $::env(PORT_INPUT_BUFFER)"
+} else {
+  puts "Port buffers: $moved moved next to their pins"
 }

@@ -194,18 +194,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [scan_output_net $buffer Y scan_in_buffered_$chain]
   }
 
-  # Where SCAN_IN_BUFFER is set, a port without a buffer gets one at its pin.
-  # A timing model lumps the wire from pin to first cell into the pin's
-  # capacitance, and a scan_in pin otherwise drives a hold buffer 40 to 90 um
-  # away, which put the grade's scan port setup 2 ps off the block.
-  if {[info exists ::env(SCAN_IN_BUFFER)] && $net eq [$scan_in getNet]} {
-    set buffer [odb::dbInst_create $block [$db findMaster $::env(SCAN_IN_BUFFER)] scan_in_buffer_$chain]
-    [$buffer findITerm A] connect $net
-    set net [scan_output_net $buffer Y scan_in_buffered_$chain]
-    set pin [$scan_in getBBox]
-    scan_place $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  }
-
   set previous ""
   set chain_lockups 0
   foreach flop $order {
