@@ -25,6 +25,9 @@ export SRAM_BRANCH_REACH = 40
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_pre.tcl
 export HOLD_TRIM_SETUP = 20
 export HOLD_TRIM_GUARD = 3
+# Each scan_in pin gets a buffer beside it, kept from the repairs with its
+# port net (flow/global_route_pre.tcl)
+export SCAN_IN_BUFFER = BUFx4f_ASAP7_75t_L
 
 # ROUTED TIMING ECO
 # The first routed trials of the grade read 3 to 4 ps less hold at FF in the
@@ -39,23 +42,15 @@ export ECO_HOLD_MARGIN = 14
 export REPAIR_CLOSE_REACHABLE = 1
 
 # PORT BUFFERS
-# Each scan_in pin gets a buffer of its own, kept from the repairs with its
-# port net (flow/scan_stitch.tcl, flow/port_buffers.tcl). Without it, a
-# scan_in pin drove a hold buffer up to 90 um away, and the timing models
-# read the scan ports' setup 2 ps off the block.
-export SCAN_IN_BUFFER = BUFx4f_ASAP7_75t_L
-export PORT_BUFFERS_KEPT = scan_in*
+# Each input port's own buffer is an SLVT BUFx6f (flow/port_buffers.tcl)
+export PORT_INPUT_BUFFER = BUFx6f_ASAP7_75t_SL
 
 # SPARE CELLS
 # The compact derivative's 27 um grid left 83 groups, 1.6% of the grade's
-# larger cell area, and a 24 um grid 93 groups, 1.8%. A 22 um grid gave
+# larger cell area. A 24 um grid gives 93 groups, 1.8%. A 22 um grid gave
 # 102 groups, 2.0%, but moved the intake registers of the mv_ ports so that
-# their setup at SS fell from +15.0 to +3.4 ps, under the 5 ps margin. The
-# 24 um grid is kept, and each group takes a second scan flop.
+# their setup at SS fell from +15.0 to +3.4 ps, under the 5 ps margin.
 export SPARE_PITCH = 24
-export SPARE_CELLS = INVx2_ASAP7_75t_L:2 BUFx4_ASAP7_75t_L:1 NAND2x2_ASAP7_75t_L:1 NOR2x2_ASAP7_75t_L:1 \
-  AND2x2_ASAP7_75t_L:2 OR2x2_ASAP7_75t_L:2 XOR2x2_ASAP7_75t_L:1 XNOR2x2_ASAP7_75t_L:1 \
-  AO21x2_ASAP7_75t_L:1 OA21x2_ASAP7_75t_L:1 AO22x2_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_L:2
 
 # SLVT RECOVERY
 # After the routed ECO, SLVT cells with 30 ps of setup in hand go back to
