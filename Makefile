@@ -6,7 +6,7 @@ export FLOW_HOME
 
 .PHONY: all floorplan place cts route final early paths-place paths-grt groups-place groups-grt groups-route unit-area checks floorplan-check chains-check slices-check vt-check \
   cases-check bench unit-tests check routed route-checks signoff signoff-1.2 port-drivers correlation power-report \
-  spares-check spares-picture signoff-compact compact-signoff signoff-compact-fast fast-signoff
+  spares-check spares-picture signoff-compact compact-signoff signoff-compact-fast fast-signoff hold-account
 all: place
 
 # OUTLINES
@@ -474,6 +474,66 @@ power-report: $(LAYOUT_DIR)/final.v
 	python3 scripts/power_breakdown.py --instances $(SIGNOFF_DIR)/power/instances.tsv \
 	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --netlist $(LAYOUT_DIR)/final.v \
 	  --registers $(POWER_DIR)/registers.tsv --limits signoff/$(DESIGN).limits.toml --out $(POWER_DIR)/breakdown.rst
+
+# HOLD BUFFERS
+# Every hold buffer of a final layout by the endpoint group it serves, with
+# the worst hold path of that endpoint at each corner in functional mode, its
+# cell area and its power on the workload from sign-off's power check
+# (scripts/hold_account.py). The timer then finds at FF the buffers that
+# could go keeping 14 ps (the routed repair's aim) or 8 ps (sign-off's bar)
+# of hold, and times the layout without them at SS and TT. Last, the
+# library's buffers and hold cells by delay per area. Sessions run side by
+# side, one thread each, on the extraction that the routed timing reads.
+# HOLD_LAYOUT can point at another layout's folder, and the layout is never
+# rebuilt here.
+HOLD_LAYOUT ?= $(LAYOUT)
+HOLD_DIR ?= $(BUILD_ROOT)/hold_account
+HOLD_POWER_DIR ?= build/signoff/hold_power
+HOLD_CORNERS := BC TC WC
+HOLD_AIMS := 14 8
+HOLD_WITHOUT := WC:14 WC:8 TC:8
+HOLD_STAGES := --stage cts=$(HOLD_LAYOUT)/cts.def \
+  $(if $(filter 1,$(ROUTE_ECO)),--stage route=$(RESULTS)/5_2_route_repair.spef --last eco,--last route)
+HOLD_LIBS := $(foreach corner,FF SS TT,$(foreach vt,R L SL,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_$(corner)_nldm_220122.lib.gz))
+HOLD_SESSION = $(FLOW) NUM_CORES=1 run RUN_SCRIPT=$(abspath flow/hold_account.tcl) OPENROAD_EXE=$(OPEN_TIMER) \
+  REPORT_DEF=$(abspath $(HOLD_LAYOUT)/final.def) REPORT_SPEF=$(abspath $(HOLD_LAYOUT)/final.spef) \
+  REPORT_SDC=$(abspath constraints/func.sdc)
+HOLD_OUT := $(abspath $(HOLD_DIR))
+
+$(HOLD_POWER_DIR)/power/instances.tsv:
+	signoff run signoff/$(SIGNOFF_NAME).toml --only power -j $(SIGNOFF_JOBS) --out $(HOLD_POWER_DIR) 2>&1 \
+	  | tee $(HOLD_POWER_DIR).log
+
+hold-account: $(HOLD_POWER_DIR)/power/instances.tsv flow/hold_account.tcl scripts/hold_account.py
+	@mkdir -p $(HOLD_DIR)
+	@test -f $(HOLD_LAYOUT)/final.def -a -f $(HOLD_LAYOUT)/final.spef || \
+	  { echo "hold account: no final.def and final.spef in $(HOLD_LAYOUT)"; exit 1; }
+	@jobs=""; for corner in $(HOLD_CORNERS); do \
+	  echo "hold account: paths at $$corner"; \
+	  $(HOLD_SESSION) RUN_LOG_NAME_STEM=6_hold_$$corner CORNER=$$corner HOLD_ACCOUNT_OUT=$(HOLD_OUT)/paths_$$corner.tsv \
+	    HOLD_ACCOUNT_REPORTS=$(HOLD_OUT)/reports_$$corner.txt > $(HOLD_DIR)/paths_$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -n 5 $(HOLD_DIR)/paths_*.log; exit 1; }
+	@echo "hold account: buffers that could go at BC"
+	@$(HOLD_SESSION) RUN_LOG_NAME_STEM=6_hold_aims CORNER=BC HOLD_ACCOUNT_AIMS="$(HOLD_AIMS)" \
+	  HOLD_ACCOUNT_OUT=$(HOLD_OUT)/removable > $(HOLD_DIR)/removable.log 2>&1 || { tail -n 5 $(HOLD_DIR)/removable.log; exit 1; }
+	@grep '^hold account:' $(HOLD_DIR)/removable.log
+	@jobs=""; for item in $(HOLD_WITHOUT); do \
+	  corner=$${item%:*}; aim=$${item#*:}; \
+	  $(HOLD_SESSION) RUN_LOG_NAME_STEM=6_hold_without_$${corner}_$$aim CORNER=$$corner \
+	    HOLD_ACCOUNT_WITHOUT=$(HOLD_OUT)/removable.$$aim > $(HOLD_DIR)/without_$${corner}_$$aim.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { tail -n 5 $(HOLD_DIR)/without_*.log; exit 1; }
+	@grep -h '^hold account: corner .* without' $(HOLD_DIR)/without_*.log
+	python3 scripts/hold_account.py groups $(foreach corner,$(HOLD_CORNERS),\
+	  --corner $(corner)=$(HOLD_DIR)/paths_$(corner).tsv,$(HOLD_DIR)/reports_$(corner).txt) \
+	  $(foreach aim,$(HOLD_AIMS),--removable $(aim)=$(HOLD_DIR)/removable.$(aim)) $(HOLD_STAGES) \
+	  --power $(HOLD_POWER_DIR)/power/instances.tsv --lef $(LEFS) --typical $(HOLD_DIR)/typical.rpt \
+	  --out $(HOLD_DIR)/groups.txt
+	python3 scripts/hold_account.py cells --lib $(HOLD_LIBS) --lef $(LEFS) | tee $(HOLD_DIR)/cells.txt
 
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
