@@ -481,8 +481,9 @@ power-report: $(LAYOUT_DIR)/final.v
 # cell area and its power on the workload from sign-off's power check
 # (scripts/hold_account.py). The timer then finds at FF the buffers that
 # could go keeping 14 ps (the routed repair's aim) or 8 ps (sign-off's bar)
-# of hold, and times the layout without them at SS and TT. Last, the
-# library's buffers and hold cells by delay per area. Sessions run side by
+# of hold, and times the layout without them at SS and TT. Last, the scan
+# links between clock gates and the library's buffers and hold cells by
+# delay per area. Sessions run side by
 # side, one thread each, on the extraction that the routed timing reads.
 # HOLD_LAYOUT can point at another layout's folder, and the layout is never
 # rebuilt here.
@@ -533,6 +534,8 @@ hold-account: $(HOLD_POWER_DIR)/power/instances.tsv flow/hold_account.tcl script
 	  $(foreach aim,$(HOLD_AIMS),--removable $(aim)=$(HOLD_DIR)/removable.$(aim)) $(HOLD_STAGES) \
 	  --power $(HOLD_POWER_DIR)/power/instances.tsv --lef $(LEFS) --typical $(HOLD_DIR)/typical.rpt \
 	  --out $(HOLD_DIR)/groups.txt
+	python3 scripts/hold_account.py links --netlist $(HOLD_LAYOUT)/final.v --def $(HOLD_LAYOUT)/final.def \
+	  | tee $(HOLD_DIR)/links.txt
 	python3 scripts/hold_account.py cells --lib $(HOLD_LIBS) --lef $(LEFS) | tee $(HOLD_DIR)/cells.txt
 
 # CHECK

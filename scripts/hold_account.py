@@ -387,6 +387,10 @@ def skew(detail):
     return detail["capture"] - detail["credit"] - detail["launch"]
 
 
+def required(detail):
+    return detail["uncertainty"] + detail["library"]
+
+
 def report_groups(arguments):
     header, buffers, rows, spread, corners, stages, sizes, power, aims = account(arguments)
     total_buffers = sum(len(row["buffers"]) for row in rows)
@@ -415,7 +419,7 @@ def report_groups(arguments):
         chosen.append((row["group"], typical))
         typical_rows.append((row["group"], typical["end"], typical["start"], f"{typical['launch']:.1f}",
                              f"{typical['capture']:.1f}", f"{typical['credit']:.1f}", f"{skew(typical):+.1f}",
-                             f"{typical['data']:.1f}", f"{typical['uncertainty'] + typical['library']:.1f}",
+                             f"{typical['data']:.1f}", f"{required(typical):.1f}",
                              f"{typical['hold']:.1f} ({typical['count']})", f"{typical['slack']:.1f}"))
         tightest = collections.Counter(min(detail["corners"], key=lambda corner: detail["corners"][corner]["slack"])
                                        for detail in details)
@@ -426,7 +430,7 @@ def report_groups(arguments):
         median_rows.append((row["group"], len(details),
                             f"{statistics.median(skew(detail) for detail in details):+.1f}",
                             f"{statistics.median(detail['data'] for detail in details):.1f}",
-                            f"{statistics.median(detail['uncertainty'] + detail['library'] for detail in details):.1f}",
+                            f"{statistics.median(required(detail) for detail in details):.1f}",
                             f"{statistics.median(detail['hold'] for detail in details):.1f}",
                             f"{statistics.median(detail['slack'] for detail in details):.1f}",
                             " ".join(f"{corner} {tightest[corner]}" for corner in corners if tightest[corner]),
@@ -588,6 +592,75 @@ def report_cells(arguments):
                 rows))
 
 
+# SCAN LINKS
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w\S*)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+PLACED = re.compile(r"^\s*-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+
+
+def read_netlist(path):
+    cells, pins, driver = {}, {}, {}
+    with open_text(path) as stream:
+        text = stream.read()
+    for cell, name, body in INSTANCE.findall(text):
+        if cell in ("module", "input", "output", "wire", "assign"):
+            continue
+        name = name.replace("\\", "")
+        connected = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        cells[name], pins[name] = cell, connected
+        for pin in ("Y", "GCLK", "QN", "Q"):
+            if pin in connected:
+                driver[connected[pin]] = name
+    if not cells:
+        raise AccountError(f"{path}: no cell instances")
+    return cells, pins, driver
+
+
+def source_of(net, cells, pins, driver, through):
+    """The first cell behind a net that is not one of the kinds in through"""
+    for _ in range(100):
+        name = driver.get(net)
+        if name is None or not cells[name].startswith(through):
+            return name
+        net = pins[name].get("A")
+    raise AccountError(f"a loop of buffers behind {net}")
+
+
+def report_links(arguments):
+    """Scan links from flop to flop, between clock gates or within one, and
+    the gate groups that chains in gate order would have within stripes"""
+    cells, pins, driver = read_netlist(arguments.netlist)
+    gate_of = {}
+    for name, cell in cells.items():
+        if cell.startswith("SDF"):
+            behind = source_of(pins[name].get("CLK"), cells, pins, driver, ("BUF", "INV", "CKINV"))
+            gate_of[name] = behind if behind and cells[behind].startswith("ICG") else None
+    links, between, carried = 0, 0, collections.Counter()
+    for name in gate_of:
+        source = source_of(pins[name].get("SI"), cells, pins, driver, ("BUF",))
+        if source is None or source not in gate_of:
+            continue
+        links += 1
+        apart = gate_of[source] != gate_of[name]
+        between += apart
+        net, padded = pins[name].get("SI"), False
+        while driver.get(net) != source:
+            padded = padded or bool(HOLD.match(driver[net]))
+            net = pins[driver[net]].get("A")
+        carried[apart] += padded
+    with open_text(arguments.def_file) as stream:
+        height = {name.replace("\\", ""): int(y) for name, _, y in PLACED.findall(stream.read())}
+    placed = sorted((name for name in gate_of if name in height), key=lambda name: height[name])
+    if len(placed) != len(gate_of):
+        raise AccountError(f"{arguments.def_file}: {len(gate_of) - len(placed)} scan flops not placed")
+    segments = {(gate_of[name], index * arguments.chains // len(placed)) for index, name in enumerate(placed)}
+    print(f"links: {len(gate_of)} scan flops behind {len(set(gate_of.values()) - {None})} clock gates")
+    print(f"links: {links} from flop to flop, {between} between gates ({carried[True]} with hold buffers), "
+          f"{links - between} within a gate ({carried[False]} with hold buffers)")
+    print(f"links: chains in gate order within {arguments.chains} stripes by height would have "
+          f"{len(segments)} gate groups")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
@@ -608,10 +681,16 @@ def main():
     cells.add_argument("--lef", nargs="+", required=True)
     cells.add_argument("--cells", default=r"^(BUFx(2|3|4|5|6f)|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
     cells.add_argument("--wire", type=float, default=0.2, help="wire capacitance between cells, fF")
+    links = commands.add_parser("links", help="scan links between clock gates")
+    links.add_argument("--netlist", required=True)
+    links.add_argument("--def", dest="def_file", required=True)
+    links.add_argument("--chains", type=int, default=16)
     arguments = parser.parse_args()
     try:
         if arguments.command == "groups":
             report_groups(arguments)
+        elif arguments.command == "links":
+            report_links(arguments)
         else:
             report_cells(arguments)
     except (AccountError, OSError) as error:

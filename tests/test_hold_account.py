@@ -47,7 +47,8 @@ class HoldAccountTest(unittest.TestCase):
 
     def test_groups_of_the_case(self):
         result = groups("--stage", f"cts={CASES / 'cts.def'}", "--last", "route",
-                        "--removable", f"14={CASES / 'removable_14.txt'}", "--removable", f"8={CASES / 'removable_8.txt'}")
+                        "--removable", f"14={CASES / 'removable_14.txt'}",
+                        "--removable", f"8={CASES / 'removable_8.txt'}")
         self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
         self.assertIn("hold account: 15 hold buffers, 1.24 um2, 0.0024 mW", result.stdout)
         self.assertIn("endpoints reached 1 by 13 buffers, 2 by 2 buffers", result.stdout)
@@ -125,6 +126,26 @@ class HoldAccountTest(unittest.TestCase):
              "--lef", str(CASES / "cells.lef")], capture_output=True, text=True)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn("needs FF and SS libraries", result.stderr)
+
+    def test_scan_links_by_clock_gate(self):
+        result = subprocess.run(
+            [sys.executable, str(SCRIPT), "links", "--netlist", str(CASES / "links.v"),
+             "--def", str(CASES / "links.def"), "--chains", "2"], capture_output=True, text=True)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("links: 4 scan flops behind 2 clock gates", result.stdout)
+        # second[0] to third crosses from gate_one to gate_two through hold7
+        self.assertIn("3 from flop to flop, 1 between gates (1 with hold buffers), 2 within a gate "
+                      "(0 with hold buffers)", result.stdout)
+        self.assertIn("would have 2 gate groups", result.stdout)
+
+    def test_scan_flop_missing_from_the_layout_fails(self):
+        with tempfile.TemporaryDirectory() as folder:
+            layout = variant(folder, "links.def", lambda text: text.replace("    - fourth", "    - fifth"))
+            result = subprocess.run(
+                [sys.executable, str(SCRIPT), "links", "--netlist", str(CASES / "links.v"), "--def", str(layout)],
+                capture_output=True, text=True)
+        self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
+        self.assertIn("1 scan flops not placed", result.stderr)
 
 
 if __name__ == "__main__":
