@@ -294,3 +294,7 @@ Not done or not met
 - The SRAM views are typical only, as for the other products, and the
   shift-mode hold is not compared between flow and sign-off.
 
+Compact-fast 1.0.1 (runs/compact_fast_1_0_1.rst) traces and closes the
+model miss (G12) and the first-cycle case (G9), and keeps this layout's
+placement and tree.
+

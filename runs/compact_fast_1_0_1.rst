@@ -1,12 +1,185 @@
 Compact-fast 1.0.1
 ==================
 
-Compact-fast 1.0 is the compact derivative at 625 ps, and its released
-layout is S13's (the grade's record, Final layout and sign-off). This record
-collects what we found on that layout for the next release of the grade.
+Compact-fast 1.0.1 is the 1.6 GHz grade of compact-fast 1.0 with a buffer
+beside each scan_in pin, put in before global routing and kept from the
+repairs, so that the block's timing models match the block on every port
+group. Placement and the clock tree are those of 1.0 (FT8), byte for byte.
+The release also brings the grade's own test runs (a unit bench of the
+feature store, port traces of the surviving mutants, LANES 4 and 8, four
+states, gate-level runs), the routed ECO's parasitics read through the
+routed repair's procedure, an account of the hold buffers and the trials
+below. The RTL, the bench, the grade's change set and the lock are those
+of 1.0.
+
+![Routed layout of compact-fast 1.0.1 (run S14)](compact_fast_1_0_1_final.png)
+
+We ran the trials in build folders of their own with ``make OUTLINE=fast
+final`` and the group reports (``make groups-place groups-grt
+groups-route``, and ``make hold-groups-grt hold-groups-route`` for hold),
+then ``make views views-compare`` and, where a trial could be taken,
+sign-off's power and clocks checks alone (``signoff run
+signoff/kingklip_roi_compact_fast.toml --only power,clocks``). Setup is at
+SS, hold at FF, both in func mode. Placement has ideal clocks, and global
+route is read with the tree and the constraints read again. After routing
+the open timer reads sign-off's extraction of the final DEF. FT8 is
+compact-fast 1.0's layout.
+
+Trials
+------
+
+==== ==================================== ====== ====== ====== ======= ==== ====== ====== ====================================
+run  change from FT8                      placed grt    routed hold FF SLVT spares power  result
+                                                                                   mW
+==== ==================================== ====== ====== ====== ======= ==== ====== ====== ====================================
+FT8  (compact-fast 1.0)                   +15.09 0.00   +15.18 +11.92  2.3% 1.80%  101.64 models 50 of 52
+FT9a scan_in buffers at the stitch, kept; +15.81 -10.09 +7.24  +12.08  2.1% 1.80%  103.35 models 52 of 52; power over the goal
+     no input resize
+FT9b as FT9a, and every input buffer a    +15.41 +3.82  +13.06 +11.70  3.2% 1.80%  103.45 models 52 of 52; power over the goal
+     kept SLVT BUFx6f
+FT9c FT9a and a second spare flop in      +12.83 +3.43  +14.89 +11.23  1.9% 2.14%  102.90 models 52 of 52; sign-off fails on
+     each group                                                                           power alone
+FT9d FT9a and two more NAND2 and NOR2 in  +13.16 +1.77  +6.77  +9.45   2.7% 2.06%  103.72 power over the goal
+     each group
+FT10 FT9c with the tree's skew bound at   -      -35.37 +7.62  +12.29  3.1% 2.14%  98.51  port register skew 43.6 ps (limit
+     40 ps                                                                                31.25)
+FT11 FT8 with scan_in buffers put in      +15.09 -5.74  +16.09 +12.88  2.0% 1.80%  101.68 models 52 of 52, clocks pass
+     before global routing                                                                (taken)
+==== ==================================== ====== ====== ====== ======= ==== ====== ====== ====================================
+
+Spares are the share of the standard cell area. A dash marks a figure not
+read. The first FT9b run stopped at the tree: none of the 40 nearest tree
+nets clocked motion bank 0's gate 60 ps ahead, so the search now tries
+every candidate before it gives up (flow/clock_tree_post.tcl). That change leaves every other layout as it
+was. A clean clone of FT9c's settings (commit 74a9f23) was also run through
+the whole sign-off: FT9c's final DEF by hash, SIGNOFF FAIL with 28 checks
+passed and only the power goal failed (102.9 mW).
+
+Timing models of the scan ports
+-------------------------------
+
+In compact-fast 1.0 the models read the scan ports' setup in func mode
+1.85 ps (SS) and 2.19 ps (FF) away from the block. We timed the group's
+worst path, scan_in[11] to u_motion_acc.stored_high[2], in the compare's
+own sessions on the block (routed netlist and SPEF) and on the model, under
+the same port conditions (a BUFx2 driving cell, 312.5 ps of input delay at
+625 ps).
+
+=============================== ================= ========= ========= =========
+term                            block SS          model SS  block FF  model FF
+=============================== ================= ========= ========= =========
+load on the driving cell (fF)   8.51 wire, 0.53   9.03 pin  as SS     9.03 pin
+                                pin
+driving cell delay (ps)         24.28             26.69     10.48     12.92
+setup from the pin (ps)         127.45            128.02    102.03    102.27
+slack (ps)                      415.68            413.82    404.05    401.86
+=============================== ================= ========= ========= =========
+
+The pin drove an 84 um wire (8.51 fF, 1.15 kOhm) to hold11154, the first of
+five hold buffers, because the repairs had taken out the path's buffer at
+the pin and hung the hold buffers from the far end. The model lumps the
+wire into the pin's capacitance, and the driving cell then takes 2.42 ps
+(SS) and 2.44 ps (FF) longer than into the resistive net, of whose far
+capacitance it sees only a part. The arc itself, read at the pin's slew,
+is 0.57 and 0.25 ps the other way, which leaves the 1.85 and 2.19 ps. The
+other input groups had their first cell within 10.4 um of the pin, and the
+sixteen scan_in pins 37 to 90 um away.
+
+The fix is in the layout. Before global routing each scan_in pin gets a
+BUFx4f beside it (SCAN_IN_BUFFER, flow/global_route_pre.tcl), and the
+buffer and the port's net are dont_touch, so that the repairs work behind
+it. The scan group then compares within 0.14 ps (SS) and 0.08 ps (FF), and
+the compare gives 52 of 52 figures in every trial that had the buffers. The
+model writer did not change, so the views of 1.2, 1.2.1 and compact 1.0
+were not rebuilt. FT9a to FT9d put the buffers in at the scan stitch, ahead
+of placement, and every one of those layouts came out over the power goal
+(next sections). FT11 puts them in after the tree, so its placement and
+tree are FT8's (its tree DEF equals FT8's by hash), and its power is
+101.68 mW against FT8's 101.64.
+
+Input port buffers
+------------------
+
+The grade resizes each input port's buffer to an SLVT BUFx6f at placement
+(PORT_INPUT_BUFFER), and the repairs take most of them back: four are left
+in FT8's routed layout. We ran the grade without the resize (FT9a, FT9c),
+with the buffers kept through every repair (FT9b), and with the resize as
+in 1.0 (FT8, FT11). Worst setup at SS and hold at FF of each input group
+(ps):
+
+======= ========= ======= ======= ======= ======= ======= =======
+check   stage     group   FT8     FT9a    FT9b    FT9c    FT11
+======= ========= ======= ======= ======= ======= ======= =======
+setup   grt       mv\_    +16.6   -10.1   +5.7    +7.2    +16.4
+setup   grt       det\_   +18.2   -1.0    +4.7    +13.6   +18.4
+setup   grt       feat\_  +17.3   -2.0    +6.8    +9.0    +17.3
+setup   routed    mv\_    +15.2   +7.2    +15.3   +14.9   +16.1
+setup   routed    det\_   +16.6   +11.0   +15.3   +15.6   +20.7
+setup   routed    feat\_  +15.7   +7.9    +13.1   +18.4   +22.2
+hold    grt       mv\_    +15.0   +14.7   +8.5    +22.0   +17.4
+hold    routed    mv\_    +24.8   +15.0   +127.6  +26.6   +25.7
+hold    routed    cfg\_   +20.5   +21.9   +265.9  +20.2   +21.8
+======= ========= ======= ======= ======= ======= ======= =======
+
+Without the resize the mv\_, det\_ and feat\_ groups came out 5 to 27 ps
+worse at global route in both trials, and FT9a's mv\_ intake fell to
++7.2 ps after routing. Both trials also had the scan_in buffers at the
+stitch, which moved the placement as well, so each is one draw. The resize
+acts at placement, before the repairs take the buffers back, and that is
+where the difference shows, so the setting stays as in 1.0 and its comment
+now says what it does (flow/port_buffers.tcl). Keeping the buffers through
+every repair (FT9b) gave nothing more at SS, its input paths came out with
+128 to 266 ps of hold slack at FF (the cause was not traced), and its
+power was over the goal.
+
+Power and the clock tree
+------------------------
+
+Every trial that changed the placement came out 1.3 to 2.1 mW over FT8, and
+three of them over the 102.8 mW goal. Sign-off's per-instance power shows
+that the clock tree's buffers carry it:
+
+=============== ============ ============ ============
+group           FT8          FT9a         FT9c
+=============== ============ ============ ============
+clock buffers   1,571 17.19  2,005 19.30  1,769 18.20
+hold buffers    10,174 1.50  8,395 1.09   9,297 1.72
+repair buffers  5,366 3.44   5,175 3.29   5,118 3.72
+logic           21.32        21.41        21.03
+registers       16.90        16.96        16.97
+=============== ============ ============ ============
+
+(count and mW of standard cells, grouped by instance name). The tree
+builder made 1,538 to 1,969 buffers for the same 11,695 sinks. The extra
+cells are buffers with one to five loads: leaf buffers (435 in FT8, 625 in
+FT9a) and buffers that drive another buffer and at most five registers or
+gates (301 and 489). They pad the early branches so that every sink stands
+within the 30 ps bound, where the tree builder reports that about 55 ps
+would leave it room (CTS-0911). The bound is
+there for the port registers, which sign-off holds to 5% of the period
+(31.25 ps). FT10 bounds the tree at 40 ps: 1,483 buffers and 98.51 mW, but
+233 of the 646 port registers stand over 31.25 ps from their mean at SS
+(43.6 ps), so it cannot be taken. A tree that balances the port registers
+alone would need a bound that the tree builder does not have. FT11 keeps
+FT8's tree, which is why its buffers go in after it.
+
+Spare cells
+-----------
+
+The three earlier attempts all changed the grid's pitch (27, 24, 22 um). We
+tried more cells in each group on the 24 um grid: a second scan flop (FT9c,
+2.14%, +14.89 ps setup, +11.23 ps hold) and two more NAND2 and NOR2 (FT9d,
+2.06%, +6.77 ps, +9.45 ps). Both meet the setup and hold bars, and the mv\_
+intake kept +14.9 ps in FT9c, but both moved the placement enough to make
+the tree larger, and their power came out at 102.90 and 103.72 mW, over the
+goal. The release keeps 93 groups and 1.80% (G10).
 
 Hold buffers
 ------------
+
+This account is of compact-fast 1.0's layout as released (S13). S14's
+layout shares its placement and tree, and its own figures follow at the end
+of the section.
 
 S13's layout has 10,174 hold buffers among its 64,642 placed cells, against
 8,450 in compact 1.0 and 6,640 in release 1.0. They are 6,602 BUFx2 and
@@ -266,6 +439,22 @@ the aim and the scan order. The two overlap on the scan inputs, so their
 savings do not add, but together they should leave well under half of the
 buffers, and hold cells could then carry what stays.
 
+S14's layout
+~~~~~~~~~~~~
+
+The same account of S14's layout (``make OUTLINE=fast hold-account
+HOLD_LAYOUT=... HOLD_POWER_DIR=...`` on S14's final files and sign-off's
+power table of S14) gives 10,279 hold buffers, 863.7 um2 and 1.594 mW. The
+groups keep their order and their size within 2%: other scan inputs 4,030,
+lane scan inputs 2,571 (1.048 mW), input ports 1,470, u_roi_sampler 751,
+u_feature_store 498, u_cfg_regs 349, lane pipeline stages 323, output ports
+108. 3,370 date from the tree stage, 5,660 from global and detailed routing
+and 1,249 from the routed ECO. The timer finds that 5,118 buffers
+could go keeping 14 ps at FF and 7,174 keeping 8 ps (worst hold +8.46 ps at
+FF, setup +19.36 ps at SS without them), and 3,822 of the 7,577 scan links
+between clock gates carry hold buffers, against 132 of the 4,010 within a
+gate.
+
 Commands
 ~~~~~~~~
 
@@ -300,3 +489,149 @@ Not done
   stitching run.
 - Compact 1.0's and release 1.0's layouts were not accounted the same way,
   so what grew from 8,450 to 10,174 is not split by group.
+
+Tests of the grade
+------------------
+
+Every target below runs in ``make fast-check``, so CI runs them on each
+landing. The figures are those of CI on a clean clone of 0dc13e4, on S14's
+layout and netlist (final DEF 6dfff17e...).
+
+======================================== ================================================ ================
+target                                   what it runs                                     result
+======================================== ================================================ ================
+``make fast-feature-store``              the feature store's unit bench                   PASS, 11 maps,
+                                         (fast/feature_store_tb.sv), passes from the      9 passes, 10,998
+                                         edge that counts a map (feat_tlast + 2)          reads checked
+``make fast-feature-store-faults``       the bench on the four faulty copies: last write  each copy fails
+                                         1 and 2 edges late, map end 1 and 2 edges early
+``make fast-bench-fault``                the grade's runs with the displacement read      12 of 12 pass on
+                                         monitor, on the RTL and on a copy with           the RTL, 12 of 12
+                                         propagate_request's reset inverted (mutant 104)  fail on the copy
+``make fast-port-traces``                every output port on every clk_core edge of the  equal in 12 of 12
+                                         twelve runs, for the copies of mutants 9, 94,    runs for each;
+                                         97 and 104 against the original                  control differs
+                                                                                          in 10 of 12
+``make fast-read-clocks``                the feature clock monitor on the grade's RTL     PASS; 9 and 97
+                                         and on the copies of mutants 9 and 97            fail in 11 of 11
+``make fast-lanes``                      the twelve runs at LANES 4 and 8                 24 of 24,
+                                                                                          1,568 and 784
+                                                                                          cycles a track
+``make fast-four-state``                 the twelve runs in the four-state simulator      12 of 12
+``make fast-gatesim``                    the twelve runs on the routed netlist with the   12 of 12 in 88 s
+                                         kit's cell models, no timing, scan_en held low
+``make fast-gatesim-fault``              the workload on a copy of the netlist with       fails at cycle
+                                         u_roi_out.roi_tdata[0]'s D tied low              20,859 (PASS)
+======================================== ================================================ ================
+
+The unit bench starts a pass on each of the five edges from feat_tlast + 2,
+and reads from the second edge after the start, the first edge after the
+map's last write. The copies fail with:
+
+- last write 1 edge late: bank 3 index 509 captured at feat_tlast + 4 gave
+  the previous map's word;
+- last write 2 edges late: the same position at feat_tlast + 5 (pass 4) and
+  + 4 (pass 5);
+- map end 1 edge early: map 1 counted at feat_tlast + 1, expected + 2;
+- map end 2 edges early: map 1 counted at feat_tlast + 0.
+
+The late-write copies are caught because the bench reads 51 edges earlier
+than the sampler does; at the sampler's own distance (pass 7) they pass.
+Sign-off's mutant run leaves 9 (first set) and 94, 97, 104 (control set)
+alive, as in 1.0: its design check refuses a bench that binds into a unit
+and its mutant runs simulate the flattened design, so the monitors above
+cannot count there (review row G11). The gate-level runs are zero-delay and
+show function only.
+
+Release run S14
+---------------
+
+``make signoff-compact-fast FLOW_THREADS=8 SIGNOFF_FLAGS=--record`` in a
+clean clone of 0dc13e4 beside the locked files, with an empty HOME, built
+the grade from synthesis to GDS, ran the routed checks, the scan shift, the
+views and the whole sign-off under signoff/kingklip_roi_compact_fast.toml,
+then the flow against sign-off and the model compare, and exited 0 in
+55 min 5 s. The final DEF is FT11's by hash (6dfff17e...). From its log:
+
+::
+
+    figures: ... power_mw=101.68 period_ns=0.625 setup_slack_ns=0.016093 hold_slack_ns=0.012881 ...
+    SIGNOFF PASS kingklip_roi_compact_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    flow against sign-off: PASS, 9 figures within 1.0 ps
+    COMPARE MODELS PASS 52 figures within 1 ps or 1%
+
+The worst paths of each corner and mode:
+
+===================== ========= =================================================================
+check                 slack ps  path
+===================== ========= =================================================================
+setup, func, SS       +16.09    mv_tdata[7] to u_motion_acc.s0_vectors[7]
+setup, func, TT       +98.82    mv_tvalid to u_motion_acc.s0_vectors[61]
+setup, func, FF       +139.71   mv_tvalid to u_motion_acc.s0_vectors[59]
+hold, func, FF        +12.88    g_lane[13] product_vector_zero[6] to product_vector_one[7]/SI
+hold, func, SS        +26.96    the same
+hold, func, TT        +18.91    the same
+setup, shift, SS      +582.58   rst_n to u_reset_sync.first_stage (the 625 ps bound)
+hold, shift, FF       +12.88    as in func mode
+===================== ========= =================================================================
+
+Other figures: 64,634 placed cells; utilization 63.8%; SLVT 1.95% of the
+standard cells; spares 93 groups, 1,581 cells, 1.8%, largest reach
+23.4 um; 16 chains of 736 to 737 flops, all shifting; 3,952 slice registers
+in place; SRAMs 60.4 to 78.1 ps ahead at FF after the tree and 58.4 to
+79.0 ps after routing, each inside its window (inputs at least 28.0 ps and
+read paths at least 199.0 ps of setup at SS, routed); port registers
+26.2 ps from the mean clock arrival at SS (limit 31.25); clock slew 48.0 ps
+at TT; static drop 2.51% (17.6 mV) on VDD and 2.44% on VSS; 0 router
+violations; DRC no judged rule broken (115,846 unjudged markers); coverage
+99.83% of lines and 99.43% of branches; mutants 96.7% and 85%; bench 392
+cycles a track; gate-level simulation, LVS, equivalence, crossings and
+structure pass. The power by group (``make power-report``) is 1.0's but
+for the hold buffers, 10,279 cells and 1.594 mW against 10,174 and 1.495 mW,
+and the clock tree is 17.217 mW in both.
+
+Compact-fast 1.0 against 1.0.1
+------------------------------
+
+============================== ========================= =========================
+figure                         1.0 (S13)                 1.0.1 (S14)
+============================== ========================= =========================
+setup at SS, TT, FF            +15.18, +93.08, +135.58   +16.09, +98.82, +139.71
+hold at FF, SS, TT             +11.92, +31.81, +21.93    +12.88, +26.96, +18.91
+shift setup at SS, hold at FF  +582.17, +11.92           +582.58, +12.88
+power on the workload          101.64 mW                 101.68 mW
+static drop on VDD             2.43%                     2.51%
+port register skew at SS       25.3 ps                   26.2 ps
+clock slew at TT               48.0 ps                   48.0 ps
+SRAM advance at FF, routed     58.3 to 79.5 ps           58.4 to 79.0 ps
+SLVT share                     2.33%                     1.95%
+hold buffers                   10,174, 1.495 mW          10,279, 1.594 mW
+spares                         93 groups, 1.8%           93 groups, 1.8%
+placed cells                   64,642                    64,634
+timing models                  50 of 52                  52 of 52
+scan_in pin capacitance, SS    9.0 to 9.4 fF             1.1 to 1.2 fF
+final DEF                      58234b2c...               6dfff17e...
+============================== ========================= =========================
+
+Not done or not met
+-------------------
+
+- Spares stay at 1.8% of the cell area (G10). More cells in each group met
+  the setup and hold bars but put power over the goal.
+- The tree's size follows the placement (G13). A bound of 40 ps on the
+  tree would save 4.4 mW but breaks the port register skew, and the tree
+  builder has no bound for a group of registers.
+- Sign-off's mutant run still leaves 9 (first set, 29 of 30) and 94, 97 and
+  104 (control set, 17 of 20). The project's targets show that none is seen
+  at the ports, and catch 9, 97 and 104 with monitors that sign-off cannot
+  count (G11).
+- FT9b's 128 to 266 ps of hold slack on the input paths was not traced
+  (G15). The motion gates' branches still start on far tree nets, as in 1.0
+  (G8).
+- No layout was built with a fix from the hold buffer account.
+- The views of 1.2, 1.2.1 and compact 1.0 were not rebuilt, since the
+  model writer did not change. Their final DEFs were rebuilt after the
+  script changes and are byte for byte those of their releases.
+- The gate-level runs are zero-delay, the SRAM views typical only, and the
+  shift-mode hold is not compared between flow and sign-off, as for the
+  other products.
