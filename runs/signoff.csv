@@ -28,16 +28,16 @@ kingklip_roi_compact,synth_cells,42659
 kingklip_roi_compact,timed_endpoints,53214
 kingklip_roi_compact,wire_length_um,613939
 kingklip_roi_compact_fast,bench_track_cycles,392
-kingklip_roi_compact_fast,cell_area_um2,9979.88
+kingklip_roi_compact_fast,cell_area_um2,9986.28
 kingklip_roi_compact_fast,core_area_um2,76978.2
 kingklip_roi_compact_fast,die_area_um2,78513.1
 kingklip_roi_compact_fast,excepted_endpoints,4
 kingklip_roi_compact_fast,exceptions,6
-kingklip_roi_compact_fast,hold_slack_ns,0.011916
+kingklip_roi_compact_fast,hold_slack_ns,0.012881
 kingklip_roi_compact_fast,max_delays_ns,0.625
 kingklip_roi_compact_fast,period_ns,0.625
-kingklip_roi_compact_fast,power_mw,101.639
-kingklip_roi_compact_fast,setup_slack_ns,0.015176
+kingklip_roi_compact_fast,power_mw,101.683
+kingklip_roi_compact_fast,setup_slack_ns,0.016093
 kingklip_roi_compact_fast,synth_cells,45815
 kingklip_roi_compact_fast,timed_endpoints,54342
-kingklip_roi_compact_fast,wire_length_um,653511
+kingklip_roi_compact_fast,wire_length_um,652695
