@@ -898,7 +898,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        to 5 nets up to 212 um away (FT5, FT6; 120.9 um in FT8). The gate
        stands beside its macro, and the advance is held to its window
        (58.3 to 79.5 ps at FF routed in FT8), but a long wire into the gate
-       can move with the tree.
+       can move with the tree. Compact-fast 1.0.1 keeps FT8's tree.
      - low
      - None further. Each macro's arrival is checked against its window
        after the tree and after routing.
@@ -934,10 +934,17 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
    * - G10
      - The spares reach 1.8% of the grade's cell area on a 24 um grid
        (93 groups). A 22 um grid gave 2.0% (102 groups) but moved the mv\_
-       intake registers, whose setup at SS fell from +15.0 to +3.4 ps.
+       intake registers, whose setup at SS fell from +15.0 to +3.4 ps. More
+       cells in each group on the 24 um grid met the setup and hold bars
+       (a second scan flop, FT9c: 2.14%, +14.89 and +11.23 ps; two more
+       NAND2 and NOR2, FT9d: 2.06%, +6.77 and +9.45 ps), but each moved the
+       placement enough to grow the clock tree, and power came out at
+       102.90 and 103.72 mW, over the 102.8 mW goal (G13).
      - low
-     - The 24 um grid is kept, since the setup margin is a release bar.
-     - make checks and route-checks (scripts/check_spares.py), FT6 and FT7
+     - The 24 um grid and the groups of 1.0 are kept, since the setup
+       margin and the power goal are release bars.
+     - make checks and route-checks (scripts/check_spares.py), FT6, FT7,
+       FT9c and FT9d with sign-off's power check (runs/compact_fast_1_0_1.rst)
      - listed
    * - G11
      - Four mutants of the grade's bench run survive. In the first set, 9
@@ -971,14 +978,71 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        (mutants)
      - listed
    * - G12
-     - The grade's timing models miss the block on two of 52 figures: the
-       scan ports' setup in func mode is 1.85 ps apart at SS and 2.19 ps at
-       FF, against 1 ps or 1%. The cause was not traced. Each scan_in pin
-       drives a hold buffer, and a wire between a pin and its first cell,
-       which the model lumps into the pin's capacitance, is what put the
-       mv\_ model 2 to 4 ps off in release 1.0 (flow/port_buffers.tcl).
+     - The grade's timing models missed the block on two of 52 figures: the
+       scan ports' setup in func mode was 1.85 ps apart at SS and 2.19 ps
+       at FF, against 1 ps or 1%. Each scan_in pin drove a 37 to 90 um
+       wire to the first of its hold buffers (scan_in[11]: 8.51 fF,
+       1.15 kOhm). The model lumps that wire into the pin's capacitance
+       (9.03 fF), and the driving cell takes 2.42 ps (SS) and 2.44 ps (FF)
+       longer into it than into the resistive net. The arc read at the
+       pin's slew is 0.57 and 0.25 ps the other way.
      - low
-     - None yet. The scan ports carry no data in functional operation.
+     - A dont_touch buffer beside each scan_in pin, with its port net
+       dont_touch, put in before global routing after the tree
+       (SCAN_IN_BUFFER, flow/global_route_pre.tcl). The scan group
+       compares within 0.14 ps (SS) and 0.08 ps (FF). The model writer is
+       unchanged, so the other products' views stay as they are.
      - make views-compare OUTLINE=fast, run last by make
-       signoff-compact-fast
+       signoff-compact-fast (52 of 52 in FT9a to FT9c, FT11 and S14)
+     - closed
+   * - G13
+     - The grade's power rests on the clock tree, whose size follows the
+       placement: 1,538 to 1,969 tree buffers for the same 11,695 sinks in
+       the trials, 17.2 to 19.3 mW, and every trial that changed the
+       placement came out 1.3 to 2.1 mW over FT8 (101.64 mW), three of them
+       over the 102.8 mW goal. The extra cells pad early branches so that
+       every sink stands within the 30 ps bound. With 40 ps (FT10) the
+       tree had 1,483 buffers and the block 98.51 mW, but port registers
+       stood 43.6 ps from their mean at SS, against 31.25 ps.
+     - medium
+     - Layout changes of the grade go in after the tree where they can
+       (FT11's scan_in buffers), so that the tree stays FT8's. A tree that
+       bounds the port registers alone would need a setting that the tree
+       builder does not have.
+     - sign-off's power and clocks checks on FT9a to FT11, and the power
+       by group from sign-off's per-instance report
+       (runs/compact_fast_1_0_1.rst)
      - listed
+   * - G14
+     - In the first FT9b run the tree step stopped: none of the 40 nearest
+       tree nets clocked motion bank 0's gate 60 ps ahead.
+     - low
+     - The search tries every candidate before it gives up
+       (flow/clock_tree_post.tcl). Layouts whose gates found a net among
+       the first 40 are unchanged (the four final DEF hashes).
+     - FT9b's second run (motion bank 0's gate on a net 208 um away, 67.8 ps
+       ahead), the final DEF hashes of the four layouts
+     - closed
+   * - G15
+     - PORT_INPUT_BUFFER was recorded as doing little, since the repairs
+       take most of the BUFx6f buffers back (four are left in FT8).
+     - low
+     - Without it (FT9a, FT9c) the mv\_, det\_ and feat\_ groups came out 5
+       to 27 ps worse at global route, and FT9a's mv\_ intake +7.2 ps after
+       routing. The setting stays, and its comment says what it gives.
+       With every input buffer kept through the repairs (FT9b) the setup
+       at SS was no better, and the input paths came out with 128 to 266 ps
+       of hold slack at FF, which was not traced.
+     - make groups-grt, groups-route, hold-groups-grt and hold-groups-route
+       on FT8, FT9a, FT9b, FT9c and FT11 (runs/compact_fast_1_0_1.rst)
+     - listed
+   * - G16
+     - The routed ECO's SLVT recovery repeated the routed repair's
+       extraction, per-corner parasitics and constraint reading.
+     - low
+     - One procedure, read_routed_parasitics in tools/routed_repair.tcl,
+       which both call.
+     - the final DEFs of 1.2, 1.2.1 and compact 1.0 rebuilt byte for byte
+       (a5bab866..., eaa067ff..., c3483452...), and FT11's layout rebuilt
+       by S14 in a clean clone
+     - closed
