@@ -804,18 +804,19 @@ described in Supply pins and the SoC grid.
 1.6 GHz grade
 -------------
 
-The 1.6 GHz grade (compact-fast 1.0) is the compact derivative for an SoC
-that runs the NPU at 1.6 GHz. Its outline, orientations, pins and supply
-pins are compact 1.0's, and its ports and stream formats are those of
-doc/interface.rst. It shares compact 1.0's outline miss against 4:1. The
-grade's figures are taken from its release record in runs/compact_fast.rst.
+The 1.6 GHz grade (compact-fast 1.0.1, and 1.0 before it) is the compact
+derivative for an SoC that runs the NPU at 1.6 GHz. Its outline,
+orientations, pins and supply pins are compact 1.0's, and its ports and
+stream formats are those of doc/interface.rst. It shares compact 1.0's
+outline miss against 4:1. The grade's figures are taken from its release
+records, runs/compact_fast_1_0_1.rst (S14) and runs/compact_fast.rst (S13).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Compact derivative (compact 1.0)
-     - 1.6 GHz grade (compact-fast 1.0)
+     - 1.6 GHz grade (compact-fast 1.0.1)
    * - clk_core
      - 678 ps (1.475 GHz)
      - 625 ps (1.6 GHz)
@@ -827,7 +828,7 @@ grade's figures are taken from its release record in runs/compact_fast.rst.
      - 20 ps either way
    * - power on the workload
      - 91.9 mW (S12)
-     - 101.6 mW (S13), goal at most 102.8 mW
+     - 101.7 mW (S14), goal at most 102.8 mW
    * - views
      - views/compact/
      - views/fast/
@@ -852,13 +853,20 @@ What differs from compact 1.0:
   own.
 - RTL. The grade carries a change set on top of 1.2.1's RTL. The cycle-level
   effect of each change is given in doc/specification.rst, section 1.6 GHz
-  grade (compact-fast 1.0).
+  grade.
 
 The power goal keeps the energy a cycle of the block's 98.0 mW goal,
 because the SRAM estimates and the SRAM leakage do not scale with the clock
 (doc/specification.rst, 1.6 GHz grade). The block's own static drop is
-2.43% on VDD (17.0 mV, S13), against 2.15% in compact 1.0, so the SoC grid
+2.51% on VDD (17.6 mV, S14), against 2.15% in compact 1.0, so the SoC grid
 has that much less of the 3% for the grade.
+
+Compact-fast 1.0.1 differs from 1.0 at the pins in one way. Each scan_in
+pin drives a buffer beside it, so its capacitance in the timing models is
+1.1 to 1.2 fF at SS, against 9.0 to 9.4 fF in 1.0, and the models now match
+the block on every port group. The SoC's scan_in drivers see the smaller
+load. The views in views/fast/ are 1.0.1's; those of 1.0 are in its release
+commit, 7a89c49.
 
 Open items
 ----------

@@ -1025,8 +1025,8 @@ region, spare groups within about 25 um of every cell, SLVT at most 25%, signals
 M1 to M7 and power on M8 and M9, the IR drop bar of 3%,
 the bin latency and the 392 cycles a track.
 
-1.6 GHz grade (compact-fast 1.0)
---------------------------------
+1.6 GHz grade (compact-fast 1.0 and 1.0.1)
+------------------------------------------
 
 The 1.6 GHz grade is the compact derivative with clk_core at 625 ps. Its
 outline, macros, pins, floorplan, lane slices, spares and power grid are
@@ -1035,12 +1035,14 @@ budgets. Its function is compact 1.0's with the change set under RTL
 changes. Its settings are flow/config_fast.mk, which reads
 flow/config_compact.mk and changes the period, the cell flavors, the SRAM
 clock gates, the reading of the port budgets and the hold buffers before
-global routing, the input port buffers, the spare grid (24 um) and the
-routed ECO's hold aim and SLVT recovery, and make builds it with
+global routing, the input port buffers, the scan_in pin buffers, the spare
+grid (24 um) and the routed ECO's hold aim and SLVT recovery, and make
+builds it with
 OUTLINE=fast in build/fast. It
 shares the compact derivative's outline miss against 4:1. Compact 1.0 and
 the 4:1 releases stay as they are, each with its own configuration. The
-grade's measured figures are given in its record, runs/compact_fast.rst.
+grade's measured figures are given in its records, runs/compact_fast.rst
+(1.0) and runs/compact_fast_1_0_1.rst (1.0.1).
 
 Clocks
 ~~~~~~
@@ -1180,6 +1182,19 @@ before any SLVT cell, register or repair buffer that the grade adds. Its
 static drop of 2.15% scales to about 2.35%, against 3%. The measured power,
 its breakdown by group and the drop are in the grade's record in
 runs/compact_fast.rst.
+
+Scan input pins
+~~~~~~~~~~~~~~~
+
+From compact-fast 1.0.1 each scan_in pin drives a BUFx4f beside it, and
+the buffer and the port's net are dont_touch, so that the repairs place
+their hold buffers behind it. Without it a scan_in pin drove a wire of 37 to
+90 um to its first hold buffer, which a timing model can only lump into the
+pin's capacitance (review row G12). The buffers go in before global routing
+(SCAN_IN_BUFFER), after the tree, so that the placement and the tree are
+those of 1.0, whose power the goal above was met with (review row G13). A
+scan_in pin now loads its driver with about 1.1 to 1.2 fF at SS, against
+9.0 to 9.4 fF in 1.0.
 
 Sign-off
 ~~~~~~~~
