@@ -498,8 +498,8 @@ power-report: $(LAYOUT_DIR)/final.v
 # could go keeping 14 ps (the routed repair's aim) or 8 ps (sign-off's bar)
 # of hold, and times the layout without them at SS and TT. Last, the scan
 # links between clock gates and the library's buffers and hold cells by
-# delay per area. Sessions run side by
-# side, one thread each, on the extraction that the routed timing reads.
+# delay per area. Sessions run side by side, one thread each, on the
+# extraction that the routed timing reads.
 # HOLD_LAYOUT can point at another layout's folder, and the layout is never
 # rebuilt here.
 HOLD_LAYOUT ?= $(LAYOUT)
