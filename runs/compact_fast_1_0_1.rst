@@ -590,6 +590,19 @@ structure pass. The power by group (``make power-report``) is 1.0's but
 for the hold buffers, 10,279 cells and 1.594 mW against 10,174 and 1.495 mW,
 and the clock tree is 17.217 mW in both.
 
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/kingklip_roi_compact_fast.toml --release -j 8`` in the
+same clean clone, on S14's layout and report (37 min 1 s):
+
+::
+
+    SIGNOFF PASS kingklip_roi_compact_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check compared 16 of 16 figures with S14's rows in
+runs/signoff.csv, and the lock check passed its two items.
+
 Compact-fast 1.0 against 1.0.1
 ------------------------------
 
