@@ -93,6 +93,15 @@ FT7, 22 um spare grid   working   GDS          +3.40     0          +9.42   0   
 FT8, SLVT recovery      7a89c49   GDS          +15.18    0          +11.92  0          0           grade: 63.8%, 2.33% SLVT, all checks pass
 S13, whole sign-off     7a89c49   GDS          +15.18    0          +11.92  0          0 deck      compact-fast 1.0: 101.6 mW, IR 2.43%, PASS
 release run             7a89c49   GDS          +15.18    0          +11.92  0          0 deck      compact-fast --release: PASS, 30 checks
+FT9a, scan_in at stitch working   GDS          +7.24     0          +12.08  0          0           grade: no input resize, 103.35 mW
+FT9b, inputs kept       working   GDS          +13.06    0          +11.70  0          0           grade: every input buffer kept, 103.45 mW
+FT9c, second spare flop 74a9f23   GDS          +14.89    0          +11.23  0          0           grade: spares 2.14%, 102.90 mW
+FT9c, whole sign-off    74a9f23   GDS          +14.89    0          +11.23  0          0 deck      grade: FAIL on the power goal alone
+FT9d, more spare gates  working   GDS          +6.77     0          +9.45   0          0           grade: spares 2.06%, 103.72 mW
+FT10, tree bound 40 ps  working   GDS          +7.62     0          +12.29  0          0           grade: 98.51 mW, port skew 43.6 ps
+FT11, scan_in buffers   working   GDS          +16.09    0          +12.88  0          0           grade: 101.68 mW, models 52 of 52
+S14, whole sign-off     0dc13e4   GDS          +16.09    0          +12.88  0          0 deck      compact-fast 1.0.1: 101.7 mW, IR 2.51%, PASS
+release run             0dc13e4   GDS          +16.09    0          +12.88  0          0 deck      compact-fast 1.0.1 --release: PASS, 30 checks
 ======================= ========= ============ ========= ========== ======= ========== =========== =======================
 
 Records: lane_trial.rst, turned_macro_trial.rst, synth_first.rst,
@@ -102,7 +111,8 @@ turned_via_trial.rst, signoff_sixth.rst (F1 to F4, S6, S7 and the release run),
 power_recovery.rst (F5, T1, B1, B2, F6 and S8), spare_cells.rst (SP1 to
 SP6 and S9), feature_origin.rst (EC1 to EC4 and S10), compact_outline.rst
 (CT1 to CT10, S11 and S12, the compact derivative), compact_fast.rst
-(FT1 to FT8, S13 and its release run, the 1.6 GHz grade).
+(FT1 to FT8, S13 and its release run, the 1.6 GHz grade), compact_fast_1_0_1.rst
+(FT9a to FT11, S14 and its release run, the grade's hold buffers).
 
 Final DEF hashes (sha256). S9 and S10 recorded none. Their layouts as make
 rebuilds them, from dafd633 before the layout scripts took the outline from
@@ -117,6 +127,7 @@ layout                                  sha256 of the final DEF
 compact, CT8 and S11                    31c52deee8aa0e99db3cf23fb0f1981ed8c336cf3608b5e003307015a5f290c9
 compact 1.0, CT10 (build/compact/...)   c3483452dd593eaac6f25a40ee4649b3e177afe972413fc79b2298be0b0b4314
 compact-fast 1.0, FT8 and S13 (fast)    58234b2cee71c1613855a5b5737fdb5e9b15685d7b27b3fca240691fe727f97c
+compact-fast 1.0.1, FT11 and S14 (fast) 6dfff17e7a357d6672d5bca8f4753e4a0fda161e4d7d7dc76d3b49f0cb296e1c
 ======================================= ==================================================================
 
 The CT runs are the compact derivative's, timed like the F runs. Their
@@ -131,19 +142,20 @@ Releases
 
 Each release rests on a whole sign-off run in a clean clone, made with
 ``make signoff SIGNOFF_FLAGS=--record`` (``make signoff-compact`` for
-compact 1.0, ``make signoff-compact-fast`` for compact-fast 1.0, named
-compact-fast 1.0 in full).
+compact 1.0, ``make signoff-compact-fast`` for the compact-fast releases,
+named in full in the table).
 
-============ ======= ============================= ====================================================
-release      commit  whole sign-off run            verdict
-============ ======= ============================= ====================================================
-1.0          fb7359a S6, and S7 in a clean clone   OPEN on the die-area goal, and ``--release`` FAIL on it alone
-1.1          e104488 S8, on the code of 469a3c7    OPEN on the die-area goal
-1.2          352a826 S9                            OPEN on the die-area goal
-1.2.1        e82ec71 S10                           OPEN on the die-area goal, and ``--release`` FAIL on it alone
-compact 1.0  d0c5176 S12                           PASS, and ``--release`` PASS
-compact-fast 7a89c49 S13                           PASS, and ``--release`` PASS
-============ ======= ============================= ====================================================
+================== ======= =========================== =============================================================
+release            commit  whole sign-off run          verdict
+================== ======= =========================== =============================================================
+1.0                fb7359a S6, and S7 in a clean clone OPEN on the die-area goal, and ``--release`` FAIL on it alone
+1.1                e104488 S8, on the code of 469a3c7  OPEN on the die-area goal
+1.2                352a826 S9                          OPEN on the die-area goal
+1.2.1              e82ec71 S10                         OPEN on the die-area goal, and ``--release`` FAIL on it alone
+compact 1.0        d0c5176 S12                         PASS, and ``--release`` PASS
+compact-fast 1.0   7a89c49 S13                         PASS, and ``--release`` PASS
+compact-fast 1.0.1 0dc13e4 S14                         PASS, and ``--release`` PASS
+================== ======= =========================== =============================================================
 
 Tags ``1.0`` and ``1.1`` name the same commits in the repository they were
 made in.
@@ -502,6 +514,97 @@ figures of 1.2.1 are S10's.
      - 2 of 2 items (a third, the limits file of the name, is not counted for this name; review row C12)
      - 3 of 3
 
+Compact-fast 1.0 and 1.0.1
+--------------------------
+
+The grade's two releases against the targets. Compact-fast 1.0's figures
+are from S13 (``make signoff-compact-fast FLOW_THREADS=8
+SIGNOFF_FLAGS=--record`` in a clean clone of 7a89c49) and its report, those
+of 1.0.1 from S14 (the same command in a clean clone of 0dc13e4). The
+records are runs/compact_fast.rst and runs/compact_fast_1_0_1.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - compact-fast 1.0
+     - compact-fast 1.0.1
+   * - outline
+     - 340.902 x 230.31 um, 1.48:1 (open by design)
+     - 340.902 x 230.31 um, 1.48:1 (open by design)
+   * - die area (locked goal)
+     - 78,513 um2
+     - 78,513 um2
+   * - utilization
+     - 63.8%
+     - 63.8%
+   * - clk_core setup, 5% OCV
+     - at 625 ps: SS +15.2, TT +93.1, FF +135.6 ps
+     - at 625 ps: SS +16.1, TT +98.8, FF +139.7 ps
+   * - hold
+     - SS +31.8, TT +21.9, FF +11.9 ps
+     - SS +27.0, TT +18.9, FF +12.9 ps
+   * - shift mode at 100 MHz
+     - setup +582.2 ps at SS (the 625 ps rst_n bound), hold +11.9 ps at FF
+     - setup +582.6 ps at SS (the 625 ps rst_n bound), hold +12.9 ps at FF
+   * - power on the workload
+     - 101.6 mW (an estimate; goal at most 102.8 mW)
+     - 101.7 mW (an estimate; goal at most 102.8 mW)
+   * - static IR drop
+     - 2.43% on VDD (17.0 mV)
+     - 2.51% on VDD (17.6 mV), 2.44% on VSS
+   * - port registers near the mean clock arrival
+     - 25.3 ps (5% of 625 ps is 31.25)
+     - 26.2 ps (5% of 625 ps is 31.25)
+   * - clock slew at the registers, TT
+     - 48.0 ps
+     - 48.0 ps
+   * - SRAM clock ahead at FF, routed
+     - 58.3 to 79.5 ps, each inside its window
+     - 58.4 to 79.0 ps, each inside its window
+   * - spare cells
+     - 93 groups, 1.8%, 23.4 um (open: about 2%)
+     - 93 groups, 1.8%, 23.4 um (open: about 2%)
+   * - scan chains
+     - 16 of 736 to 737 flops, all shifting
+     - 16 of 736 to 737 flops, all shifting
+   * - lane slices
+     - 3,952 in place
+     - 3,952 in place
+   * - SLVT share
+     - 2.33%
+     - 1.95%
+   * - router violations
+     - 0
+     - 0
+   * - DRC
+     - no judged rule broken
+     - no judged rule broken
+   * - LVS, crossings, structure, equivalence, gate-level simulation
+     - pass
+     - pass
+   * - timing models against the block
+     - 50 of 52 (open: scan ports' setup 1.85 and 2.19 ps apart)
+     - 52 of 52
+   * - flow against sign-off
+     - 9 figures within 0.01 ps
+     - 9 figures within 0.01 ps
+   * - lock
+     - 2 of 2 (C12)
+     - 2 of 2 (C12)
+   * - bin latency, throughput at LANES 16
+     - 8, 392
+     - 8, 392
+   * - metal-only change
+     - not applicable
+     - not applicable
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - runs
+     - S13 on 7a89c49, and its ``--release`` run on S13's layout (PASS)
+     - S14 on 0dc13e4, and its ``--release`` run on S14's layout (PASS)
+
 Closed and open
 ---------------
 
@@ -542,6 +645,18 @@ Closed:
   at LANES 4 and 8 (``make eco-four-state``, ``eco-read-clocks``, ``eco-lanes``),
   the hold shift at SS and TT traced to coupling on the clk_cfg root, one
   DEF reader for six scripts, and the three surviving mutants explained.
+- The 1.6 GHz grade, compact-fast 1.0 and 1.0.1: clk_core at 625 ps with
+  the change set of fast/feature_write_stage.patch and
+  fast/motion_bank_stage.patch, the trials FT1 to FT11 judged by endpoint
+  group at placement, global route and after routing, setup and hold
+  margins met at every corner, the 102.8 mW power goal met, the timing
+  models within 1 ps of the block on all 52 figures (1.0.1, review row
+  G12), a unit bench of the feature store from the first edge that the
+  rules allow (G9), the grade's runs at LANES 4 and 8, in four states and
+  on its routed netlist, port traces of the surviving mutants, the input
+  port resize shown at work (G15), an account of the hold buffers, and the
+  whole runs S13 and S14 with their release runs (runs/compact_fast.rst,
+  runs/compact_fast_1_0_1.rst).
 - Spare cells for release 1.2: the plan in the specification (Spare
   cells), the flow stage (flow/spares.tcl), the check on every placed and
   final layout (``make spares-check``, in CI, with tests on bad inputs), the
@@ -629,6 +744,20 @@ Open:
   jump on another tree (C8); its margins, like 1.2's, rest on one draw of
   the tree; and its SRAM views, like 1.2's, are typical only.
 
+- Compact-fast 1.0.1's open items: spares at 1.8% of the cell area, since
+  more cells in each group met timing but moved the placement and put power
+  over the goal (G10); the tree's size follows the placement, and a bound
+  that would balance the port registers alone does not exist in the tree
+  builder (G13); four mutants of sign-off's run survive, since its design
+  check refuses a bench that binds into a unit, three of them shown equal
+  at the ports on every edge of the twelve runs and two caught by the
+  feature clock monitor, one by the displacement read monitor (G11); the
+  motion gates' branches start on far tree nets (G8); the input paths'
+  128 to 266 ps of hold slack in FT9b was not traced (G15); the hold
+  buffers' account points at padding past the aim and the scan order, and
+  no layout was built with either fix; the outline and the lock check as
+  for compact 1.0.
+
 Continuous integration
 ----------------------
 
@@ -666,17 +795,22 @@ with the ECO stage, fill and GDS, and the routed checks with the floorplan
 check. A router violation or a negative slack that signoff/pending does not
 list fails it. In build/fast, with 4 threads too, it builds the 1.6 GHz
 grade (``make fast-check``): the grade's RTL copy, its bench with coverage
-and mutants through the sign-off command, its synthesis at 625 ps,
+and mutants through the sign-off command, its own runs (the displacement
+read monitor and its fault, the port traces of the surviving mutants, the
+feature clock monitor, the feature store's unit bench and its four faulty
+copies, LANES 4 and 8, four states), its synthesis at 625 ps,
 placement, the early sign-off, the placed checks, routing with the ECO
 stage and SLVT recovery, fill and GDS, and the routed checks with the SRAM
-clock windows and the floorplan check. ``make check`` prints the four final
-DEF hashes and ends with ``check: N passed, N failed in N s``.
+clock windows and the floorplan check, and the gate-level runs on its
+routed netlist with their fault. ``make check`` prints the four final DEF
+hashes and ends with ``check: N passed, N failed in N s``.
 
 CI on clean clones:
 
 ============ ================== ================== ====================================================
 commit       release            steps passed       wall time and final DEFs
 ============ ================== ================== ====================================================
+0dc13e4      compact-fast 1.0.1 26 of 26           39 minutes 28 seconds, empty HOME, beside S14; DEFs of 1.2, 1.2.1, compact 1.0 and compact-fast 1.0.1 as above (fast-check 17 of 17)
 8018b80      compact-fast 1.0   26 of 26           42 minutes 27 seconds, empty HOME, beside the release run; the same four DEFs
 7a89c49      compact-fast 1.0   26 of 26           38 minutes 44 seconds, empty HOME, beside S13; DEFs of 1.2, 1.2.1, compact 1.0 and compact-fast 1.0 as above
 d0c5176      compact 1.0        25 of 25           38 minutes 45 seconds, empty HOME, beside S12; DEFs of 1.2, 1.2.1 and compact 1.0 as above
