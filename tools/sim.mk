@@ -5,9 +5,12 @@ XRESET_DIR ?= build/xreset
 XRESET_SEED ?= 1
 SIM_THREADS ?= 4
 
+# One run in the four-state simulator: $(call four_state,FILE_LIST,TOPS,SEED,PLUSARGS,LOG)
+four_state = poppy sim -f $(1) $(foreach top,$(2),--top $(top)) --seed $(3) --timescale 1ns/1ps \
+  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4) < /dev/null > $(5) 2>&1
+
 # One bench run: $(call four_state_run,FILE_LIST,PLUSARGS,LOG[,MORE_TOPS])
-four_state_run = poppy sim -f $(1) --top kingklip_roi_tb $(foreach top,$(4),--top $(top)) --seed 1 --timescale 1ns/1ps \
-  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(2) < /dev/null > $(3) 2>&1
+four_state_run = $(call four_state,$(1),kingklip_roi_tb $(4),1,$(2),$(3))
 
 .PHONY: lanes xreset bench-four-state read-clocks eco-four-state eco-read-clocks
 
@@ -27,8 +30,7 @@ xreset:
 # A unit bench in the four-state simulator, as $(call unit-sim,FILE LIST,TOP,LOG).
 # The bench's verdict is read from the log by the caller.
 UNIT_SIM_SEED ?= 1
-unit-sim = poppy sim -f $(1) --top $(2) --seed $(UNIT_SIM_SEED) --timescale 1ns/1ps \
-  --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) < /dev/null > $(3) 2>&1
+unit-sim = $(call four_state,$(1),$(2),$(UNIT_SIM_SEED),,$(3))
 
 # The bench's runs in the four-state simulator, which starts every register unknown
 BENCH_DIR ?= build/bench_four_state
