@@ -255,7 +255,7 @@ $(LAYOUT)/final.spef: $(LAYOUT)/final.odb flow/extract.tcl
 	  > $(LAYOUT)/final.spef.log 2>&1 || { tail -n 20 $(LAYOUT)/final.spef.log; exit 1; }
 	@mv $@.new $@
 
-$(LAYOUT)/final_timing.txt: $(LAYOUT)/final.spef flow/report_routed.tcl constraints/func.sdc constraints/shift.sdc \
+$(LAYOUT)/final_timing.txt: $(LAYOUT)/final.spef flow/report_routed.tcl flow/read_routed.tcl constraints/func.sdc constraints/shift.sdc \
     $(LAYOUT)/final.def
 	@rm -f $@.new
 	@for corner in $(ROUTED_CORNERS); do for mode in $(ROUTED_MODES); do \
@@ -303,7 +303,7 @@ groups-grt: $(LAYOUT)/route.odb flow/report_groups.tcl scripts/slack_groups.py
 
 # After routing, the final layout is timed at SS in functional mode by the
 # open timer on sign-off's extraction, as for the routed timing.
-groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl scripts/slack_groups.py
+groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl flow/read_routed.tcl scripts/slack_groups.py
 	$(call run_flow,groups_route,run RUN_SCRIPT=$(abspath flow/report_routed.tcl) RUN_LOG_NAME_STEM=6_groups \
 	  OPENROAD_EXE=$(OPEN_TIMER) REPORT_DEF=$(abspath $(LAYOUT)/final.def) REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) \
 	  REPORT_SDC=$(abspath constraints/func.sdc) CORNER=WC REPORT_ENDPOINTS=$(abspath $(LAYOUT)/endpoints_route.txt))
@@ -316,7 +316,7 @@ groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl scripts/slack_groups.p
 hold-groups-grt: $(LAYOUT)/route.odb flow/report_groups.tcl scripts/slack_groups.py
 	$(call report_groups,grt_hold,5_1_grt,global_routing,BOTH_CORNERS=1 REPORT_DELAY=min)
 
-hold-groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl scripts/slack_groups.py
+hold-groups-route: $(LAYOUT)/final.spef flow/report_routed.tcl flow/read_routed.tcl scripts/slack_groups.py
 	$(call run_flow,groups_route_hold,run RUN_SCRIPT=$(abspath flow/report_routed.tcl) RUN_LOG_NAME_STEM=6_groups_hold \
 	  OPENROAD_EXE=$(OPEN_TIMER) REPORT_DEF=$(abspath $(LAYOUT)/final.def) REPORT_SPEF=$(abspath $(LAYOUT)/final.spef) \
 	  REPORT_SDC=$(abspath constraints/func.sdc) CORNER=BC REPORT_DELAY=min \
@@ -521,7 +521,7 @@ $(HOLD_POWER_DIR)/power/instances.tsv:
 	signoff run signoff/$(SIGNOFF_NAME).toml --only power -j $(SIGNOFF_JOBS) --out $(HOLD_POWER_DIR) 2>&1 \
 	  | tee $(HOLD_POWER_DIR).log
 
-hold-account: $(HOLD_POWER_DIR)/power/instances.tsv flow/hold_account.tcl scripts/hold_account.py
+hold-account: $(HOLD_POWER_DIR)/power/instances.tsv flow/hold_account.tcl flow/read_routed.tcl scripts/hold_account.py
 	@mkdir -p $(HOLD_DIR)
 	@test -f $(HOLD_LAYOUT)/final.def -a -f $(HOLD_LAYOUT)/final.spef || \
 	  { echo "hold account: no final.def and final.spef in $(HOLD_LAYOUT)"; exit 1; }

@@ -69,7 +69,7 @@ $(ECO_DIR)/final.spef: $(ECO_DIR)/final.def flow/extract.tcl
 	@mv $@.new $@
 
 $(ECO_DIR)/final_timing.txt: $(ECO_DIR)/final.spef $(ECO_DIR)/final.def $(ECO_DIR)/spares_used.txt eco/report_routed.tcl \
-    flow/report_routed.tcl constraints/func.sdc constraints/shift.sdc
+    flow/report_routed.tcl flow/read_routed.tcl constraints/func.sdc constraints/shift.sdc
 	@rm -f $@.new $(ECO_DIR)/new_paths.txt.new
 	@for corner in $(ROUTED_CORNERS); do for mode in $(ROUTED_MODES); do \
 	  echo "eco: timing at $$corner in $$mode mode"; \

@@ -1,18 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # DESIGN AT ONE CORNER
-# Read as flow/report_routed.tcl reads it, so that the slacks are those of
-# the routed timing
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $::env(REPORT_DEF)
-read_spef $::env(REPORT_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
+# Read as the routed timing reads it, so that the slacks are those of the
+# routed timing
+source [file join [file dirname [info script]] read_routed.tcl]
 
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set mode [file rootname [file tail $::env(REPORT_SDC)]]
