@@ -92,7 +92,7 @@ met timing but put power over the goal), four mutants that sign-off's run
 leaves and no port shows, three of them caught by the project's monitors
 (G11), the tree's size following the placement (G13), the motion gates'
 long branches (G8), and a lock check of two items (C12, G4).
-Compact-fast 1.0 is still built from its release commit, 7a89c49.
+Compact-fast 1.0 stays buildable from its release commit, 7a89c49.
 
 The full lists, with the review rows behind them, are in runs/README.rst
 (Closed and open).
