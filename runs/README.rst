@@ -810,6 +810,7 @@ CI on clean clones:
 ============ ================== ================== ====================================================
 commit       release            steps passed       wall time and final DEFs
 ============ ================== ================== ====================================================
+02429e3      compact-fast 1.0.1 26 of 26           32 minutes 13 seconds, empty HOME; the same four DEFs (fast-check 17 of 17)
 0dc13e4      compact-fast 1.0.1 26 of 26           39 minutes 28 seconds, empty HOME, beside S14; DEFs of 1.2, 1.2.1, compact 1.0 and compact-fast 1.0.1 as above (fast-check 17 of 17)
 8018b80      compact-fast 1.0   26 of 26           42 minutes 27 seconds, empty HOME, beside the release run; the same four DEFs
 7a89c49      compact-fast 1.0   26 of 26           38 minutes 44 seconds, empty HOME, beside S13; DEFs of 1.2, 1.2.1, compact 1.0 and compact-fast 1.0 as above
