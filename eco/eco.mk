@@ -4,7 +4,7 @@
 # of 1.2, so that make still rebuilds 1.2's layout.
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := eco/feature_origin.patch
+ECO_PATCHES := eco/feature_origin.patch eco/load_order.patch
 
 .PHONY: eco-src eco-bench eco-lanes
 eco-src: $(ECO_SRC)/stamp

@@ -1478,6 +1478,139 @@ def map_to_pass():
     return case
 
 
+# KEYFRAME LOADS IN ORDER
+
+def still_key_entries(case):
+    return case.motion_entries(motion_words(*still_motion()), key=True)
+
+
+def late_loads(case, features, boxes):
+    """A keyframe field whose map and list both start on the edge after the field's first beat."""
+    key_entries = still_key_entries(case)
+    map_entries = case.map_entries(features)
+    list_entries = case.list_entries(boxes)
+
+    # The field and the map are aligned to opposite clk_cfg phases and sent a cycle apart, so the map's
+    # first beat comes on the edge after the field's (K + 1). After a blocking access the field waits a
+    # cycle for its phase, and the list, sent a cycle after the map, meets the map on K + 1.
+    case.read(REG_ID)
+    case.send(MOTION, key_entries, align=1, note="keyframe field, first beat on edge K")
+    case.send(FEATURE, map_entries, align=2, note="its map, first beat on edge K + 1")
+    case.send(DETECTION, list_entries, note="its list, first beat on edge K + 1")
+    case.take_waiting(key_entries, map_entries, list_entries)
+
+
+def map_behind_map(case, first, second, boxes, idle_edges):
+    """Two keyframes whose maps are sent back to back, the second keyframe's first beat taken on the edge
+    on which feat_tready rises again after the first map's tlast (T)."""
+    case.field(motion_words(*still_motion()), key=True)
+    case.detection_list(boxes)
+    first_entries = case.map_entries(first)
+    key_entries = still_key_entries(case)
+    second_entries = case.map_entries(second)
+    list_entries = case.list_entries(boxes)
+    case.send(FEATURE, first_entries, pause=MAP_BEATS - 1, align=1, note="first map, held before its last beat")
+    case.command(OP_WAIT_PAUSED, FEATURE)
+
+    # feat_tready is low for idle_edges edges after T, and the second map is shown from T + 1, so it is
+    # taken on edge T + idle_edges + 1 (K + 1). With one idle edge the field takes the phase opposite to
+    # the first map and is released a cycle after it, for T + 1. With two, the send of the second map
+    # waits for T and the field is sent a cycle later, for T + 2. After a blocking access, the list sent
+    # next is taken on K + 1 in both.
+    case.read(REG_ID)
+    case.command(OP_RESUME, FEATURE, note="first map's last beat on edge T")
+    if idle_edges == 1:
+        case.send(MOTION, key_entries, align=2, note="keyframe field, first beat on edge T + 1 (K)")
+        case.send(FEATURE, second_entries, note="second map, back to back, first beat on edge K + 1")
+    else:
+        case.send(FEATURE, second_entries, note="second map, back to back, first beat on edge K + 1")
+        case.send(MOTION, key_entries, note="keyframe field, first beat on edge T + 2 (K)")
+    case.send(DETECTION, list_entries, note="its list, first beat on edge K + 1")
+    case.wait_sent(MOTION)
+    case.wait_sent(FEATURE)
+    case.wait_sent(DETECTION)
+    assert case.model.feature_map([data for _, data in first_entries])
+    case.model.motion_field([(data, user) for user, _, data in key_entries])
+    assert case.model.feature_map([data for _, data in second_entries])
+    assert case.model.detection_list([data for _, data in list_entries])
+
+
+def map_after_key(idle_edges=1):
+    """Keyframe maps whose first beat is taken on the edge after the keyframe field's first beat, alone and
+    behind a map sent back to back."""
+    case = Case("map_after_key", 1414, version=2)
+    if idle_edges != 1:
+        case.name = "fast_map_after_key"
+    rng = case.rng
+    case.reset()
+    case.write(REG_INTERVAL, 0)
+
+    # a first pass, so that both counts are zero
+    case.field(motion_words(*still_motion()), key=True)
+    case.loads(random_map(rng), random_boxes(rng, 1, small=True))
+    assert case.field(motion_words(*random_motion(rng, 20)))
+
+    for behind in (False, True):
+        boxes = random_boxes(rng, 2, small=True)
+        if behind:
+            map_behind_map(case, random_map(rng), random_map(rng), boxes, idle_edges)
+        else:
+            late_loads(case, random_map(rng), boxes)
+        case.wait(SETTLE)
+        case.read(REG_ERROR)
+        case.read(REG_STATUS)
+        assert case.field(motion_words(*random_motion(rng, 20)))
+        case.check_requests()
+        case.read(REG_PASSES)
+    case.read_all()
+    case.finish()
+    return case
+
+
+def key_before_reopen(leads=(6, 5, 4, 3, 2, 1)):
+    """Keyframe fields raised in the last edges before mv_tready rises after a pass, with their maps and
+    lists waiting on the pass."""
+    case = Case("key_before_reopen", 1515, version=2)
+    rng = case.rng
+    case.roi_mode(ROI_HIGH)
+    case.reset()
+    case.write(REG_INTERVAL, 0)
+    case.field(motion_words(*still_motion()), key=True)
+    case.loads(random_map(rng), random_boxes(rng, 1, small=True))
+    bin_cycles = 4 * (32 // case.lanes)
+
+    for lead in leads:
+        # loads held from the pass's header on
+        start = len(case.model.roi)
+        assert case.short_field(wait_pass=False, settle=0)
+        end = len(case.model.roi)
+        case.command(OP_ROI_WAIT, start + 1)
+        key_entries = still_key_entries(case)
+        map_entries = case.map_entries(random_map(rng))
+        list_entries = case.list_entries(random_boxes(rng, 1, small=True))
+        case.send(FEATURE, map_entries, note="next keyframe's map, held by the pass")
+        case.send(DETECTION, list_entries, note="its list, held by the pass")
+
+        # With roi_tready high, the second beat of the third bin from the end is taken on edge E, and
+        # mv_tready is high again from edge R = E + 2 * bin_cycles - 2 at every LANES. The script sees E
+        # a cycle late and the wait and the send take a cycle each, so the field is shown from edge
+        # E + 3 + wait, that is R - lead + 1.
+        case.command(OP_ROI_WAIT, end - 4)
+        case.wait(2 * bin_cycles - 4 - lead)
+        case.send(MOTION, key_entries, note=f"keyframe field raised just after edge R - {lead}")
+        case.take_waiting(key_entries, map_entries, list_entries)
+        case.wait(SETTLE)
+        case.read(REG_ERROR)
+        case.read(REG_STATUS)
+        case.clear_errors()
+        case.check_requests()
+    assert case.short_field()
+    case.read(REG_PASSES)
+    case.read_all()
+    case.finish()
+    return case
+
+
 RUNS = {function.__name__: function for function in
         (workload, requests, tracks, edges, framing, reset_roi, errors, config, random_start, stress,
          reload)}
@@ -1492,6 +1625,10 @@ ECO_TAILS = {
 for function, tail in ECO_TAILS.items():
     RUNS[f"eco_{function.__name__}"] = functools.partial(function, version=2, tail=tail)
 RUNS["fast_map_to_pass"] = map_to_pass
+RUNS["eco_map_after_key"] = map_after_key
+# the grade keeps feat_tready low for two edges after a map's tlast
+RUNS["fast_map_after_key"] = functools.partial(map_after_key, idle_edges=2)
+RUNS["eco_key_before_reopen"] = key_before_reopen
 
 # plusargs of the testbench runs; a case folder may serve several timing seeds
 PLUSARGS = [
