@@ -17,11 +17,11 @@ $(PLACE_NETLIST) $(PLACE_CHECK_NETLIST) &: $(PLACE_DIR)/place.odb flow/write_net
 	  || { tail -n 30 $(PLACE_DIR)/place.v.log; exit 1; }
 
 # Same sources, parameters and libraries as the synthesized check's reference
-$(PLACE_REFERENCE): $(SYNTH_NETLIST) $(wildcard rtl/*.sv)
+$(PLACE_REFERENCE): $(SYNTH_NETLIST)
 	libs=$$(sed -n "s/^liberty_files: \[\(.*\)\]$$/\1/p" $(SYNTH_DIR)/equiv.yaml | tr -d "',"); \
 	gatesyn ref --top $(DESIGN) -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
 	  $$(printf -- '--lib %s ' $$libs) --findings $(PLACE_DIR)/reference_no_scan_out.found -o $@ \
-	  $(wildcard rtl/*.sv) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+	  $(wildcard build/eco/src/rtl/*.sv) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
 
 # eqcheck refuses a path through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. The job and
@@ -37,50 +37,9 @@ equiv-place: $(EQUIV_PLACE_NETLIST) $(PLACE_REFERENCE)
 	cd "$$(cd $(EQUIV_PLACE_DIR) && pwd -P)" && eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 3 equiv.log; exit $$status
 
-# RELEASE 1.2.1
-# The patched layout's netlist against the patched RTL, as for the placed
-# netlist, with the reference, hints and job of the patched copy's synthesis
-ECO_CHECK_DEF ?= build/eco/final.def
-ECO_NETLIST_DIR := build/eco/netlist
-ECO_REFERENCE := $(ECO_NETLIST_DIR)/reference_no_scan_out.v
-ECO_EQUIV_DIR ?= build/eco/equiv
-
-.PHONY: eco-equiv
-
-$(ECO_NETLIST_DIR)/check.v $(ECO_NETLIST_DIR)/layout.v &: $(ECO_CHECK_DEF) eco/read_def.tcl flow/write_netlist.tcl
-	mkdir -p $(ECO_NETLIST_DIR)
-	ECO_LEFS='$(LEFS)' ECO_DEF_FILE=$(ECO_CHECK_DEF) ECO_ODB_FILE=$(ECO_NETLIST_DIR)/check.odb \
-	  $(OPENROAD_EXE) -exit eco/read_def.tcl > $(ECO_NETLIST_DIR)/read_def.log 2>&1 \
-	  || { tail -n 30 $(ECO_NETLIST_DIR)/read_def.log; exit 1; }
-	ODB_FILE=$(ECO_NETLIST_DIR)/check.odb NETLIST_FILE=$(ECO_NETLIST_DIR)/layout.v \
-	  CHECK_NETLIST_FILE=$(ECO_NETLIST_DIR)/check.v \
-	  $(OPENROAD_EXE) -exit flow/write_netlist.tcl > $(ECO_NETLIST_DIR)/check.v.log 2>&1 \
-	  || { tail -n 30 $(ECO_NETLIST_DIR)/check.v.log; exit 1; }
-
-$(ECO_REFERENCE): $(ECO_SYNTH_NETLIST)
-	mkdir -p $(ECO_NETLIST_DIR)
-	libs=$$(sed -n "s/^liberty_files: \[\(.*\)\]$$/\1/p" $(ECO_SYNTH_DIR)/equiv.yaml | tr -d "',"); \
-	gatesyn ref --top $(DESIGN) -G LANES=$(LANES) --ignore-assertions --remove-port scan_out \
-	  $$(printf -- '--lib %s ' $$libs) --findings $(ECO_NETLIST_DIR)/reference_no_scan_out.found -o $@ \
-	  $(wildcard build/eco/src/rtl/*.sv) > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
-
-# The spare flops that hold new registers take those registers' names from
-# the patch's list, so that eqcheck pairs them as it pairs the rest.
-eco-equiv: $(ECO_NETLIST_DIR)/check.v $(ECO_REFERENCE) build/eco/registers.txt
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	python3 scripts/rename_instances.py $(ECO_NETLIST_DIR)/check.v build/eco/registers.txt \
-	  $(ECO_EQUIV_DIR)/in/kingklip_roi.v
-	cp $(ECO_REFERENCE) $(ECO_EQUIV_DIR)/in/reference.v
-	cp $(ECO_REFERENCE).boxes $(ECO_EQUIV_DIR)/in/reference.v.boxes
-	cp -r $(ECO_SYNTH_DIR)/hints $(ECO_EQUIV_DIR)/in/
-	cp $(ECO_SYNTH_DIR)/equiv.yaml $(ECO_EQUIV_DIR)/job.yaml
-	cd "$$(cd $(ECO_EQUIV_DIR) && pwd -P)" && eqcheck --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; tail -n 3 equiv.log; exit $$status
-
 # FAULT CHECK OF THE ECO EQUIVALENCE CHECK
 # cfg_regs of the patched copy is synthesized alone and proved against its
-# RTL in the style of eco-equiv, then again with the fault of
+# RTL in the style of equiv-place, then again with the fault of
 # ECO_FAULT_PATCH applied before synthesis. Both runs take the right RTL's
 # reference. The rule passes only when eqcheck proves the right netlist
 # equivalent and reports the wrong one not equivalent.

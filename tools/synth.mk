@@ -1,15 +1,22 @@
 LANES ?= 16
 SYNTH_THREADS ?= 4
-SYNTH_DIR := build/synth
+# The patched copy is synthesized inside it, so that its rtl/ is read. The
+# specified block and the compact derivative are both laid out from it.
+SYNTH_DIR := build/eco/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/kingklip_roi.v
+ECO_SYNTH_DIR := $(SYNTH_DIR)
+ECO_SYNTH_NETLIST := $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): tools/synth.tcl tools/equiv.yaml constraints/func.sdc $(wildcard rtl/*.sv)
-	mkdir -p $(SYNTH_DIR)
-	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(LANES) $(SYNTH_DIR) $(SYNTH_THREADS) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+$(SYNTH_NETLIST): build/eco/src/stamp tools/synth.tcl tools/equiv.yaml constraints/func.sdc
+	rm -rf $(SYNTH_DIR) build/eco/src/tools build/eco/src/constraints
+	mkdir -p $(SYNTH_DIR) build/eco/src/tools
+	cp -r constraints build/eco/src/
+	cp tools/synth.tcl tools/equiv.yaml build/eco/src/tools/
+	cd build/eco/src && gatesyn --run-record ../synth/synth.run.json tools/synth.tcl $(LANES) ../synth \
+	  $(SYNTH_THREADS) > ../synth/synth.log 2>&1 || { tail -n 30 ../synth/synth.log; exit 1; }
 
-.PHONY: synth equiv
-synth: $(SYNTH_NETLIST)
+.PHONY: synth eco-synth equiv
+synth eco-synth: $(SYNTH_NETLIST)
 
 # eqcheck refuses a path through the build link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
@@ -20,23 +27,6 @@ equiv: $(SYNTH_NETLIST)
 	cp $(SYNTH_DIR)/equiv.yaml build/equiv/job.yaml
 	cd "$$(cd build/equiv && pwd -P)" && eqcheck --config job.yaml > equiv.log 2>&1; \
 	  status=$$?; tail -n 3 equiv.log; exit $$status
-
-# RELEASE 1.2.1
-# The patched copy is synthesized by the same script with the same settings,
-# run inside the copy so that its rtl/ is read
-ECO_SYNTH_DIR := build/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/kingklip_roi.v
-
-$(ECO_SYNTH_NETLIST): build/eco/src/stamp tools/synth.tcl tools/equiv.yaml constraints/func.sdc
-	rm -rf $(ECO_SYNTH_DIR) build/eco/src/tools build/eco/src/constraints
-	mkdir -p $(ECO_SYNTH_DIR) build/eco/src/tools
-	cp -r constraints build/eco/src/
-	cp tools/synth.tcl tools/equiv.yaml build/eco/src/tools/
-	cd build/eco/src && gatesyn --run-record ../synth/synth.run.json tools/synth.tcl $(LANES) ../synth \
-	  $(SYNTH_THREADS) > ../synth/synth.log 2>&1 || { tail -n 30 ../synth/synth.log; exit 1; }
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH_NETLIST)
 
 # THE 1.6 GHZ GRADE
 # The grade's copy (fast/fast.mk) is synthesized by the same script and
