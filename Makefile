@@ -6,14 +6,15 @@ export FLOW_HOME
 
 .PHONY: all floorplan place cts route final early paths-place paths-grt groups-place groups-grt groups-route hold-groups-grt \
   hold-groups-route unit-area checks floorplan-check chains-check slices-check vt-check \
-  cases-check bench unit-tests check routed route-checks signoff signoff-1.2 port-drivers correlation power-report \
+  cases-check bench unit-tests check routed route-checks signoff port-drivers correlation power-report \
   spares-check spares-picture signoff-compact compact-signoff signoff-compact-fast fast-signoff hold-account
 all: place
 
 # OUTLINES
-# The specified block is the 4:1 outline. The compact derivative is release
-# 1.2.1's function on a squarer outline at 62% utilization, built from the
-# patched RTL in a build folder of its own: make OUTLINE=compact TARGET.
+# The specified block is the 4:1 outline. The compact derivative has the
+# same RTL on a squarer outline at 62% utilization, in a build folder of its
+# own: make OUTLINE=compact TARGET. Both are laid out from the patched copy
+# (eco/eco.mk).
 OUTLINE ?= specified
 ifeq ($(OUTLINE),specified)
 BUILD_ROOT := build
@@ -98,7 +99,7 @@ endif
 # parasitics and constraints, from the final layout
 include flow/views.mk
 
-# Release 1.2.1, a metal-only change on the routed database of 1.2
+# The patched copy of release 1.2's RTL that every product is built from
 include eco/eco.mk
 
 # The 1.6 GHz grade of the compact derivative: its RTL, synthesis and bench
@@ -387,7 +388,7 @@ cases-check:
 # BENCH, COVERAGE AND MUTANTS
 SIGNOFF_JOBS ?= 8
 
-bench:
+bench: eco-src
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/bench 2>&1 | tee build/bench.log
 
@@ -395,14 +396,16 @@ unit-tests:
 	python3 -m pytest -q tests
 
 # ROUTED DESIGN
-# On the final DEF with its fill: slack in every mode and corner, slew and load, routing rules, opens and
+# On the outline's final DEF with its fill, under its own configuration:
+# slack in every mode and corner, slew and load, routing rules, opens and
 # shorts, placement, macros and the supply grid of the routed design, from
-# the sign-off command. An item listed in signoff/pending leaves it OPEN.
+# the sign-off command. An item listed in signoff/pending leaves it OPEN,
+# and any other miss fails the step.
 ROUTED_CHECKS := placement,macros,grid,routing,slack,electrical
 
 routed: $(LAYOUT)/final.odb
-	signoff run signoff/$(DESIGN).toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) \
-	  --out build/signoff/routed 2>&1 | tee build/routed.log
+	signoff run signoff/$(SIGNOFF_NAME).toml --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/routed_$(OUTLINE) 2>&1 | tee $(BUILD_ROOT)/routed.log
 
 # The project's own checks again on the routed design: no violation left by
 # the router, lane slices still in place, chains, Vt share, spare cells, the
@@ -420,16 +423,13 @@ route-checks: $(LAYOUT)/final.odb
 	  $(PENDING_OUTLINE)
 
 # SIGN-OFF
-# The whole sign-off run of the current release, 1.2.1: release 1.2's layout
-# rebuilt, the metal-only change applied, and the change's own configuration
-# (eco/eco.mk). signoff-1.2 signs off release 1.2's layout as it was. Each
-# runs outside CI and takes about an hour. SIGNOFF_FLAGS=--record writes the
-# figures to runs/signoff.csv.
+# The whole sign-off run of release 1.2.2: its layout built from the patched
+# RTL, the project's checks on it, and the specified block's configuration.
+# Each whole run is outside CI and takes about an hour. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-signoff
-
-signoff-1.2: final route-checks scan-shift views views-compare
+signoff: eco-src $(SYNTH_NETLIST) final route-checks scan-shift views views-compare
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 	$(MAKE) --no-print-directory correlation
 
@@ -556,22 +556,21 @@ hold-account: $(HOLD_POWER_DIR)/power/instances.tsv flow/hold_account.tcl flow/r
 # CHECK
 # What CI runs on every landing. Each step runs even when an earlier one
 # failed, and the summary counts them.
-CHECK_STEPS := unit-tests cases-check port-drivers bench bench-four-state read-clocks lanes place early checks equiv \
-  equiv-place final routed route-checks scan-shift eco-bench eco-four-state eco-read-clocks eco-lanes eco \
-  eco-checks eco-equiv eco-equiv-fault
+CHECK_STEPS := unit-tests cases-check port-drivers bench eco-four-state eco-read-clocks eco-lanes place early checks \
+  equiv equiv-place final routed route-checks scan-shift eco-equiv-fault
 
 # The compact derivative's steps run beside those of the specified block, in
 # a build folder of their own with threads of their own, since both outlines
-# share the layout scripts. The patched RTL and its synthesis come first,
-# before the specified block's steps reach the change.
-COMPACT_STEPS := eco-src eco-synth place early checks paths-place final paths-grt route-checks
+# share the layout scripts. The patched copy and its synthesis, which all
+# three start from, are made before the three branches split.
+COMPACT_STEPS := eco-src eco-synth place early checks paths-place final paths-grt routed route-checks
 COMPACT_THREADS ?= 4
 
 compact-check:
 	@passed=0; failed=0; failures=""; \
 	for step in $(COMPACT_STEPS); do \
 	  echo "=== compact $$step"; \
-	  if $(MAKE) --no-print-directory OUTLINE=compact FLOW_THREADS=$(COMPACT_THREADS) $$step; then \
+	  if $(MAKE) --no-print-directory OUTLINE=compact FLOW_THREADS=$(COMPACT_THREADS) SIGNOFF_JOBS=4 $$step; then \
 	    passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
@@ -579,14 +578,14 @@ compact-check:
 	echo "compact check: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The 1.6 GHz grade's steps run beside both, in the same way, once 1.2.1's
-# patched copy that all three start from is made: its RTL and bench with the
-# project's own runs (monitors, port traces, unit bench, LANES 4 and 8, four
-# states), its synthesis, its layout through detailed routing with the
-# router's checks, the floorplan check and the early sign-off, and the
+# The 1.6 GHz grade's steps run beside both, in the same way: its RTL and
+# bench with the project's own runs (monitors, port traces, unit bench,
+# LANES 4 and 8, four states), its synthesis, its layout through detailed
+# routing with sign-off's routed checks on its own configuration, the
+# router's and the project's checks and the early sign-off, and the
 # gate-level runs on its routed netlist.
 FAST_STEPS := fast-src fast-bench fast-bench-fault fast-port-traces fast-read-clocks fast-feature-store-faults \
-  fast-lanes fast-four-state fast-synth place early checks final route-checks $(FAST_DIR)/$(DESIGN)/final.v \
+  fast-lanes fast-four-state fast-synth place early checks final routed route-checks $(FAST_DIR)/$(DESIGN)/final.v \
   fast-gatesim fast-gatesim-fault
 FAST_THREADS ?= 4
 
@@ -605,7 +604,7 @@ fast-check:
 check:
 	@mkdir -p build/compact build/fast
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory eco-src; \
+	$(MAKE) --no-print-directory eco-src eco-synth; \
 	{ $(MAKE) --no-print-directory compact-check > build/compact/check.log 2>&1; \
 	  echo $$? > build/compact/check.status; } & compact=$$!; \
 	{ $(MAKE) --no-print-directory fast-check > build/fast/check.log 2>&1; \
@@ -625,7 +624,7 @@ check:
 	if [ "$$(cat build/fast/check.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures fast-check"; fi; \
 	echo "final layouts:"; \
-	sha256sum build/$(DESIGN)/final.def build/eco/final.def build/compact/$(DESIGN)/final.def \
+	sha256sum build/$(DESIGN)/final.def build/compact/$(DESIGN)/final.def \
 	  build/fast/$(DESIGN)/final.def || true; \
 	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
 	echo "check: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \

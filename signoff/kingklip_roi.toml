@@ -1,10 +1,12 @@
 include = "signoff/kingklip_roi.limits.toml"
-design = "design.json"
+# The specified block is laid out from the patched copy of release 1.2's
+# RTL (eco/eco.mk)
+design = "eco/design.json"
 patience = 3
 related_clocks = [["clk_core", "clk_cfg"]]
 
 [files]
-synth = "build/synth/kingklip_roi.v"
+synth = "build/eco/synth/kingklip_roi.v"
 def = "build/kingklip_roi/final.def"
 gds = "build/kingklip_roi/final.gds"
 
