@@ -9,6 +9,17 @@ if {[info exists ::env(ROUTER_SETTINGS_TCL)]} {
   source $::env(ROUTER_SETTINGS_TCL)
 }
 
+# SPARE CELLS
+# The spare groups are legalized by now. The repairs after the tree may move
+# a placed cell far to make room, and one run took a spare gate 56 um from
+# its group, so every spare cell is held where it stands.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # SRAM CLOCK GATES
 # The tree builder would balance each SRAM's clock gate as a register and
 # clock the SRAM one gate later than its registers. The gates come off the

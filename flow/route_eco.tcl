@@ -6,10 +6,14 @@ set_propagated_clock [all_clocks]
 # The routed repair once more on the routed database, with a setup margin
 # that the repair inside detailed routing does not take, for the last few
 # paths under the specification's margin. ECO_HOLD_MARGIN, where set, is its
-# hold aim.
+# hold aim, and ECO_HOLD_TRIM_SETUP first takes out the hold buffers that
+# setup pays for (tools/routed_repair.tcl).
 set ::env(ROUTED_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set ::env(ROUTED_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
+if {[info exists ::env(ECO_HOLD_TRIM_SETUP)]} {
+  set ::env(ROUTED_HOLD_TRIM_SETUP) $::env(ECO_HOLD_TRIM_SETUP)
 }
 source $::env(ROUTED_REPAIR_TCL)
 
