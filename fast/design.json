@@ -58,10 +58,7 @@
       "+test=eco_random_start +seed=9",
       "+test=eco_stress +seed=10",
       "+test=eco_reload +seed=12",
-      "+test=fast_map_to_pass +seed=13",
-      "+test=eco_map_after_key +seed=14",
-      "+test=eco_key_before_reopen +seed=15",
-      "+test=fast_map_after_key +seed=16"
+      "+test=fast_map_to_pass +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1402,9 +1402,9 @@ def last_spot(rng, features, before, corner):
             return box + (int(rng.integers(0, 256)), int(rng.integers(0, 4096)))
 
 
-def map_to_pass():
+def map_to_pass(tail=()):
     """Passes that start at the end of a field whose last beat comes on the edge of the map's last beat."""
-    case = Case("map_to_pass", 1313, version=2)
+    case = Case("map_to_pass", 1313, version=2, tail=tail)
     case.name = "fast_map_to_pass"
     rng = case.rng
     case.all_gaps(15, 20, 20)
@@ -1535,27 +1535,27 @@ def map_behind_map(case, first, second, boxes, idle_edges):
     assert case.model.detection_list([data for _, data in list_entries])
 
 
-def map_after_key(idle_edges=1):
+def map_after_key_steps(case, idle_edges=1, one_map=False):
     """Keyframe maps whose first beat is taken on the edge after the keyframe field's first beat, alone and
-    behind a map sent back to back."""
-    case = Case("map_after_key", 1414, version=2)
-    if idle_edges != 1:
-        case.name = "fast_map_after_key"
+    behind a map sent back to back. With one_map every map has the same features, so that the case's
+    feature table takes one map more."""
     rng = case.rng
+    first = random_map(rng) if one_map else None
+    new_map = (lambda: first) if one_map else (lambda: random_map(rng))
     case.reset()
     case.write(REG_INTERVAL, 0)
 
     # a first pass, so that both counts are zero
     case.field(motion_words(*still_motion()), key=True)
-    case.loads(random_map(rng), random_boxes(rng, 1, small=True))
+    case.loads(new_map(), random_boxes(rng, 1, small=True))
     assert case.field(motion_words(*random_motion(rng, 20)))
 
     for behind in (False, True):
         boxes = random_boxes(rng, 2, small=True)
         if behind:
-            map_behind_map(case, random_map(rng), random_map(rng), boxes, idle_edges)
+            map_behind_map(case, new_map(), new_map(), boxes, idle_edges)
         else:
-            late_loads(case, random_map(rng), boxes)
+            late_loads(case, new_map(), boxes)
         case.wait(SETTLE)
         case.read(REG_ERROR)
         case.read(REG_STATUS)
@@ -1563,14 +1563,20 @@ def map_after_key(idle_edges=1):
         case.check_requests()
         case.read(REG_PASSES)
     case.read_all()
+
+
+def map_after_key(idle_edges=1):
+    case = Case("map_after_key", 1414, version=2)
+    if idle_edges != 1:
+        case.name = "fast_map_after_key"
+    map_after_key_steps(case, idle_edges)
     case.finish()
     return case
 
 
-def key_before_reopen(leads=(6, 5, 4, 3, 2, 1)):
+def key_before_reopen_steps(case, leads=(6, 5, 4, 3, 2, 1)):
     """Keyframe fields raised in the last edges before mv_tready rises after a pass, with their maps and
     lists waiting on the pass."""
-    case = Case("key_before_reopen", 1515, version=2)
     rng = case.rng
     case.roi_mode(ROI_HIGH)
     case.reset()
@@ -1607,6 +1613,11 @@ def key_before_reopen(leads=(6, 5, 4, 3, 2, 1)):
     assert case.short_field()
     case.read(REG_PASSES)
     case.read_all()
+
+
+def key_before_reopen(leads=(6, 5, 4, 3, 2, 1)):
+    case = Case("key_before_reopen", 1515, version=2)
+    key_before_reopen_steps(case, leads)
     case.finish()
     return case
 
@@ -1618,17 +1629,17 @@ RUNS = {function.__name__: function for function in
 # Release 1.2.1 repeats the runs against its own model, whose ID reads version 2 and whose
 # INTRA_THRESHOLD word holds FEATURE_ORIGIN in bit 5, and adds its cases at the end of five of them.
 # workload and errors read neither register, so they run from their release 1.2 folders.
+# The load-order steps ride on two runs, since sign-off takes at most 12
 ECO_TAILS = {
-    requests: (), tracks: (), edges: (origin_edges,), framing: (), reset_roi: (origin_reset,),
+    requests: (map_after_key_steps,), tracks: (key_before_reopen_steps,), edges: (origin_edges,), framing: (),
+    reset_roi: (origin_reset,),
     config: (origin_registers,), random_start: (), stress: (origin_writes_in_pass,), reload: (origin_late_writes,),
 }
 for function, tail in ECO_TAILS.items():
     RUNS[f"eco_{function.__name__}"] = functools.partial(function, version=2, tail=tail)
-RUNS["fast_map_to_pass"] = map_to_pass
-RUNS["eco_map_after_key"] = map_after_key
 # the grade keeps feat_tready low for two edges after a map's tlast
-RUNS["fast_map_after_key"] = functools.partial(map_after_key, idle_edges=2)
-RUNS["eco_key_before_reopen"] = key_before_reopen
+RUNS["fast_map_to_pass"] = functools.partial(
+    map_to_pass, tail=(functools.partial(map_after_key_steps, idle_edges=2, one_map=True),))
 
 # plusargs of the testbench runs; a case folder may serve several timing seeds
 PLUSARGS = [
