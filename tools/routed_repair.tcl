@@ -19,6 +19,19 @@ proc read_routed_parasitics {spef} {
 }
 read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_repair.spef
 
+# PORT REGISTER CLOCKS
+# Where ROUTED_PORT_CLOCK_AIM is set (the routed ECO stage), port registers
+# that stand further than that from the mean clock arrival move to a nearby
+# clock net (port_clock_moves, flow/port_clocks.tcl), and the changed clock
+# nets are routed before the trim and the repair.
+if {[info exists ::env(ROUTED_PORT_CLOCK_AIM)]} {
+  follow_edits
+  port_clock_moves $::env(ROUTED_PORT_CLOCK_AIM) $::env(ROUTED_PORT_CLOCK_REACH)
+  puts "Port register clocks: [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]"
+  global_route -end_incremental
+  read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_ports.spef
+}
+
 # HOLD BUFFERS THAT SETUP PAYS FOR
 # Where ROUTED_HOLD_TRIM_SETUP is set (the routed ECO stage), a hold buffer on
 # a path short of that much setup at SS is taken out while the worst hold
