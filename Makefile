@@ -21,7 +21,7 @@ BUILD_ROOT := build
 FLOW_CONFIG := flow/config.mk
 NETLIST ?= $(SYNTH_NETLIST)
 SIGNOFF_NAME := $(DESIGN)
-ROUTE_ECO := 0
+ROUTE_ECO := 1
 else ifeq ($(OUTLINE),compact)
 BUILD_ROOT := build/compact
 FLOW_CONFIG := flow/config_compact.mk
@@ -139,7 +139,8 @@ PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/sc
 
 CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \
   flow/report_corners.tcl tools/router_settings.tcl
-ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl flow/route_eco.tcl flow/global_route_pre.tcl flow/slvt_recover.tcl
+ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl flow/route_eco.tcl flow/global_route_pre.tcl flow/slvt_recover.tcl \
+  flow/port_clocks.tcl flow/clock_arrival.tcl
 FINAL_INPUTS := $(LAYOUT)/route.sha flow/final_report_pre.tcl
 
 # The barred cells go on the command line, so their list is kept in a file

@@ -136,12 +136,35 @@ export SRAM_EARLY_SPAN = 60
 export SRAM_EARLY_CLOSE = 20
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTING
+# Port budgets read again, and hold buffers that setup pays for taken out,
+# before the repair on global routes (flow/global_route_pre.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_pre.tcl
+export HOLD_TRIM_SETUP = 20
+export HOLD_TRIM_GUARD = 3
+
 # DETAILED ROUTING
 # Timing is repaired once more on extracted wires at both corners, before the
 # fillers go in. The tool settings give the script (ROUTED_REPAIR_TCL). The
 # flow drops HOLD_SLACK_MARGIN at this stage, so its value is passed again.
 export POST_DETAIL_ROUTE_TCL = $(ROUTED_REPAIR_TCL)
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# ROUTED TIMING ECO
+# After detailed routing, a scripted stage repairs the routed database once
+# more with a setup margin (flow/route_eco.tcl). On the compact derivative's
+# first routed layout a port path that had taken four hold buffers kept
+# +4.12 ps of setup at SS, against the 5 ps margin. With an 8 ps aim the
+# stage reached +8.3 ps in the router's timer and +5.3 ps in the open timer
+# after its hold repair, so it aims at 12 ps. Before the repair it takes out
+# the hold buffers on paths under 20 ps of setup that hold at FF can spare.
+# On the 4:1 outline it first brings the port registers within 25 ps of the
+# mean clock arrival (flow/port_clocks.tcl), since routing left whole leaves
+# of feature intake registers up to 46 ps late against sign-off's 33.9 ps.
+export ECO_SETUP_MARGIN = 12
+export ECO_HOLD_TRIM_SETUP = 20
+export ECO_PORT_CLOCK_AIM = 25
+export ECO_PORT_CLOCK_REACH = 30
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))final_report_pre.tcl

@@ -77,11 +77,16 @@ export SPARE_CFG_WEST = 14.5
 # specified block's setting leaves, so the tree aims 15 ps above the bar.
 export SRAM_EARLY_CLOCK = 60
 
+# Each SRAM clock gate stands beside its macro on a branch of its own
+# (flow/clock_tree_post.tcl). Hung on the register tree, motion banks 0 and
+# 2 climbed to nets near the root and came 124 to 127 ps ahead at FF, and
+# bank 2's inputs missed setup at SS by 0.23 ps.
+export SRAM_GATE_BRANCH = 1
+export SRAM_BRANCH_SPAN = 15
+export SRAM_BRANCH_REACH = 40
+
 # ROUTED TIMING ECO
-# After detailed routing, a scripted stage repairs the routed database once
-# more with a setup margin (flow/route_eco.tcl). Without it the first routed
-# layout had +4.12 ps of setup at SS on a port path that had taken four hold
-# buffers, against the 5 ps margin. With an 8 ps aim the stage reached
-# +8.3 ps in the router's timer and +5.3 ps in the open timer after its hold
-# repair, so it aims at 12 ps.
-export ECO_SETUP_MARGIN = 12
+# The port registers of this outline stood within 26.4 ps of the mean at
+# sign-off without moves (trial LC2), so they are left where the tree put
+# them.
+unexport ECO_PORT_CLOCK_AIM ECO_PORT_CLOCK_REACH

@@ -13,18 +13,7 @@ export CLK_CORE_PERIOD = 625
 # the slack of its paths. Flops and clock buffers stay on RVT and LVT.
 export ASAP7_USE_VT = RVT LVT SLVT
 
-# CLOCK TREE
-# Each SRAM clock gate stands beside its macro on a branch of its own (flow/clock_tree_post.tcl).
-export SRAM_GATE_BRANCH = 1
-export SRAM_BRANCH_SPAN = 15
-export SRAM_BRANCH_REACH = 40
-
 # GLOBAL ROUTING
-# Port budgets read again, and hold buffers that setup pays for taken out,
-# before the repair on global routes (flow/global_route_pre.tcl)
-export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))global_route_pre.tcl
-export HOLD_TRIM_SETUP = 20
-export HOLD_TRIM_GUARD = 3
 # Each scan_in pin gets a buffer beside it, kept from the repairs with its
 # port net (flow/global_route_pre.tcl)
 export SCAN_IN_BUFFER = BUFx4f_ASAP7_75t_L

@@ -12,6 +12,11 @@ set ::env(ROUTED_SETUP_MARGIN) $::env(ECO_SETUP_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set ::env(ROUTED_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN)
 }
+if {[info exists ::env(ECO_PORT_CLOCK_AIM)]} {
+  source [file join [file dirname [info script]] port_clocks.tcl]
+  set ::env(ROUTED_PORT_CLOCK_AIM) $::env(ECO_PORT_CLOCK_AIM)
+  set ::env(ROUTED_PORT_CLOCK_REACH) $::env(ECO_PORT_CLOCK_REACH)
+}
 if {[info exists ::env(ECO_HOLD_TRIM_SETUP)]} {
   set ::env(ROUTED_HOLD_TRIM_SETUP) $::env(ECO_HOLD_TRIM_SETUP)
 }
