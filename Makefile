@@ -426,13 +426,17 @@ route-checks: $(LAYOUT)/final.odb
 # SIGN-OFF
 # The whole sign-off run of release 1.2.2: its layout built from the patched
 # RTL, the project's checks on it, and the specified block's configuration.
-# Each whole run is outside CI and takes about an hour. SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv.
+# The comparison of its timing models with the block comes last, because it
+# misses on one figure of the scan ports (runs/load_order.rst), and the
+# target still fails on it after sign-off has run. Each whole run is outside
+# CI and takes about an hour. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-src $(SYNTH_NETLIST) final route-checks scan-shift views views-compare
+signoff: eco-src $(SYNTH_NETLIST) final route-checks scan-shift views
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff.log
 	$(MAKE) --no-print-directory correlation
+	$(MAKE) --no-print-directory views-compare
 
 # The compact derivative's whole sign-off: its layout built from the patched
 # RTL, the project's checks on it, and its own configuration

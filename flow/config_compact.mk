@@ -90,8 +90,3 @@ export SRAM_BRANCH_REACH = 40
 # sign-off without moves (trial LC2), so they are left where the tree put
 # them.
 unexport ECO_PORT_CLOCK_AIM ECO_PORT_CLOCK_REACH
-
-# GLOBAL ROUTING
-# The compact outline's timing models matched the block on every port
-# group without the scan_in pin buffers (trial LC2), so it has none.
-unexport SCAN_IN_BUFFER

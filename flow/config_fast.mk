@@ -13,6 +13,20 @@ export CLK_CORE_PERIOD = 625
 # the slack of its paths. Flops and clock buffers stay on RVT and LVT.
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# CLOCK TREE
+# The tree is bounded at 40 ps of skew rather than 30. At 30 ps the tree
+# builder padded early branches with up to 1,949 buffers, and power came to
+# 103.61 mW against the 102.8 mW goal (trial LF1); at 40 ps it built 1,604
+# and power came to 100.70 mW (LF3). The port registers that the looser
+# tree leaves outside 20 ps of the mean are brought back on routed wires
+# (flow/port_clocks.tcl), and at this period a register that launches into
+# clk_cfg's registers or takes their data counts as a port register too,
+# since one of them stood 34.3 ps early in LF3 against sign-off's 31.25 ps.
+export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export ECO_PORT_CLOCK_AIM = 20
+export ECO_PORT_CLOCK_REACH = 30
+export ECO_PORT_CLOCK_CROSSINGS = 1
+
 # GLOBAL ROUTING
 # Each scan_in pin gets a buffer beside it, kept from the repairs with its
 # port net (flow/global_route_pre.tcl)

@@ -40,11 +40,25 @@ proc port_registers {} {
       lappend outputs $port
     }
   }
+  set ends [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]]
+  # Where PORT_CLOCK_CROSSINGS is set, the registers that launch into
+  # clk_cfg's registers or take their data count too
+  if {[info exists ::env(PORT_CLOCK_CROSSINGS)] && $::env(PORT_CLOCK_CROSSINGS)} {
+    set data [all_registers -rise_clock clk_cfg -edge_triggered -data_pins]
+    set outputs [all_registers -rise_clock clk_cfg -edge_triggered -output_pins]
+    if {![llength $data] || ![llength $outputs]} {
+      error "port clock: no clk_cfg registers found"
+    }
+    lappend ends {*}[get_fanin -to $data -startpoints_only -flat]
+    lappend ends {*}[get_fanout -from $outputs -endpoints_only -flat]
+  }
   set names {}
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-      [get_fanin -to $outputs -startpoints_only -flat]] {
+  foreach pin $ends {
     set inst [$pin instance]
-    if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [get_name [$inst liberty_cell]]]} {
+    if {$inst eq "NULL" || [$inst liberty_cell] eq "NULL"} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF)} [get_name [$inst liberty_cell]]]} {
       dict set names [get_full_name $inst] 1
     }
   }

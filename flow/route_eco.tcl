@@ -16,6 +16,9 @@ if {[info exists ::env(ECO_PORT_CLOCK_AIM)]} {
   source [file join [file dirname [info script]] port_clocks.tcl]
   set ::env(ROUTED_PORT_CLOCK_AIM) $::env(ECO_PORT_CLOCK_AIM)
   set ::env(ROUTED_PORT_CLOCK_REACH) $::env(ECO_PORT_CLOCK_REACH)
+  if {[info exists ::env(ECO_PORT_CLOCK_CROSSINGS)]} {
+    set ::env(PORT_CLOCK_CROSSINGS) $::env(ECO_PORT_CLOCK_CROSSINGS)
+  }
 }
 if {[info exists ::env(ECO_HOLD_TRIM_SETUP)]} {
   set ::env(ROUTED_HOLD_TRIM_SETUP) $::env(ECO_HOLD_TRIM_SETUP)
