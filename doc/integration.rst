@@ -299,8 +299,10 @@ Clocks
   derivation of this limit is in doc/specification.rst, section Pin skew.
   The constraints of both modes time every path between the two domains
   with this skew on top of the clock uncertainty (40 ps for setup and 28 ps
-  for hold in place of 20 ps and 8 ps), and every such path runs from a
-  register to a register with no logic between them.
+  for hold in place of 20 ps and 8 ps). Every such path runs from a
+  register to a register with no logic between them, except the five from
+  the clk_core reset register into the synchronous reset of cfg_awready,
+  cfg_wready, cfg_bvalid, cfg_arready and cfg_rvalid.
 - The constraints carry 20 ps of setup and 8 ps of hold uncertainty on each
   clock. The jitter of the SoC's clocks must fit within them.
 - In shift mode both clock ports must carry the same 100 MHz shift clock,
@@ -329,7 +331,8 @@ Reset
 - The ROI packet that was leaving is cut without roi_tlast. The NPU must
   drop a packet that a reset interrupts. The next packet always opens with
   a header beat (roi_tuser high).
-- After reset the block requests a keyframe at the end of the first field.
+- After reset the block requests a keyframe at the end of the first field,
+  unless that field is itself a keyframe field.
   No pass runs until a keyframe field and its map and list have arrived.
 
 Port budgets
@@ -460,10 +463,16 @@ Decoder and NPU
   cut short (error 2) ends that wait but loads nothing valid, so no pass runs
   until the map of a later keyframe arrives complete. The next request comes
   at the programmed interval. STATUS shows the maps and lists pending.
+- At most 15 keyframe fields may wait for their map and list. The pending
+  counts stop at 15, so the map and list of a sixteenth waiting keyframe
+  are dropped (errors 4 and 6), and the next pass pools the fifteenth
+  keyframe's features at its boxes, moved by the motion since the
+  sixteenth.
 - A keyframe's map and list must not start before the decoder has sent that
-  keyframe field's first beat. A map whose first beat comes before it finds a
-  count of zero and is dropped (error 4), and the keyframe then waits for a
-  map that does not come.
+  keyframe field's first beat. A map whose first beat is taken on or before
+  the edge of that beat finds a count of zero and is dropped (error 4), and
+  the keyframe then waits for a map that does not come. A map or list whose
+  first beat is taken on any later edge counts for the keyframe.
 - A map or list that arrives when none is expected is taken and dropped with
   error 4 or 6, so the NPU does not stall.
 - infer_req is a one-cycle pulse on clk_core, and CAUSE gives its cause.
@@ -481,7 +490,9 @@ that no test inside the block can show, and the SoC must keep them:
   bin is in the output buffer, so an NPU that waits to finish a map before it
   drains roi\_ data stops both sides. When a pass ends with a field, a map
   and a list all waiting, the block takes the field's first beat and counts
-  it before it takes any beat of the map or the list.
+  it before it takes any beat of the map or the list. A field is waiting
+  when mv_tvalid is high on the first edge after the pass on which
+  mv_tready is high.
 - R20. The NPU's network decides where feature position (x, y) sits in its
   32 x 32 pel cell, and the NPU's software picks the same convention with
   FEATURE_ORIGIN (Feature origin setting). A release 1.2 part (ID version

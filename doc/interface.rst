@@ -206,6 +206,11 @@ Motion field (``mv_``)
   block takes the next beat as a field's first. Macroblock m lies at
   column m mod 120 and row m div 120 of the 1920x1088 frame.
 
+  The block takes at most one beat every second clk_core edge, because
+  mv_tready is low for the edge after each beat that it takes, so a field
+  takes at least 8,160 cycles. It zeroes the rest of a short keyframe field
+  at the same rate before it takes the next field.
+
 Detection list (``det_``)
   A list is 0 to 256 detections, one a beat, ending with det_tlast. A beat
   is ``{id[11:0], confidence[7:0], y1[10:0], x1[10:0], y0[10:0], x0[10:0]}``
@@ -319,7 +324,8 @@ answers SLVERR, reads zero and ignores the write.
      - FIELDS
      - RO
      - 0
-     - 15:0 fields ended since the last keyframe field, saturating
+     - 15:0 fields ended since the last keyframe field, saturating. 0 until
+       the first keyframe field after reset has ended
    * - 0x1C
      - PASSES
      - RO
@@ -336,9 +342,9 @@ included at bit 5. FEATURE_ORIGIN shares byte 0 with the threshold, so a
 write with cfg_wstrb[0] set writes both. Every setting reaches clk_core
 through a register of its own, one clk_core edge after the write. The
 scheduler takes a copy of INTERVAL and INTRA_THRESHOLD at the end of every
-field (after the last write of the field into the displacement store), and
-only that copy is used. A write therefore takes effect at the first field
-end after its response, whether or not a pass is running at the time of the
+field (Field end), and only that copy is used. A write therefore takes
+effect at the first field end on the second clk_core edge after the edge
+that makes it or later, whether or not a pass is running at the time of the
 write.
 
 FEATURE_ORIGIN takes effect at a pass instead. A second clk_core register
@@ -373,6 +379,51 @@ AXI4-Lite behaviour
   clk_cfg edge, the read returns the value from before the write.
 - Every handshake output is low while the block is in reset.
 
+Field end
+---------
+
+A field ends on one clk_core edge. On that edge the scheduler takes its copy
+of INTERVAL and INTRA_THRESHOLD, counts the field in FIELDS and judges the
+request triggers, and a pulse that it triggers is on infer_req in the cycle
+after that edge. The end of a non-keyframe field can start a pass. A field
+end counts every register write made on the second edge before it or
+earlier (FEATURE_ORIGIN included, for the pass that it starts), every map
+whose feat_tlast is taken on the edge before it or earlier, and every list
+whose det_tlast is taken on the second edge before it or earlier. Edges are
+counted from the one that takes the field's mv_tlast (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Ends on edge
+     - Last register write
+     - Last feat_tlast
+     - Last det_tlast
+   * - stored, 4,080 beats or fewer, except a short keyframe field
+     - 6
+     - 4
+     - 5
+     - 4
+   * - stored, over 4,080 beats, beat 4,079 taken on edge -j
+     - the later of 2 and 6 - j
+     - end - 2
+     - end - 1
+     - end - 2
+   * - short keyframe field of b beats, zeroed to its end
+     - 6 + 2 x (4,080 - b)
+     - end - 2
+     -
+     -
+   * - dropped before the first keyframe field
+     - 2
+     - 0
+     -
+     -
+
+Maps and lists matter only at the end of a stored non-keyframe field,
+because no other field end starts a pass.
+
 Requests that meet
 ------------------
 
@@ -382,17 +433,21 @@ Requests that meet
    * - Case
      - Outcome
    * - keyframe field while maps or lists are pending
-     - Each pending count goes up by one. No pass runs until both counts
-       are zero, so the next pass uses the last keyframe's loads.
+     - Each pending count goes up by one and stops at 15. No pass runs
+       until both counts are zero. The NPU must keep at most 15 keyframe
+       fields waiting for their map and list, so that the next pass uses
+       the last keyframe's loads.
    * - map or list whose first beat comes while its count is zero
      - The whole unit is taken up to its tlast and dropped, and error 4 or 6
-       is set. Its count is judged on the edge of its first beat, before a
-       keyframe field that opens on the same edge.
-   * - map or list completing on the edge at which a field ends
-     - The load counts first: if both counts become zero, the field starts a
-       pass.
-   * - field ending while a map or list is still arriving with a non-zero
-       count
+       is set. Its count is judged on the edge of its first beat. It
+       includes every keyframe field whose first beat was taken on an
+       earlier edge, and not one whose first beat is taken on the same
+       edge.
+   * - map or list ending close to a field end
+     - It counts for that field end when its tlast is taken by the edge
+       that Field end gives, one edge before the end for a map and two for
+       a list. If both counts then become zero, the field starts a pass.
+   * - field end before a map or list with a non-zero count has counted
      - No pass. The field is accumulated.
    * - motion, map or list beat during a pass
      - Not taken. mv_tready is low from the field end that starts the pass.
@@ -400,9 +455,11 @@ Requests that meet
        starts, so one beat may still be taken on that edge. It can only
        belong to a map or list that is dropped, because both counts are zero
        at a pass start. All three stay low until the pass's last bin is
-       written to the output buffer. If a field is waiting then, feat_tready
-       and det_tready stay low until its first beat has been taken and
-       counted.
+       written to the output buffer. mv_tready then rises, and feat_tready
+       and det_tready rise two edges after the first edge on which the
+       block takes a field's first beat or sees mv_tready high with
+       mv_tvalid low. A field offered when mv_tready rises is therefore
+       counted before any beat of a map or list.
    * - register write during a pass
      - Taken and answered at once. INTERVAL and INTRA_THRESHOLD take effect
        at the next field end, which comes after the pass. FEATURE_ORIGIN
@@ -431,8 +488,8 @@ Inference requests
 infer_req is a one-cycle pulse on clk_core. A request is outstanding from
 its pulse until the first beat of a keyframe field. The triggers are:
 
-- start, when a field ends before any keyframe field has been seen since
-  reset and no request is outstanding.
+- start, when a non-keyframe field ends before any keyframe field has been
+  seen since reset and no request is outstanding.
 - interval, when a non-keyframe field ends, no request is outstanding,
   INTERVAL is not zero, and FIELDS (after this field) is at least INTERVAL.
 - intra, when a pass finds a track with at least INTRA_THRESHOLD intra
@@ -459,6 +516,10 @@ was under way is cut. The stream partner realigns on its own tlast: beats
 that arrive after reset and before the next tlast are taken as a unit of
 their own (a field, map or list) and judged as such. The ROI packet that
 was leaving is cut, so the NPU must drop a packet that a reset interrupts.
+
+Every ready (mv_tready, det_tready, feat_tready, cfg_awready, cfg_wready
+and cfg_arready) rises no later than the sixth clk_core edge after rst_n
+rises. The AXI4-Lite readies rise on a clk_cfg edge.
 
 After reset every count and flag of STATUS is zero, the settings hold
 their reset values and the track count is zero, so no pass runs until a

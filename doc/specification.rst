@@ -21,19 +21,22 @@ Operation
   lists (each saturates at 15). Each complete map or list takes one off its
   own count.
 - A map or list whose first beat comes while its count is zero is taken and
-  dropped with a sticky error, so the NPU never stalls.
+  dropped with a sticky error, so the NPU never stalls. The count includes
+  every keyframe field whose first beat was taken on an earlier edge.
 - Before the first keyframe field after reset, fields are taken and dropped.
 - The end of a later non-keyframe field starts a pass when both counts are
   zero and the track count is not zero. A pass takes tracks 0 to count-1
   through box propagation and ROI align. During a pass mv_tready,
   feat_tready and det_tready are low, because the pass reads all three
   stores.
-- A field ends on the edge at which its last write into the displacement
-  store is made.
-- When a pass ends while a field is waiting (mv_tvalid high), feat_tready
-  and det_tready stay low until that field's first beat has been taken and
-  counted. A keyframe's map and list that waited on the same pass then count
-  for it, and are not judged against a count of zero.
+- A field ends after its last write into the displacement store, on the
+  edge that the interface gives (kingklip_roi interface, Field end).
+- After a pass mv_tready rises first. feat_tready and det_tready stay low
+  until the block has taken a field's first beat, or has seen an edge with
+  mv_tready high and mv_tvalid low, and they rise two edges later. A
+  keyframe field that the decoder offers when mv_tready rises is therefore
+  counted before any beat of the map and list that waited on the same pass,
+  which then count for it.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -53,6 +56,9 @@ starts a new field, map or list.
   map sets the flag, and a pass needs it as well as both counts at zero.
 - A list with more than 256 loadable beats keeps the first 256 (error 5) and
   counts as loaded at its tlast.
+- Errors 0 and 1 are set for fields dropped before the first keyframe field
+  too, but a map or list dropped at a count of zero sets only error 4 or 6,
+  whatever its length.
 - After a short map no pass runs until the map of a later keyframe
   arrives complete. Were the count left as it was, every later keyframe
   would add one and take one off, the count would never reach zero, and no
@@ -328,16 +334,18 @@ unit instantiates a kit cell or macro itself.
   macro and the clock gate of its clock, which opens only on the access
   enable.
 - clock_gate holds the kit's ICG (ICGx1_ASAP7_75t_L), with its test enable
-  on scan_en. It is held open while its domain is in reset, so every
-  register behind it sees the reset edge.
+  on scan_en. Its only users are the four SRAM wrappers, which tie its
+  hold-open input low, because a macro has no reset.
 - reset_sync holds the two synchronizer stages and the output register of
   the reset.
 
 Register clock gates elsewhere are inferred by synthesis from the register
-enables, as ICGx2 (LVT) gates of at most 16 registers. A gate's clock pin
-(2.27 fF) loads the tree like four or five register clock pins (0.49 fF), so
-gates of about seven registers, with a tree buffer behind each, cost the
-tree more than they saved.
+enables, as ICGx2 (LVT) gates of at most 16 registers. A register with a
+synchronous reset loads while it is in reset, so its gate opens then and
+the register sees the reset edge. A gate's clock pin (2.27 fF) loads the
+tree like four or five register clock pins (0.49 fF), so gates of about
+seven registers, with a tree buffer behind each, cost the tree more than
+they saved.
 
 Memories
 --------
@@ -405,12 +413,15 @@ Clocking
   synchronizer between them. Status and sticky errors are clk_core
   registers read as levels, and an ERROR clear reaches clk_core as a toggle,
   so no one-cycle event can fall between clk_cfg edges.
-- Every path between the two domains runs from a register to a register with
-  no logic between them. Each setting is taken by a plain clk_core register
-  in the scheduler before any use, and each status field by a plain clk_cfg
-  register in cfg_regs ahead of the read multiplexer. The crossing paths then
-  carry the pin skew below on top of the uncertainty with most of their
-  period to spare, and their hold is met by buffers on short wires.
+- Each setting is taken by a plain clk_core register in the scheduler
+  before any use, and each status field by a plain clk_cfg register in
+  cfg_regs ahead of the read multiplexer, so these crossings run from a
+  register to a register with no logic between them. The only crossings
+  with logic run from the clk_core reset register into the synchronous
+  reset of cfg_awready, cfg_wready, cfg_bvalid, cfg_arready and cfg_rvalid.
+  The crossing paths carry the pin skew below on top of the uncertainty
+  with most of their period to spare, and their hold is met by buffers on
+  short wires.
 - Clock gating is used throughout. Every SRAM clock is gated on its access
   enable, in the feature store only the addressed half of a bank pair is
   clocked, and a repeated feature read (Feature store) does not clock the
@@ -426,8 +437,8 @@ Clocking
   gate, so the SRAM input hold of 50 ps is met by the tree and not by hold
   buffers. After the tree, each SRAM's arrival against its launching
   registers is reported at both corners.
-- Registers on port paths stay within 30 ps of the mean clock arrival,
-  from which the port budgets count.
+- Registers on port paths stay within 5% of the clk_core period
+  (33.9 ps) of the mean clock arrival, from which the port budgets count.
 
 Pin skew
 ~~~~~~~~
@@ -1306,15 +1317,17 @@ Map throughput drops by one cycle in 4,081 and field throughput by one
 cycle a field. ROI data, order and framing are unchanged. Against the rows
 of doc/interface.rst, Requests that meet:
 
-- A map or list completing on the edge at which a field ends still counts
-  for that field. The map's end and the field's end both move one edge
-  later, so a map whose last beat is taken on the field's last beat still
-  starts the pass (bench case fast_map_to_pass). Lists are not delayed, so a
-  list whose det_tlast comes up to one edge after the old limit now also
-  counts for that field end.
+- A stored field ends one edge later than in 1.2.1 (edge 7 after mv_tlast
+  for a field of 4,080 beats), and a dropped field as before
+  (kingklip_roi interface, Field end). A field end counts a register
+  write made, and a map or list whose tlast is taken, up to two edges
+  before it. The map's end moves one edge later too, so a map still counts
+  up to edge 5 after mv_tlast (in bench case fast_map_to_pass its last beat
+  comes on the field's last beat). Lists are not delayed, so a list now
+  counts up to edge 5, one edge later than in 1.2.1.
 - A map or list whose first beat comes while its count is zero is judged as
-  before, on the first beat's edge. The second idle cycle of feat_tready
-  makes sure that the count has taken the previous map by then.
+  in compact 1.0, on the first beat's edge. The second idle cycle of
+  feat_tready makes sure that the count has taken the previous map by then.
 - A register write during a pass is taken as before. INTERVAL and
   INTRA_THRESHOLD are taken at the field end and FEATURE_ORIGIN at the pass
   start, each one edge later after mv_tlast.
@@ -1334,9 +1347,9 @@ is 64 cycles late (fast_map_to_pass fails) but not one that is 1 or 2
 cycles late, so the feature store has a unit bench of its own.
 
 The first pass that the rules allow after a map starts on the edge that
-counts the map, because a map completing on the edge at which a field ends
-counts first (doc/interface.rst, Requests that meet). We count edges from
-the one that takes feat_tlast (edge 0):
+counts the map, because a field end counts a map that the pending count
+takes on the same edge. We count edges from the one that takes feat_tlast
+(edge 0):
 
 - map_done is high for one cycle after edge 1, and the count takes the map
   on edge 2. A field end taken on edge 2 starts the pass on that edge.
