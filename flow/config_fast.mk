@@ -26,6 +26,7 @@ export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BU
 export ECO_PORT_CLOCK_AIM = 20
 export ECO_PORT_CLOCK_REACH = 30
 export ECO_PORT_CLOCK_CROSSINGS = 1
+export ECO_PORT_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 
 # GLOBAL ROUTING
 # Each scan_in pin gets a buffer beside it, kept from the repairs with its

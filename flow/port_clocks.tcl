@@ -127,10 +127,22 @@ proc port_leaf_moves {offsets ports aim reach} {
     set offs [lmap name $names {dict get $offsets $name}]
     set late [tcl::mathfunc::max {*}$offs]
     set early [tcl::mathfunc::min {*}$offs]
+    set net [$block findNet $leaf]
+
+    # A leaf whose port registers all stand early gets a buffer ahead of
+    # its loads, where the latest of them keeps half the aim after it
+    if {$early < -$aim && $late < -$aim / 2.0 && [info exists ::env(PORT_CLOCK_DELAY_CELL)]} {
+      set buffer [insert_buffer -buffer_cell $::env(PORT_CLOCK_DELAY_CELL) -net [get_nets $leaf] \
+        -buffer_name port_clock_delay -net_name port_clock_delay]
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      [$block findInst [get_full_name $buffer]] setLocation $x $y
+      puts [format "port clock: leaf %s %+.1f to %+.1f ps, delayed by a buffer" $leaf $early $late]
+      lappend done {*}$names
+      continue
+    }
     if {$late <= $aim || $early - ($late - $aim / 2.0) < -$aim} {
       continue
     }
-    set net [$block findNet $leaf]
     set buffer [[$net getFirstOutput] getInst]
     if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
       continue

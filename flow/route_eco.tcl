@@ -19,6 +19,9 @@ if {[info exists ::env(ECO_PORT_CLOCK_AIM)]} {
   if {[info exists ::env(ECO_PORT_CLOCK_CROSSINGS)]} {
     set ::env(PORT_CLOCK_CROSSINGS) $::env(ECO_PORT_CLOCK_CROSSINGS)
   }
+  if {[info exists ::env(ECO_PORT_CLOCK_DELAY_CELL)]} {
+    set ::env(PORT_CLOCK_DELAY_CELL) $::env(ECO_PORT_CLOCK_DELAY_CELL)
+  }
 }
 if {[info exists ::env(ECO_HOLD_TRIM_SETUP)]} {
   set ::env(ROUTED_HOLD_TRIM_SETUP) $::env(ECO_HOLD_TRIM_SETUP)
