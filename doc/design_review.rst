@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs. G1 to G5 came from the review of the 1.6 GHz grade of the compact derivative, and G6 to G12 from its trials.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs. G1 to G5 came from the review of the 1.6 GHz grade of the compact derivative, and G6 to G16 from its trials and release. L1 to L3 came from a later reading of how every product orders a keyframe field against its map and list, and of what CI judges on the derivatives.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +149,15 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        synchronous reset leaves roi_tvalid high through and after reset,
        and gated outputs stay unknown in a four-state simulation.
      - medium
-     - The clock gate wrapper is held open during its domain's reset, both
-       clocks run during reset, and the minimum reset length counts two
-       clk_cfg edges with the gates open.
-     - testbench run test=reset_roi (reset with roi_tready low),
-       and the four-state reset check (tb/xreset_tb.sv)
+     - Synthesis infers each register clock gate from the register's load
+       condition, which includes its synchronous reset, so the gate opens
+       during reset. The clock gate wrapper serves only the SRAMs, which
+       have no reset, and ties its hold-open input low. Both clocks run
+       during reset, and the minimum reset length counts two clk_cfg edges
+       with the gates open.
+     - testbench run test=reset_roi (reset with roi_tready low), which
+       sign-off repeats on the synthesized and final netlists, and the
+       four-state reset check (tb/xreset_tb.sv)
      - closed
    * - R13
      - A one-cycle clk_core event between two clk_cfg edges is never seen
@@ -217,8 +221,8 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        both sides.
      - medium
      - After a pass a waiting field's first beat is taken and counted
-       before any map or list beat. The NPU must drain ROI output
-       independently of its sends (doc/integration.rst).
+       before any map or list beat (L2 gives the edges). The NPU must drain
+       ROI output independently of its sends (doc/integration.rst).
      - testbench run test=reset_roi (field, map and list held by a
        stalled pass). It failed on the frozen RTL (map and list dropped,
        errors 4 and 6) and passes with the fix
@@ -265,7 +269,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
        (Pin skew, 20 ps either way) and both modes' constraints add it
        to the uncertainty of every crossing. Settings are taken by plain
        clk_core registers and status by plain clk_cfg registers, so no
-       crossing carries logic (this closes R19).
+       settings or status crossing carries logic (this closes R19).
      - constraints/func.sdc and constraints/shift.sdc; sign-off run S6
        (slack and crossings); bench, coverage, mutants and both
        equivalence checks on the changed RTL
@@ -1045,4 +1049,48 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - the final DEFs of 1.2, 1.2.1 and compact 1.0 rebuilt byte for byte
        (a5bab866..., eaa067ff..., c3483452...), and FT11's layout rebuilt
        by S14 in a clean clone
+     - closed
+   * - L1
+     - A map whose first beat is taken on the edge after its keyframe
+       field's first beat is judged against maps_pending, which takes the
+       keyframe only on the next edge. The map is dropped (error 4), maps
+       pending stays at 1 and no pass runs again until a reset. Two maps
+       sent back to back reach it with an ordinary NPU.
+     - high
+     - The feature store judges the first beat against the count or a
+       keyframe that opened on the previous edge (eco/load_order.patch,
+       every product).
+     - the steps at the end of testbench runs test=eco_requests (678 ps
+       products and the grade) and test=fast_map_to_pass (the grade's two
+       idle edges after tlast); each run failed without the change and
+       passes with it
+     - closed
+   * - L2
+     - After a pass, loads_held took mv_tvalid registered one edge before
+       the pass ended, and feat_tready and det_tready opened two edges
+       later. A keyframe field raised in between was taken on the same
+       edge as its waiting map and list, which were dropped (errors 4 and
+       6) and no pass ran again.
+     - high
+     - Loads stay held after every pass until the block has taken a
+       field's first beat, or has seen an edge with mv_tready high and
+       mv_tvalid low. Maps and lists are then first taken three edges
+       later (eco/load_order.patch).
+     - the steps at the end of testbench run test=eco_tracks (keyframe
+       raised six to one edges before the readies reopen, map and list
+       waiting). Run alone, three of the six placements failed without the
+       change; the run fails without it and passes with it. The placements
+       rest on the pass's timing as measured at each LANES.
+     - closed
+   * - L3
+     - CI ran no slack check on the routed layouts of the derivatives. The
+       flow's routed timing exits 0 whatever the slack, so a shared
+       script that left negative slack on either outline passed.
+     - medium
+     - compact-check and fast-check run sign-off's routed checks
+       (placement, macros, grid, routing, slack, electrical) on each
+       outline's own configuration (make routed OUTLINE=...).
+     - make routed OUTLINE=compact exited 2 on trial LC0's layout (setup
+       -0.23 ps at SS, sign-off's slack check FAIL); the signed-off compact
+       layout passes the whole sign-off (runs/load_order.rst)
      - closed
