@@ -1,32 +1,32 @@
 name,figure,value
 kingklip_roi,bench_track_cycles,392
-kingklip_roi,cell_area_um2,9209.7
+kingklip_roi,cell_area_um2,9277.79
 kingklip_roi,core_area_um2,115273
 kingklip_roi,die_area_um2,117580
 kingklip_roi,excepted_endpoints,4
 kingklip_roi,exceptions,6
-kingklip_roi,hold_slack_ns,0.008835
+kingklip_roi,hold_slack_ns,0.008891
 kingklip_roi,max_delays_ns,0.678
 kingklip_roi,period_ns,0.678
-kingklip_roi,power_mw,87.8989
-kingklip_roi,setup_slack_ns,0.008654
-kingklip_roi,synth_cells,42659
-kingklip_roi,timed_endpoints,53204
-kingklip_roi,wire_length_um,676744
+kingklip_roi,power_mw,90.6874
+kingklip_roi,setup_slack_ns,0.011675
+kingklip_roi,synth_cells,42588
+kingklip_roi,timed_endpoints,53210
+kingklip_roi,wire_length_um,706301
 kingklip_roi_compact,bench_track_cycles,392
-kingklip_roi_compact,cell_area_um2,9396.62
+kingklip_roi_compact,cell_area_um2,9308.89
 kingklip_roi_compact,core_area_um2,76978.2
 kingklip_roi_compact,die_area_um2,78513.1
 kingklip_roi_compact,excepted_endpoints,4
 kingklip_roi_compact,exceptions,6
-kingklip_roi_compact,hold_slack_ns,0.009902
+kingklip_roi_compact,hold_slack_ns,0.009298
 kingklip_roi_compact,max_delays_ns,0.678
 kingklip_roi_compact,period_ns,0.678
-kingklip_roi_compact,power_mw,91.8711
-kingklip_roi_compact,setup_slack_ns,0.012078
-kingklip_roi_compact,synth_cells,42659
-kingklip_roi_compact,timed_endpoints,53214
-kingklip_roi_compact,wire_length_um,613939
+kingklip_roi_compact,power_mw,97.0382
+kingklip_roi_compact,setup_slack_ns,0.017382
+kingklip_roi_compact,synth_cells,42588
+kingklip_roi_compact,timed_endpoints,53210
+kingklip_roi_compact,wire_length_um,638315
 kingklip_roi_compact_fast,bench_track_cycles,392
 kingklip_roi_compact_fast,cell_area_um2,9986.28
 kingklip_roi_compact_fast,core_area_um2,76978.2
