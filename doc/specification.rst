@@ -846,14 +846,29 @@ The flow works on 1.2's final DEF as make rebuilds it.
   goals allow no cell to be added, removed, moved or resized.
 
 The change's figures are given in the run record runs/feature_origin.rst.
+Release 1.2.1's layout cannot carry the load-order change below, so its
+metal-only change is no longer built (eco/metal.mk, run at 82115a2).
+
+Load order (release 1.2.2)
+--------------------------
+
+Release 1.2.2 adds eco/load_order.patch to the patched copy, after the
+feature origin change. A map is judged against the pending count or a
+keyframe field that opened on the edge before (``map_expected``), and after
+a pass the loads stay held until the block has taken a field's first beat
+or has seen an edge with mv_tready high and mv_tvalid low
+(``motion_idle``), as Operation gives. Every product is laid out from this
+copy: the specified block on the 4:1 outline, the compact derivative, and
+the 1.6 GHz grade with its own change set on top. Their runs are recorded
+in runs/load_order.rst.
 
 Compact derivative (compact 1.0)
 --------------------------------
 
-The compact derivative is release 1.2.1's function on a squarer outline,
+The compact derivative is release 1.2.2's function on a squarer outline,
 for an SoC floorplan that can give the block such a slot. It is built
-through the whole flow from the patched copy of the RTL that the metal-only
-change uses (build/eco/src, LANES 16, ID version 2), so rtl/ and the bench
+through the whole flow from the patched copy of the RTL, as the specified
+block is (build/eco/src, LANES 16, ID version 2), so rtl/ and the bench
 stay as released. Its settings are flow/config_compact.mk, which reads the
 specified block's flow/config.mk and changes only the outline and the
 regions, and make builds it with OUTLINE=compact in build/compact. Its
@@ -1029,7 +1044,7 @@ advance (60 ps at FF, because routing took 9.6 ps off the track table's),
 and a timing ECO stage on the routed database with a 12 ps setup aim
 (flow/route_eco.tcl).
 
-The same: the function and ID version (1.2.1's), the memories, the pin
+The same: the function and ID version (1.2.2's), the memories, the pin
 groups and their edges, the constraints and modes, the port budgets, clock
 gating, 16 scan chains within 5%, slices placed and fixed in each lane's
 region, spare groups within about 25 um of every cell, SLVT at most 25%, signals on
@@ -1222,7 +1237,7 @@ row G4).
 RTL changes
 ~~~~~~~~~~~
 
-The grade's change set is applied to a copy on top of release 1.2.1's RTL
+The grade's change set is applied to a copy on top of release 1.2.2's RTL
 (FAST_PATCHES in fast/fast.mk), so rtl/ and the bench stay as released, and
 each change's cycle-level effect is given below. Neither change touches the
 feature read path, the lanes, the collector or the output buffer, so the
