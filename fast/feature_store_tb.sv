@@ -24,6 +24,7 @@ module feature_store_tb;
   logic                 feat_tready;
   logic                 feat_tlast;
   logic [3:0]           maps_pending;
+  logic                 map_expected;
   logic                 loads_blocked;
   logic                 map_done;
   logic                 error_map_short;
@@ -45,7 +46,7 @@ module feature_store_tb;
     .feat_tvalid          (feat_tvalid),
     .feat_tready          (feat_tready),
     .feat_tlast           (feat_tlast),
-    .maps_pending         (maps_pending),
+    .map_expected         (map_expected),
     .loads_blocked        (loads_blocked),
     .map_done             (map_done),
     .error_map_short      (error_map_short),
@@ -106,6 +107,9 @@ module feature_store_tb;
   // signals as they stand before the rising edge and drives the unit's
   // inputs with nonblocking assignments, as registers would.
   logic key_open;
+
+  // The scheduler's judgement: the count, or a keyframe opened on the edge before
+  assign map_expected = maps_pending != 4'd0 || key_open;
   logic field_done;
   logic map_valid;
   logic pass_active;
@@ -222,7 +226,7 @@ module feature_store_tb;
       if (feat_tvalid && feat_tready) begin
         if (beat == 0) begin
           maps++;
-          dropped = maps_pending == 4'd0;
+          dropped = !map_expected;
           if (dropped) begin
             unexpected_edge = cycle + 1;
           end
