@@ -58,3 +58,10 @@ proc sram_clock_advance {macros} {
   }
   return $advance
 }
+
+# Distance from the driver of a clock net to an instance, in um
+proc tap_distance {net inst} {
+  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
+  lassign [$inst getLocation] x1 y1
+  expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}

@@ -28,12 +28,6 @@ proc tree_tap_nets {} {
   return $taps
 }
 
-proc tap_distance {net inst} {
-  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
-  lassign [$inst getLocation] x1 y1
-  expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
 # The registers that launch into an SRAM get a buffer ahead of their clock
 # pins on each leaf net, one level a round, until the SRAM is early enough.
 # Returns the advance and the number of levels added.

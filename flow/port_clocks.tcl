@@ -192,12 +192,6 @@ proc tree_nets {} {
   return $nets
 }
 
-proc tap_distance {net inst} {
-  lassign [[[$net getFirstOutput] getInst] getLocation] x0 y0
-  lassign [$inst getLocation] x1 y1
-  expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
-}
-
 proc port_clock_moves {aim reach} {
   set block [ord::get_db_block]
   set units [expr {double([$block getDbUnitsPerMicron])}]

@@ -24,6 +24,7 @@ if {[info exists ::env(ECO_PORT_CLOCK_AIM)]} {
   }
 }
 if {[info exists ::env(ECO_HOLD_TRIM_SETUP)]} {
+  source [file join [file dirname [info script]] hold_trim.tcl]
   set ::env(ROUTED_HOLD_TRIM_SETUP) $::env(ECO_HOLD_TRIM_SETUP)
 }
 source $::env(ROUTED_REPAIR_TCL)
