@@ -36,42 +36,15 @@ if {[info exists ::env(ROUTED_PORT_CLOCK_AIM)]} {
 # Where ROUTED_HOLD_TRIM_SETUP is set (the routed ECO stage), a hold buffer on
 # a path short of that much setup at SS is taken out while the worst hold
 # through it keeps ROUTED_HOLD_MARGIN and HOLD_TRIM_GUARD at FF without its
-# delay, and the changed nets are routed again before the repair. On the
-# routed layouts the worst port intake paths kept 30 to 50 ps of hold at FF
-# behind two or three such buffers, which the trim on global routes had
-# read as needed.
+# delay (hold_buffer_trim, flow/hold_trim.tcl), and the changed nets are
+# routed again before the repair. On the routed layouts the worst port
+# intake paths kept 30 to 50 ps of hold at FF behind two or three such
+# buffers, which the trim on global routes had read as needed.
 if {[info exists ::env(ROUTED_HOLD_TRIM_SETUP)]} {
-  proc trim_delay_min {inst} {
-    set out [get_pins -of_objects $inst -filter "direction == output"]
-    set in [get_pins -of_objects $inst -filter "direction == input"]
-    set rise [expr {[get_property $out arrival_min_rise] - [get_property $in arrival_min_rise]}]
-    set fall [expr {[get_property $out arrival_min_fall] - [get_property $in arrival_min_fall]}]
-    expr {max($rise, $fall)}
-  }
-
   follow_edits
-  set keep [expr {$::env(ROUTED_HOLD_MARGIN) + $::env(HOLD_TRIM_GUARD)}]
-  set candidates {}
-  foreach inst [get_cells hold*] {
-    set out [get_pins -of_objects $inst -filter "direction == output"]
-    set setup [get_property $out slack_max]
-    if {$setup < $::env(ROUTED_HOLD_TRIM_SETUP)} {
-      lappend candidates [list [get_full_name $inst] $setup]
-    }
-  }
-  set removed 0
-  foreach candidate [lsort -real -index 1 $candidates] {
-    set inst [get_cells [lindex $candidate 0]]
-    set out [get_pins -of_objects $inst -filter "direction == output"]
-    if {[get_property $out slack_max] >= $::env(ROUTED_HOLD_TRIM_SETUP)} {
-      continue
-    }
-    if {[get_property $out slack_min] - [trim_delay_min $inst] >= $keep} {
-      remove_buffers [list $inst]
-      incr removed
-    }
-  }
-  puts "Routed hold buffers on setup-critical paths: [llength $candidates], removed $removed"
+  lassign [hold_buffer_trim $::env(ROUTED_HOLD_TRIM_SETUP) \
+    [expr {$::env(ROUTED_HOLD_MARGIN) + $::env(HOLD_TRIM_GUARD)}]] candidates removed
+  puts "Routed hold buffers on setup-critical paths: $candidates, removed $removed"
   puts "Routed hold trim: [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]"
   global_route -end_incremental
   read_routed_parasitics $::env(RESULTS_DIR)/5_2_route_trim.spef
