@@ -18,6 +18,14 @@ names its run where it is given. Runs S9 and S10 ended SIGNOFF OPEN, open
 only on the specification's die-area goal (Open items), so the block is not
 signed off.
 
+Release 1.2.2 (commit 384187e, run S15, runs/load_order.rst) is a new
+layout of the same floorplan from the RTL with the load-order change, and
+the current release of the specified block. S15 also ended SIGNOFF OPEN on
+the die-area goal alone. Its figures (setup +11.7 ps at SS, hold +8.9 ps at
+FF, 90.7 mW, port register skew 28.4 ps, static drop 2.01% on VDD) are in
+the README and runs/load_order.rst. Where a figure below names S9 or S10,
+it is 1.2's or 1.2.1's and was not measured again on 1.2.2.
+
 Outline and orientation
 -----------------------
 
@@ -620,13 +628,14 @@ timing the block flat at FF, with its netlist and SPEF.
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.2 from its final layout under
-build/views/. ``make eco-views`` builds those of release 1.2.1 from the
-patched layout under build/eco/views/, and ``make signoff`` builds them
-before the sign-off run. The abstract and the models of 1.2.1 are
-committed in views/1.2.1/. Its abstract holds the same lines as 1.2's in
-another order, and its models differ from 1.2's by the port capacitances of
-the rerouted nets.
+``make views`` builds every view of release 1.2.2 from its final layout
+under build/views/, and ``make signoff`` builds them before the sign-off
+run. The abstract and the models of 1.2.2 are committed in views/, those
+of 1.2.1 in views/1.2.1/ (written at 82115a2). 1.2.2 is a new layout, so
+its abstract and models are not 1.2.1's: the pins keep their groups,
+layers and edges, but every timing arc and pin capacitance is the new
+layout's. Its models match the block within 1 ps or 1% on 51 of 52
+figures; the scan ports' setup at FF is 2.04 ps off (limit 1.65 ps).
 
 .. list-table::
    :header-rows: 1
@@ -726,20 +735,21 @@ and M4), and left 1,388 spares (runs/feature_origin.rst).
 Compact derivative
 ------------------
 
-The compact derivative (compact 1.0) is for an SoC floorplan that can give
-the block a squarer slot. Its function and ID version are release 1.2.1's
-(ID version 2, FEATURE_ORIGIN included), and its ports, stream formats,
+The compact derivative (compact 1.0.1) is for an SoC floorplan that can
+give the block a squarer slot. Its function and ID version are release
+1.2.2's (ID version 2, FEATURE_ORIGIN included, the load order of
+eco/load_order.patch), and its ports, stream formats,
 registers, clocks, reset, modes and port budgets are those of this document
 and doc/interface.rst. Its aspect is about 1.48:1, not the specification's
 4:1, so it is not signed off against the specification's outline, and a
-floorplan that needs the 4:1 block takes release 1.2.1.
+floorplan that needs the 4:1 block takes release 1.2.2.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Specified block (1.2.1)
-     - Compact derivative (compact 1.0)
+     - Specified block (1.2.2)
+     - Compact derivative (compact 1.0.1)
    * - die
      - 685.8 x 171.45 um, 117,580 um2
      - 340.902 x 230.31 um, 78,513 um2
@@ -753,10 +763,10 @@ floorplan that needs the 4:1 block takes release 1.2.1.
      - R0, MX, MY, R180 (Outline and orientation)
      - the same, for the same reasons
    * - power on the workload
-     - 87.9 mW (S10)
-     - 91.9 mW (S12)
+     - 90.7 mW (S15)
+     - 97.0 mW (S16)
    * - views
-     - views/1.2.1/
+     - views/
      - views/compact/
 
 Its pins keep their groups, layers and edges. Only their spans differ, and
@@ -838,8 +848,8 @@ records, runs/compact_fast_1_0_1.rst (S14) and runs/compact_fast.rst (S13).
      - 20 ps either way
      - 20 ps either way
    * - power on the workload
-     - 91.9 mW (S12)
-     - 101.7 mW (S14), goal at most 102.8 mW
+     - 97.0 mW (S16)
+     - 100.8 mW (S17), goal at most 102.8 mW
    * - views
      - views/compact/
      - views/fast/
@@ -862,22 +872,21 @@ What differs from compact 1.0:
   standard cells. Flops and clock buffers stay on RVT and LVT.
 - SRAM clock gates. Each stands beside its macro on a clock branch of its
   own.
-- RTL. The grade carries a change set on top of 1.2.1's RTL. The cycle-level
+- RTL. The grade carries a change set on top of 1.2.2's RTL. The cycle-level
   effect of each change is given in doc/specification.rst, section 1.6 GHz
   grade.
 
 The power goal keeps the energy a cycle of the block's 98.0 mW goal,
 because the SRAM estimates and the SRAM leakage do not scale with the clock
 (doc/specification.rst, 1.6 GHz grade). The block's own static drop is
-2.51% on VDD (17.6 mV, S14), against 2.15% in compact 1.0, so the SoC grid
-has that much less of the 3% for the grade.
+2.17% on VDD, 2.67% on VSSVDD on VDD (S17), against 2.10% in compact 1.0.1, so the SoC grid has
+that much less of the 3% for the grade.
 
-Compact-fast 1.0.1 differs from 1.0 at the pins in one way. Each scan_in
-pin drives a buffer beside it, so its capacitance in the timing models is
-1.1 to 1.2 fF at SS, against 9.0 to 9.4 fF in 1.0, and the models now match
-the block on every port group. The SoC's scan_in drivers see the smaller
-load. The views in views/fast/ are 1.0.1's; those of 1.0 are in its release
-commit, 7a89c49.
+Each scan_in pin of the grade drives a buffer beside it, so its
+capacitance in the timing models is about 1.1 fF at SS, and the models
+match the block on every port group. The views in views/fast/ are
+compact-fast 1.0.2's, a new layout of the load-order RTL; those of 1.0 and
+1.0.1 are in their release commits, 7a89c49 and 0dc13e4.
 
 Open items
 ----------

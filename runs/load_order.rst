@@ -177,21 +177,51 @@ written to, on the model comparison (51 of 52)::
     SIGNOFF OPEN kingklip_roi (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, levels, faults, record
     FAIL scan_ ff setup: model -162.69 ps, block -164.73 ps, +2.04 ps apart (limit 1.65)
 
-================================ ====================== ====================== ======================
-figure                           1.2.1 (S10)            1.2.2 (S15)            compact 1.0.1 (S16)
-================================ ====================== ====================== ======================
-setup at SS, TT, FF (ps)         +8.65, +107.2, +162.0  +11.67, +107.15,       +17.38, +113.74,
+S17, compact-fast 1.0.2, ``make signoff-compact-fast SIGNOFF_FLAGS=--record``
+at fd4d129: SIGNOFF PASS, 29 checks passed, the flow against sign-off PASS
+(9 figures within 1.0 ps) and the model comparison PASS (52 of 52), and the
+target exited 0::
+
+    PASS  clocks       16 of 16 items passed, 753 s
+    PASS  power        4 of 4 items passed, 1083 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=100.8 period_ns=0.625 setup_slack_ns=0.008633 hold_slack_ns=0.010442 ...
+    SIGNOFF PASS kingklip_roi_compact_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    COMPARE MODELS PASS 52 figures within 1 ps or 1%
+
+Its port skew (30.0 ps at SS against 31.25 ps) and clock slew (56.6 ps
+against 60 ps at TT) keep little room: the 40 ps tree bound that brought
+power under the goal is what the port clock step works against. Mutants
+of the control class: 17 of 20 caught, as in 1.0.1.
+
+.. image:: load_order_fast.png
+
+================================ ====================== ====================== ====================== ========================
+figure                           1.2.1 (S10)            1.2.2 (S15)            compact 1.0.1 (S16)    compact-fast 1.0.2 (S17)
+================================ ====================== ====================== ====================== ========================
+setup at SS, TT, FF (ps)         +8.65, +107.2, +162.0  +11.67, +107.15,       +17.38, +113.74,       +8.63, +86.68, +117.50
                                                         +149.47                +158.52
-hold at FF, SS, TT (ps)          +8.84, +16.7, +13.2    +8.89, +23.87, +12.23  +9.30, +24.13, +15.06
-power on the workload            87.90 mW               90.69 mW               97.04 mW (1.0: 91.87)
-static drop VDD, VSS             1.61%, 1.51%           2.01%, 1.68%           2.10%, 2.21%
-port register skew at SS         30.4 ps                28.4 ps                26.4 ps (1.0: 20.9)
-clock slew at TT                 53.3 ps                45.6 ps                31.0 ps
-spares                           94 groups              94 groups, 26.7 um     83 groups, 23.3 um
-utilization                      42.1%                  42.2%                  62.9%
-timing models                    52 of 52               51 of 52               52 of 52
-================================ ====================== ====================== ======================
+hold at FF, SS, TT (ps)          +8.84, +16.7, +13.2    +8.89, +23.87, +12.23  +9.30, +24.13, +15.06  +10.44, +29.66, +21.00
+power on the workload            87.90 mW               90.69 mW               97.04 mW (1.0: 91.87)  100.80 mW (1.0.1: 101.68)
+static drop VDD, VSS             1.61%, 1.51%           2.01%, 1.68%           2.10%, 2.21%           2.17%, 2.67%
+port register skew at SS         30.4 ps                28.4 ps                26.4 ps (1.0: 20.9)    30.0 ps (bar 31.25)
+clock slew at TT                 53.3 ps                45.6 ps                31.0 ps                56.6 ps
+spares                           94 groups              94 groups, 26.7 um     83 groups, 23.3 um     93 groups, 23.3 um
+utilization                      42.1%                  42.2%                  62.9%                  63.7%
+timing models                    52 of 52               51 of 52               52 of 52               52 of 52
+================================ ====================== ====================== ====================== ========================
 
 Compact 1.0.1's power is 5.2 mW over compact 1.0's (91.87 mW) and 1.0 mW
 under the 98.0 mW goal; the breakdown by group was not made, so the cause
 is not traced.
+
+Not done
+--------
+
+- No ``signoff run --release`` was made for the three releases.
+- The compact derivative's power rise over compact 1.0 (5.2 mW) was not
+  broken down by group.
+- The bench's load-order placements before the readies reopen rest on the
+  pass's measured timing at each LANES.
+- Release 1.2.2 keeps one model miss (scan ports' setup at FF, 2.04 ps).
+- Trial LS4 (clock wires from M5) was not judged at sign-off.

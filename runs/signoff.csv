@@ -28,16 +28,16 @@ kingklip_roi_compact,synth_cells,42588
 kingklip_roi_compact,timed_endpoints,53210
 kingklip_roi_compact,wire_length_um,638315
 kingklip_roi_compact_fast,bench_track_cycles,392
-kingklip_roi_compact_fast,cell_area_um2,9986.28
+kingklip_roi_compact_fast,cell_area_um2,9916.56
 kingklip_roi_compact_fast,core_area_um2,76978.2
 kingklip_roi_compact_fast,die_area_um2,78513.1
 kingklip_roi_compact_fast,excepted_endpoints,4
 kingklip_roi_compact_fast,exceptions,6
-kingklip_roi_compact_fast,hold_slack_ns,0.012881
+kingklip_roi_compact_fast,hold_slack_ns,0.010442
 kingklip_roi_compact_fast,max_delays_ns,0.625
 kingklip_roi_compact_fast,period_ns,0.625
-kingklip_roi_compact_fast,power_mw,101.683
-kingklip_roi_compact_fast,setup_slack_ns,0.016093
-kingklip_roi_compact_fast,synth_cells,45815
-kingklip_roi_compact_fast,timed_endpoints,54342
-kingklip_roi_compact_fast,wire_length_um,652695
+kingklip_roi_compact_fast,power_mw,100.803
+kingklip_roi_compact_fast,setup_slack_ns,0.008633
+kingklip_roi_compact_fast,synth_cells,46120
+kingklip_roi_compact_fast,timed_endpoints,54340
+kingklip_roi_compact_fast,wire_length_um,663571
