@@ -6,24 +6,31 @@
 # than the aim is hung on an earlier net of its tree near its buffer. A
 # port register left outside the aim moves to the clock net of nearby
 # registers on the same clock source that stand nearest the mean, at most
-# four to a net. The caller routes the changed nets and times them again.
+# four to a net, and a leaf whose port registers all stand early gets a
+# buffer ahead of its loads where PORT_CLOCK_DELAY_CELL is set. Nets count
+# as the same clock only with the same source and phase. The caller routes
+# the changed nets and times them again.
 source [file join [file dirname [info script]] clock_arrival.tcl]
 
-# Instance or port at the head of the buffers and inverters above a net
+# Instance or port at the head of the buffers and inverters above a net, and
+# whether an odd number of inverters stands between: {name inverted}
 proc clock_source {net} {
   set source $net
+  set inverted 0
   while {![llength [$source getBTerms]]} {
     set driver [$source getFirstOutput]
     if {$driver eq "NULL"} {
       return ""
     }
     set inst [$driver getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      return [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list [$inst getName] $inverted]
     }
+    set inverted [expr {$inverted ^ [string match INV* $master]}]
     set source [[$inst findITerm A] getNet]
   }
-  return [[lindex [$source getBTerms] 0] getName]
+  return [list [[lindex [$source getBTerms] 0] getName] $inverted]
 }
 
 # Registers on the paths of clk_core's data ports, scan ports left out
