@@ -879,8 +879,9 @@ What differs from compact 1.0:
 The power goal keeps the energy a cycle of the block's 98.0 mW goal,
 because the SRAM estimates and the SRAM leakage do not scale with the clock
 (doc/specification.rst, 1.6 GHz grade). The block's own static drop is
-2.17% on VDD, 2.67% on VSSVDD on VDD (S17), against 2.10% in compact 1.0.1, so the SoC grid has
-that much less of the 3% for the grade.
+2.17% on VDD and 2.67% on VSS (S17), against 2.10% on VDD and 2.21% on
+VSS in compact 1.0.1 (S16), so the SoC grid has that much less of the 3%
+for the grade.
 
 Each scan_in pin of the grade drives a buffer beside it, so its
 capacitance in the timing models is about 1.1 fF at SS, and the models

@@ -352,9 +352,11 @@ loads from its clk_core copy on every clk_core edge while no pass is
 running and holds its value during a pass, and the sampler reads only that
 register. A pass uses the value that the register held when the pass began,
 so one pass never mixes the two conventions. A write reaches the clk_core
-copy one clk_core edge after the edge that makes it, and takes effect at the
-first pass that begins on the second clk_core edge after that edge or later.
-A write during a pass therefore takes effect at the next pass.
+copy on the first clk_core edge after the clk_cfg edge that makes it, and
+takes effect at the first pass that begins on the clk_core edge after that
+one or later, because the register loads the copy on the edge on which a
+pass begins (Field end). A write during a pass therefore takes effect at the
+next pass.
 
 STATUS, ERROR, CAUSE, FIELDS, PASSES and REQUESTS are clk_core registers read
 as levels. Each is taken by a clk_cfg register on every clk_cfg edge, and a
@@ -385,8 +387,10 @@ Field end
 A field ends on one clk_core edge. On that edge the scheduler takes its copy
 of INTERVAL and INTRA_THRESHOLD, counts the field in FIELDS and judges the
 request triggers, and a pulse that it triggers is on infer_req in the cycle
-after that edge. The end of a non-keyframe field can start a pass. A field
-end counts every register write made on the second edge before it or
+after that edge. The end of a non-keyframe field can start a pass, and a
+pass that it starts begins on the same edge: STATUS's pass-running bit rises
+in its clk_core register on that edge, and the sampler's FEATURE_ORIGIN
+register loads for the last time before the pass on it. A field end counts every register write made on the second edge before it or
 earlier (FEATURE_ORIGIN included, for the pass that it starts), every map
 whose feat_tlast is taken on the edge before it or earlier, and every list
 whose det_tlast is taken on the second edge before it or earlier. Edges are
@@ -451,10 +455,12 @@ Requests that meet
      - No pass. The field is accumulated.
    * - motion, map or list beat during a pass
      - Not taken. mv_tready is low from the field end that starts the pass.
-       feat_tready and det_tready are low from the cycle after the pass
-       starts, so one beat may still be taken on that edge. It can only
-       belong to a map or list that is dropped, because both counts are zero
-       at a pass start. All three stay low until the pass's last bin is
+       feat_tready and det_tready fall one edge after the pass begins, so a
+       map or list beat may still be taken up to the edge after the field
+       end that starts the pass (edges 6 and 7 after mv_tlast for a stored
+       field of 4,080 beats or fewer), and none from the second edge after
+       it. Such a beat can only belong to a map or list that is dropped,
+       because both counts are zero at a pass start. All three stay low until the pass's last bin is
        written to the output buffer. mv_tready then rises, and feat_tready
        and det_tready rise two edges after the first edge on which the
        block takes a field's first beat or sees mv_tready high with

@@ -1349,7 +1349,9 @@ of doc/interface.rst, Requests that meet:
 - Every other row (keyframe field with maps or lists pending, field ending
   with a count not zero, beats during a pass, roi_tready low, two triggers
   at once, a trigger while a request is outstanding, error and clear on one
-  edge, a list over 256 beats) is unchanged.
+  edge, a list over 256 beats) is unchanged when counted from the field
+  end, so during a pass started by a stored field of 4,080 beats or fewer a
+  map or list beat may still be taken up to edge 8 after mv_tlast.
 - In STATUS, maps pending drops one edge later after feat_tlast and pass
   running rises one edge later after mv_tlast. Reset entry and exit are
   unchanged.
