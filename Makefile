@@ -140,7 +140,7 @@ PLACE_INPUTS := $(LAYOUT)/floorplan.sha flow/io.tcl flow/lane_slices.tcl flow/sc
 CTS_INPUTS := $(LAYOUT)/place.sha flow/clock_tree_pre.tcl flow/clock_tree_post.tcl flow/clock_arrival.tcl \
   flow/report_corners.tcl tools/router_settings.tcl
 ROUTE_INPUTS := $(LAYOUT)/cts.sha tools/routed_repair.tcl flow/route_eco.tcl flow/global_route_pre.tcl flow/slvt_recover.tcl \
-  flow/port_clocks.tcl flow/clock_arrival.tcl flow/hold_trim.tcl
+  flow/port_clocks.tcl flow/clock_arrival.tcl flow/hold_trim.tcl flow/scan_in_buffers.tcl
 FINAL_INPUTS := $(LAYOUT)/route.sha flow/final_report_pre.tcl
 
 # The barred cells go on the command line, so their list is kept in a file

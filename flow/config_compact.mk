@@ -90,3 +90,7 @@ export SRAM_BRANCH_REACH = 40
 # sign-off without moves (trial LC2), so they are left where the tree put
 # them.
 unexport ECO_PORT_CLOCK_AIM ECO_PORT_CLOCK_REACH
+# Its timing models met the block on every port group without scan_in pin
+# buffers (S16); the 1.6 GHz grade puts them in before global routing
+# (SCAN_IN_BUFFER, flow/config_fast.mk)
+unexport ECO_SCAN_IN_BUFFER

@@ -1,31 +1,10 @@
 # SCAN_IN PIN BUFFERS
 # Where SCAN_IN_BUFFER is set, each scan_in pin gets a buffer of that cell
-# beside it, and the buffer and the port's net are dont_touch, so that the
-# repairs hang their hold buffers behind it. A timing model lumps the wire
-# from a pin to its first cell into the pin's capacitance, and after the
-# repairs each scan_in pin drove a hold buffer 37 to 90 um away, which put
-# the models' scan port setup 1.85 ps (SS) and 2.19 ps (FF) off the block.
-# The buffers go in after the tree, so that the placement and tree stay
-# those that the other settings give.
+# beside it (flow/scan_in_buffers.tcl). The buffers go in after the tree, so
+# that the placement and tree stay those that the other settings give.
 if {[info exists ::env(SCAN_IN_BUFFER)]} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set added 0
-  for {set chain 0} {[set port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
-    set net [get_nets -of_objects [get_ports [$port getName]]]
-    set buffer [insert_buffer -buffer_cell $::env(SCAN_IN_BUFFER) -net $net \
-      -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain]
-    set inst [$block findInst [get_full_name $buffer]]
-    set master [$inst getMaster]
-    set pin [$port getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
-    $inst setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-      [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set_dont_touch $buffer
-    set_dont_touch $net
-    incr added
-  }
+  source [file join [file dirname [info script]] scan_in_buffers.tcl]
+  set added [scan_in_buffers $::env(SCAN_IN_BUFFER)]
   detailed_placement
   puts "Scan_in pin buffers: $added"
 }
