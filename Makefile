@@ -424,12 +424,12 @@ route-checks: $(LAYOUT)/final.odb
 	  $(PENDING_OUTLINE)
 
 # SIGN-OFF
-# The whole sign-off run of release 1.2.2: its layout built from the patched
+# The whole sign-off run of release 1.2.3: its layout built from the patched
 # RTL, the project's checks on it, and the specified block's configuration.
-# The comparison of its timing models with the block comes last, because it
-# misses on one figure of the scan ports (runs/load_order.rst), and the
-# target still fails on it after sign-off has run. Each whole run is outside
-# CI and takes about an hour. SIGNOFF_FLAGS=--record writes the figures to
+# The flow against sign-off and the comparison of the timing models with the
+# block come after sign-off, so that a miss there still leaves sign-off's
+# figures, and the target fails on it. Each whole run is outside CI and
+# takes about an hour. SIGNOFF_FLAGS=--record writes the figures to
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -448,10 +448,9 @@ compact-signoff: eco-src $(ECO_SYNTH_NETLIST) final route-checks scan-shift view
 	$(MAKE) --no-print-directory correlation
 
 # The 1.6 GHz grade's whole sign-off: its RTL and synthesis, its layout, the
-# project's checks on it, and its own configuration. The comparison of its
-# timing models with the block comes last, because it misses on two
-# figures of the scan ports (doc/design_review.rst, G12), and the target
-# still fails on it after sign-off has run.
+# project's checks on it, and its own configuration. The flow against
+# sign-off and the model comparison come after sign-off, as for the
+# specified block.
 signoff-compact-fast:
 	$(MAKE) --no-print-directory OUTLINE=fast fast-signoff
 
