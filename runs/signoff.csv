@@ -1,6 +1,6 @@
 name,figure,value
 kingklip_roi,bench_track_cycles,392
-kingklip_roi,cell_area_um2,9277.79
+kingklip_roi,cell_area_um2,9278.78
 kingklip_roi,core_area_um2,115273
 kingklip_roi,die_area_um2,117580
 kingklip_roi,excepted_endpoints,4
@@ -8,11 +8,11 @@ kingklip_roi,exceptions,6
 kingklip_roi,hold_slack_ns,0.008891
 kingklip_roi,max_delays_ns,0.678
 kingklip_roi,period_ns,0.678
-kingklip_roi,power_mw,90.6874
-kingklip_roi,setup_slack_ns,0.011675
+kingklip_roi,power_mw,90.6878
+kingklip_roi,setup_slack_ns,0.009382
 kingklip_roi,synth_cells,42588
 kingklip_roi,timed_endpoints,53210
-kingklip_roi,wire_length_um,706301
+kingklip_roi,wire_length_um,706317
 kingklip_roi_compact,bench_track_cycles,392
 kingklip_roi_compact,cell_area_um2,9308.89
 kingklip_roi_compact,core_area_um2,76978.2

@@ -11,8 +11,10 @@ table, eight 256x256 feature banks and a 64x256 output buffer.
 Three products are built here from the same RTL and flow, each laid out
 from a copy of release 1.2's frozen RTL with the change sets of eco/: the
 feature origin setting and the order of a keyframe field against its map
-and list (eco/load_order.patch). **Release 1.2.2 is the specified block**,
-on the specification's 4:1 outline, and `make signoff` signs it off.
+and list (eco/load_order.patch). **Release 1.2.3 is the specified block**,
+on the specification's 4:1 outline, and `make signoff` signs it off. It is
+release 1.2.2's RTL laid out again with a buffer beside each scan_in pin,
+so that its timing models meet the block on every figure.
 Compact 1.0.1 has the same function on a 340.902 x 230.31 um die (1.48:1)
 for an SoC floorplan that can give the block a squarer slot, signed off by
 `make signoff-compact`. Compact-fast 1.0.2 is its 1.6 GHz grade (clk_core
@@ -20,7 +22,8 @@ at 625 ps, clk_cfg at 1,250 ps), with a small RTL change set of its own on
 top, signed off by `make signoff-compact-fast`. Both compact products miss
 the specification's 4:1 outline by design (doc/specification.rst, Compact
 derivative). The earlier releases, which carry the load-order defect, are
-built at their release commits (runs/README.rst, Releases); release
+built at their release commits (runs/README.rst, Releases), 1.2.2 at
+f8082d8; release
 1.2.1's metal-only change (eco/metal.mk, tools/metal_equiv.mk, eco/patch.py
 and the rest of eco/) stays in the tree outside the build and runs at
 82115a2.
@@ -30,26 +33,28 @@ and the rest of eco/) stays in the tree outside the build and runs at
 ## Targets and results
 
 Figures are those of the whole sign-off runs in clean clones with an empty
-HOME, as recorded in runs/signoff.csv and sign-off's reports: 1.2.2 from
-S15 (`make signoff SIGNOFF_FLAGS=--record` at 384187e), compact 1.0.1 from
+HOME, as recorded in runs/signoff.csv and sign-off's reports: 1.2.3 from
+S18 (`make signoff FLOW_THREADS=8 SIGNOFF_FLAGS=--record` at fa476cc),
+compact 1.0.1 from
 S16 (`make signoff-compact SIGNOFF_FLAGS=--record` at 07bcd8b) and
 compact-fast 1.0.2 from S17 (`make signoff-compact-fast
-SIGNOFF_FLAGS=--record` at fd4d129). Their record is
-runs/load_order.rst; runs/README.rst gives the longer tables and the
-figures of the earlier releases.
+SIGNOFF_FLAGS=--record` at fd4d129). Their records are
+runs/scan_ports.rst (1.2.3) and runs/load_order.rst (the other two);
+runs/README.rst gives the longer tables and the figures of the earlier
+releases, 1.2.2 (S15) among them.
 
-| target | specification | 1.2.2 | compact 1.0.1 | compact-fast 1.0.2 |
+| target | specification | 1.2.3 | compact 1.0.1 | compact-fast 1.0.2 |
 |---|---|---|---|---|
 | outline | 4:1 | 685.8 x 171.45 um, 4:1 | 340.902 x 230.31 um, 1.48:1 (open by design) | 340.902 x 230.31 um, 1.48:1 (open by design) |
 | die area (locked goal) | at most 80,700 um2 | 117,580 um2 (open) | 78,513 um2 | 78,513 um2 |
 | utilization | 62% | 42.2% (open) | 62.9% | 63.7% |
-| clk_core setup, 5% OCV | at least +5 ps at SS | SS +11.7, TT +107.2, FF +149.5 ps | SS +17.4, TT +113.7, FF +158.5 ps | at 625 ps: SS +8.6, TT +86.7, FF +117.5 ps |
-| hold | at least +8 ps at FF | SS +23.9, TT +12.2, FF +8.9 ps | SS +24.1, TT +15.1, FF +9.3 ps | SS +29.7, TT +21.0, FF +10.4 ps |
+| clk_core setup, 5% OCV | at least +5 ps at SS | SS +9.4, TT +105.6, FF +149.5 ps | SS +17.4, TT +113.7, FF +158.5 ps | at 625 ps: SS +8.6, TT +86.7, FF +117.5 ps |
+| hold | at least +8 ps at FF | SS +23.8, TT +12.2, FF +8.9 ps | SS +24.1, TT +15.1, FF +9.3 ps | SS +29.7, TT +21.0, FF +10.4 ps |
 | shift mode at 100 MHz | met | setup +630.7 ps at SS, hold +8.9 ps at FF | setup +632.2 ps at SS, hold +9.3 ps at FF | setup +580.5 ps at SS (the 625 ps rst_n bound), hold +10.4 ps at FF |
 | power on the workload | at most 98.0 mW | 90.7 mW (an estimate) | 97.0 mW (an estimate) | 100.8 mW (an estimate; goal at most 102.8 mW) |
 | static IR drop | 3% per rail | 2.01% on VDD, 1.68% on VSS | 2.10% on VDD, 2.21% on VSS | 2.17% on VDD, 2.67% on VSS |
 | port registers near the mean clock arrival | 5% of the period | 28.4 ps (33.9) | 26.4 ps (33.9) | 30.0 ps (31.25) |
-| clock slew at the registers, TT | at most 60 ps | 45.6 ps | 31.0 ps | 56.6 ps |
+| clock slew at the registers, TT | at most 60 ps | 46.6 ps | 31.0 ps | 56.6 ps |
 | SRAM clock ahead at FF, routed | at least 45 ps | 51.9 to 90.0 ps | 48.9 to 77.8 ps | 58.3 to 101.5 ps, each inside its window |
 | spare cells | about 2%, a group within about 25 um of every cell | 94 groups, 1,598 cells, 26.7 um | 83 groups, 1,411 cells, 23.3 um | 93 groups, 1,581 cells, 23.3 um (open: about 2%) |
 | scan chains | 16 within 5% | 16 of 719 to 720 flops, all shifting | 16 of 719 to 720 flops, all shifting | 16 of 736 to 737 flops, all shifting |
@@ -58,7 +63,7 @@ figures of the earlier releases.
 | router violations | none | 0 | 0 | 0 |
 | DRC | no class beyond a stock block's | no judged rule broken | no judged rule broken | no judged rule broken |
 | LVS, crossings, structure, equivalence, gate-level simulation | pass | pass | pass | pass |
-| timing models against the block | within 1 ps or 1% | 51 of 52 (scan ports' setup at FF 2.04 ps off) | 52 of 52 | 52 of 52 |
+| timing models against the block | within 1 ps or 1% | 52 of 52 | 52 of 52 | 52 of 52 |
 | flow against sign-off | within about 1 ps | 9 figures within 1.0 ps | 9 figures within 1.0 ps | 9 figures within 1.0 ps |
 | lock | the project's copies equal the locked files | 3 of 3 | 2 of 2 (review row C12) | 2 of 2 (C12, G4) |
 | bin latency, throughput at LANES 16 | 12 cycles, 392 cycles a track | 8, 392 | 8, 392 | 8, 392 |
@@ -69,21 +74,24 @@ figures of the earlier releases.
 Closed in these releases: both load-order defects, in every product
 (eco/load_order.patch), with bench steps that fail without the change and
 pass with it (review rows L1 and L2); the documents' corrections of the
-waiting-keyframe bound, the edges of a field end and eight smaller items;
-and the derivatives' CI now judges routed slack in every mode and corner
-with sign-off's routed checks on each outline's own configuration (L3).
-The new layouts needed four flow changes, each kept in the settings of the
-outlines that use it: the spares held from the tree on, the compact
-outline's SRAM gates on branches, hold buffers that setup pays for taken
-out on routed wires, and port registers brought near the mean clock
-arrival on routed wires (runs/load_order.rst).
+waiting-keyframe bound, the edges of a field end and of a pass start, and
+eight smaller items; the derivatives' CI now judges routed slack in every
+mode and corner with sign-off's routed checks on each outline's own
+configuration (L3); and release 1.2.3's timing models meet the block on
+all 52 figures (L4). The new layouts needed five flow changes, each kept
+in the settings of the outlines that use it: the spares held from the tree
+on, the compact outline's SRAM gates on branches, hold buffers that setup
+pays for taken out on routed wires, port registers brought near the mean
+clock arrival on routed wires (runs/load_order.rst), and, on the 4:1
+outline, the scan_in pin buffers put in on routed wires
+(runs/scan_ports.rst).
 
-Release 1.2.2 is not signed off: S15 passed 28 of sign-off's checks and left only the die-area goal open (SIGNOFF OPEN), as for 1.2.1, and `make signoff` then fails on the model comparison. Open are the die-area goal and utilization
-(signoff/pending), because the upright 2048x39 banks set the die height at
-4:1 and turned they have no pin access, and one figure of its timing
-models (the scan ports' setup at FF, 2.04 ps off the block against
-1.65 ps): the scan_in pin buffers that mend it on the grade moved this
-layout after the tree and broke a clk_cfg crossing by 9.19 ps (trial LS6).
+Release 1.2.3 is not signed off: S18 passed 28 of sign-off's checks and
+left only the die-area goal open (SIGNOFF OPEN), as for 1.2.1 and 1.2.2,
+and `make signoff` then passed the flow against sign-off and the model
+comparison (52 of 52) and exited 0. Open are the die-area goal and
+utilization (signoff/pending), because the upright 2048x39 banks set the
+die height at 4:1 and turned they have no pin access.
 
 Compact 1.0.1 is signed off by the command on its own configuration (S16,
 SIGNOFF PASS), with every locked limit met, the die-area goal included, and
