@@ -8,7 +8,7 @@ plans, and the design's own hazards. Each finding below was shown with its
 failing case, and the plan was fixed. The table keeps the result. A later
 change to the architecture is reviewed the same way.
 
-A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs. G1 to G5 came from the review of the 1.6 GHz grade of the compact derivative, and G6 to G16 from its trials and release. L1 to L3 came from a later reading of how every product orders a keyframe field against its map and list, and of what CI judges on the derivatives.
+A State of "open" means that the covering test or run does not exist yet. R15 came from the first placed runs and was reviewed in the same way. R16 to R20 came from a second reading of the plan against the requirements, after RTL freeze. R21 to R29 came from closing the misses of run S5: the skew model, the correlation of the flow with sign-off, and each class of the worst setup and hold paths. R30 to R35 came from the power recovery of release 1.1, and R36 to R41 from the spare cells of release 1.2. E1 to E4 came from the review of the metal-only change of release 1.2.1 (the feature origin setting), E5 to E10 from its runs, and E11 to E15 from a later reading of 1.2.1. C1 to C5 came from the review of the compact derivative, and C6 to C13 from its runs. G1 to G5 came from the review of the 1.6 GHz grade of the compact derivative, and G6 to G16 from its trials and release. L1 to L3 came from a later reading of how every product orders a keyframe field against its map and list, and of what CI judges on the derivatives. L4 came from the hand-off views of release 1.2.2.
 
 .. list-table::
    :header-rows: 1
@@ -1093,4 +1093,22 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - make routed OUTLINE=compact exited 2 on trial LC0's layout (setup
        -0.23 ps at SS, sign-off's slack check FAIL); the signed-off compact
        layout passes the whole sign-off (runs/load_order.rst)
+     - closed
+   * - L4
+     - Release 1.2.2's timing models missed the block on one of 52
+       figures: the scan ports' setup in func mode at FF, 2.04 ps apart
+       against 1.65 ps. At the worst port, scan_in[7], the driving cell
+       takes 10.03 ps into the model's lumped pin capacitance (6.84 fF)
+       and 7.90 ps into the block's resistive net to its first cell; the
+       arc behind the pin agrees within 0.09 ps. G12's class on the 4:1
+       outline, where G12's buffers before global routing moved the layout
+       and a clk_core to clk_cfg path missed setup by 9.19 ps (LS6).
+     - low
+     - A dont_touch BUFx4f beside each scan_in pin, with its port net
+       dont_touch, put in on the routed database at the start of the routed
+       ECO stage, placed and routed alone (ECO_SCAN_IN_BUFFER,
+       flow/route_eco.tcl, flow/scan_in_buffers.tcl). The scan group
+       compares within 0.15 ps (SS) and 0.08 ps (FF).
+     - make views-compare, run last by make signoff (52 of 52 in LS7 and
+       S18, runs/scan_ports.rst)
      - closed

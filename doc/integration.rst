@@ -19,12 +19,16 @@ only on the specification's die-area goal (Open items), so the block is not
 signed off.
 
 Release 1.2.2 (commit 384187e, run S15, runs/load_order.rst) is a new
-layout of the same floorplan from the RTL with the load-order change, and
-the current release of the specified block. S15 also ended SIGNOFF OPEN on
-the die-area goal alone. Its figures (setup +11.7 ps at SS, hold +8.9 ps at
-FF, 90.7 mW, port register skew 28.4 ps, static drop 2.01% on VDD) are in
-the README and runs/load_order.rst. Where a figure below names S9 or S10,
-it is 1.2's or 1.2.1's and was not measured again on 1.2.2.
+layout of the same floorplan from the RTL with the load-order change.
+Release 1.2.3 (commit fa476cc, run S18, runs/scan_ports.rst) is the current
+release of the specified block: 1.2.2's RTL and floorplan laid out again
+with a buffer beside each scan_in pin, so that its timing models meet the
+block on every figure (Hand-off views). S15 and S18 each ended SIGNOFF
+OPEN on the die-area goal alone. S18's figures (setup +9.4 ps at SS, hold
++8.9 ps at FF, 90.7 mW, port register skew 28.4 ps, static drop 2.01% on
+VDD) are in the README and runs/scan_ports.rst. Where a figure below names
+S9 or S10, it is 1.2's or 1.2.1's and was not measured again on 1.2.2 or
+1.2.3.
 
 Outline and orientation
 -----------------------
@@ -628,14 +632,17 @@ timing the block flat at FF, with its netlist and SPEF.
 Hand-off views
 --------------
 
-``make views`` builds every view of release 1.2.2 from its final layout
+``make views`` builds every view of release 1.2.3 from its final layout
 under build/views/, and ``make signoff`` builds them before the sign-off
-run. The abstract and the models of 1.2.2 are committed in views/, those
-of 1.2.1 in views/1.2.1/ (written at 82115a2). 1.2.2 is a new layout, so
-its abstract and models are not 1.2.1's: the pins keep their groups,
-layers and edges, but every timing arc and pin capacitance is the new
-layout's. Its models match the block within 1 ps or 1% on 51 of 52
-figures; the scan ports' setup at FF is 2.04 ps off (limit 1.65 ps).
+run. The abstract and the models of 1.2.3 are committed in views/, those
+of 1.2.1 in views/1.2.1/ (written at 82115a2); 1.2.2's are those of
+f8082d8. 1.2.2 and 1.2.3 are new layouts, so their models are not 1.2.1's:
+the pins keep their groups, layers and edges, but every timing arc and pin
+capacitance is the new layout's. 1.2.3's abstract is 1.2.2's. Each scan_in
+pin drives a buffer beside it, so its capacitance in 1.2.3's models is
+1.1 to 1.3 fF, against 2.5 to 7.4 fF in 1.2.2's, whose scan ports' setup at FF
+stood 2.04 ps off the block (limit 1.65 ps). 1.2.3's models match the
+block within 1 ps or 1% on all 52 figures (S18).
 
 .. list-table::
    :header-rows: 1
@@ -676,7 +683,7 @@ rebuilt check shows them equal to the ones built from the signed layout.
 The GDS, netlist and parasitics stay in the build folder. ``make
 views-compare`` times each model in a one-instance wrapper against the
 routed netlist with its parasitics under the same port constraints, and in
-run S9 all 52 figures (setup, hold and clock-to-output of each port group
+run S18 all 52 figures (setup, hold and clock-to-output of each port group
 at SS and FF) agreed within 1 ps or 1%.
 
 Metal-only changes
@@ -736,19 +743,19 @@ Compact derivative
 ------------------
 
 The compact derivative (compact 1.0.1) is for an SoC floorplan that can
-give the block a squarer slot. Its function and ID version are release
-1.2.2's (ID version 2, FEATURE_ORIGIN included, the load order of
+give the block a squarer slot. Its function and ID version are releases
+1.2.2's and 1.2.3's (ID version 2, FEATURE_ORIGIN included, the load order of
 eco/load_order.patch), and its ports, stream formats,
 registers, clocks, reset, modes and port budgets are those of this document
 and doc/interface.rst. Its aspect is about 1.48:1, not the specification's
 4:1, so it is not signed off against the specification's outline, and a
-floorplan that needs the 4:1 block takes release 1.2.2.
+floorplan that needs the 4:1 block takes release 1.2.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Specified block (1.2.2)
+     - Specified block (1.2.3)
      - Compact derivative (compact 1.0.1)
    * - die
      - 685.8 x 171.45 um, 117,580 um2
@@ -763,7 +770,7 @@ floorplan that needs the 4:1 block takes release 1.2.2.
      - R0, MX, MY, R180 (Outline and orientation)
      - the same, for the same reasons
    * - power on the workload
-     - 90.7 mW (S15)
+     - 90.7 mW (S18)
      - 97.0 mW (S16)
    * - views
      - views/

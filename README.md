@@ -132,7 +132,7 @@ passed 19 of 19 steps in 24 minutes and printed the three released DEFs.
 
 | command | signs off |
 |---|---|
-| `make signoff` | release 1.2.2 under signoff/kingklip_roi.toml, then the flow against sign-off and the model comparison |
+| `make signoff` | release 1.2.3 under signoff/kingklip_roi.toml, then the flow against sign-off and the model comparison |
 | `make signoff-compact` | compact 1.0.1 under signoff/kingklip_roi_compact.toml |
 | `make signoff-compact-fast` | compact-fast 1.0.2 under signoff/kingklip_roi_compact_fast.toml, then the flow against sign-off and the model comparison |
 
@@ -199,7 +199,7 @@ which also says which tool runs each step.
 | flow/ | flow settings (config.mk for the specified block, config_compact.mk for the derivative, config_fast.mk for its 1.6 GHz grade), the floorplan, pin, power grid, scan, lane slice, port buffer and spare cell scripts, the routed ECO stage, the routed reports and the views |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits, pending items |
-| views/ | the LEF abstract and the SS and FF timing models of release 1.2.2, written by `make views`, of compact 1.0.1 in views/compact/, written by `make views OUTLINE=compact`, and of compact-fast 1.0.2 in views/fast/, written by `make views OUTLINE=fast`; views/1.2.1/ keeps release 1.2.1's, written at 82115a2 |
+| views/ | the LEF abstract and the SS and FF timing models of release 1.2.3, written by `make views`, of compact 1.0.1 in views/compact/, written by `make views OUTLINE=compact`, and of compact-fast 1.0.2 in views/fast/, written by `make views OUTLINE=fast`; views/1.2.1/ keeps release 1.2.1's, written at 82115a2 |
 | fast/ | the 1.6 GHz grade: its RTL change set, its design description for sign-off, the feature store's unit bench and its make include |
 | eco/ | the change sets on release 1.2's RTL (feature origin, load order), the patched copy's design description and make include, and release 1.2.1's metal-only change (patch, routing, eco/metal.mk), kept outside the build |
 | tools/ | tool-specific scripts and make includes |
