@@ -30,18 +30,16 @@ if {[info exists ::env(ECO_HOLD_TRIM_SETUP)]} {
 
 # SCAN_IN PIN BUFFERS ON ROUTED WIRES
 # Where ECO_SCAN_IN_BUFFER is set, each scan_in pin gets a buffer of that
-# cell beside it (flow/scan_in_buffers.tcl) before the repair. Only the new
-# buffers are placed and only the port nets routed again (follow_edits), so
-# the rest of the routed layout stays as the tree and the router left it. On
-# the 4:1 outline the same buffers put in before global routing, with a
-# detailed placement of the whole design, moved the layout enough that a
-# clk_core to clk_cfg path missed setup at SS by 9.19 ps.
+# cell beside it (flow/scan_in_buffers.tcl) before the routed repair, in an
+# edit session of its own (tools/routed_repair.tcl) that places only the new
+# buffers and routes only the port nets again, so the rest of the routed
+# layout stays as the tree and the router left it. On the 4:1 outline the
+# same buffers put in before global routing, with a detailed placement of
+# the whole design, moved the layout enough that a clk_core to clk_cfg path
+# missed setup at SS by 9.19 ps.
 if {[info exists ::env(ECO_SCAN_IN_BUFFER)]} {
   source [file join [file dirname [info script]] scan_in_buffers.tcl]
-  follow_edits
-  puts "Scan_in pin buffers: [scan_in_buffers $::env(ECO_SCAN_IN_BUFFER)]"
-  puts "Scan_in pin buffer routes: [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]"
-  global_route -end_incremental
+  set ::env(ROUTED_SCAN_IN_BUFFER) $::env(ECO_SCAN_IN_BUFFER)
 }
 source $::env(ROUTED_REPAIR_TCL)
 

@@ -6,8 +6,9 @@
 # 37 to 90 um away, the models' scan port setup stood 1.85 ps (SS) and 2.19 ps
 # (FF) off the block on the 1.6 GHz grade's outline, and 2.04 ps (FF) on the
 # 4:1 outline. Returns the number of buffers. The caller legalizes them:
-# global_route_pre.tcl by detailed placement, route_eco.tcl by follow_edits,
-# which places only the new cells and routes only the changed nets.
+# global_route_pre.tcl by a detailed placement, the routed ECO stage in an
+# edit session that places only the new cells and routes only the changed
+# nets (tools/routed_repair.tcl).
 proc scan_in_buffers {cell} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

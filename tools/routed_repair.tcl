@@ -2,6 +2,18 @@
 # The stock flow does not bar DONT_USE_CELLS in this stage.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# SCAN_IN PIN BUFFERS
+# Where ROUTED_SCAN_IN_BUFFER is set (the routed ECO stage of the 4:1
+# outline), each scan_in pin gets a buffer of that cell beside it
+# (scan_in_buffers, flow/scan_in_buffers.tcl) before the extraction, and
+# follow_edits places only the new buffers and routes only the port nets.
+if {[info exists ::env(ROUTED_SCAN_IN_BUFFER)]} {
+  follow_edits
+  puts "Scan_in pin buffers: [scan_in_buffers $::env(ROUTED_SCAN_IN_BUFFER)]"
+  puts "Scan_in pin buffer routes: [follow_edits -detailed -extract_args [list -ext_model_file $::env(RCX_RULES)]]"
+  global_route -end_incremental
+}
+
 # PARASITICS AND CONSTRAINTS
 # Each corner reads the extracted parasitics, and the constraints are read
 # again on them, so that the port budgets count from the routed layout's mean
