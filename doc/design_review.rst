@@ -1107,7 +1107,8 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - A dont_touch BUFx4f beside each scan_in pin, with its port net
        dont_touch, put in on the routed database at the start of the routed
        ECO stage, placed and routed alone (ECO_SCAN_IN_BUFFER,
-       flow/route_eco.tcl, flow/scan_in_buffers.tcl). The scan group
+       flow/route_eco.tcl, flow/scan_in_buffers.tcl,
+       tools/routed_repair.tcl). The scan group
        compares within 0.15 ps (SS) and 0.08 ps (FF).
      - make views-compare, run last by make signoff (52 of 52 in LS7 and
        S18, runs/scan_ports.rst)

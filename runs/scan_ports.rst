@@ -30,13 +30,16 @@ routing, with a detailed placement of the whole design, and the moved
 layout missed setup at SS by 9.19 ps on a clk_core to clk_cfg path
 (runs/load_order.rst). The buffers now go in on the routed database, at
 the start of the routed ECO stage and before its port clock step, hold
-trim and repair (ECO_SCAN_IN_BUFFER in flow/config.mk, flow/route_eco.tcl):
-one BUFx4f LVT beside each of the 16 scan_in pins, dont_touch with its port
-net, placed and routed by follow_edits, which places only the new cells and
-routes only the changed nets. The buffer procedure is shared with the
-grade's hook before global routing (flow/scan_in_buffers.tcl). The compact
-outline leaves the setting out, so compact 1.0.1 and compact-fast 1.0.2
-rebuilt byte for byte in the working tree (f200a7d3..., 325766ca...).
+trim and repair (ECO_SCAN_IN_BUFFER in flow/config.mk, flow/route_eco.tcl
+and tools/routed_repair.tcl): one BUFx4f LVT beside each of the 16 scan_in
+pins, dont_touch with its port net, in an edit session of the router that
+places only the new cells and routes only the changed nets. The buffer
+procedure is shared with the grade's hook before global routing
+(flow/scan_in_buffers.tcl). The compact outline leaves the setting out, so
+compact 1.0.1 and compact-fast 1.0.2 rebuilt byte for byte in the working
+tree (f200a7d3..., 325766ca...). At 1223a46 the session moved from
+flow/route_eco.tcl into tools/routed_repair.tcl, beside the other routed
+edit sessions, and the 4:1 layout rebuilt byte for byte (ff82a996...).
 
 Runs
 ----
