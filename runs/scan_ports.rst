@@ -83,6 +83,19 @@ exited 0::
     scan_      ff     setup             -158.85   -158.93      +0.08      497.85      497.93
     COMPARE MODELS PASS 52 figures within 1 ps or 1%
 
+``signoff run signoff/kingklip_roi.toml --release -j 8`` on S18's layout in
+the same clone, updated to 5ce9ef5 (S18's record committed; no layout
+input changed), 39 min: SIGNOFF FAIL on the die-area goal alone, the item
+that S18 carries as open, as for 1.2.1's release run; the record check
+matched S18's 16 figures::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 1.1758e+05 (at most 80700) [open: the upright outline is 685.8 x 171.45 um ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL kingklip_roi (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, levels, faults
+
 .. image:: scan_ports_specified.png
 
 ================================ ====================== ======================
