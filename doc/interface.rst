@@ -454,14 +454,15 @@ Requests that meet
    * - field end before a map or list with a non-zero count has counted
      - No pass. The field is accumulated.
    * - motion, map or list beat during a pass
-     - Not taken. mv_tready is low from the field end that starts the pass.
-       feat_tready and det_tready fall one edge after the pass begins, so a
-       map or list beat may still be taken up to the edge after the field
-       end that starts the pass (edges 6 and 7 after mv_tlast for a stored
-       field of 4,080 beats or fewer), and none from the second edge after
-       it. Such a beat can only belong to a map or list that is dropped,
-       because both counts are zero at a pass start. All three stay low until the pass's last bin is
-       written to the output buffer. mv_tready then rises, and feat_tready
+     - Not taken from the second edge after the pass begins. mv_tready is
+       low from the field end that starts the pass. feat_tready and
+       det_tready fall one edge after the pass begins, so a map or list
+       beat may still be taken up to the edge after the field end that
+       starts the pass (edges 6 and 7 after mv_tlast for a stored field of
+       4,080 beats or fewer), and none from the second edge after it. Such
+       a beat can only belong to a map or list that is dropped, because
+       both counts are zero at a pass start. All three stay low until the
+       pass's last bin is written to the output buffer. mv_tready then rises, and feat_tready
        and det_tready rise two edges after the first edge on which the
        block takes a field's first beat or sees mv_tready high with
        mv_tvalid low. A field offered when mv_tready rises is therefore

@@ -215,13 +215,34 @@ Compact 1.0.1's power is 5.2 mW over compact 1.0's (91.87 mW) and 1.0 mW
 under the 98.0 mW goal; the breakdown by group was not made, so the cause
 is not traced.
 
+Release runs
+------------
+
+Each was made later, at df35657, in a clean clone with an empty HOME that
+rebuilt the layout from the commit (final DEFs as above) and then ran the
+whole sign-off with ``--release``, which also compares the figures with
+the record of the release's run.
+
+Compact 1.0.1, ``make signoff-compact FLOW_THREADS=4
+SIGNOFF_FLAGS=--release`` (sign-off 36 min): SIGNOFF PASS, 30 checks
+passed, the record 16 of 16 against S16's rows::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kingklip_roi_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    flow against sign-off: PASS, 9 figures within 1.0 ps
+
 Not done
 --------
 
-- No ``signoff run --release`` was made for the three releases.
+- No ``signoff run --release`` was made for release 1.2.2, which release
+  1.2.3 replaces (runs/scan_ports.rst).
 - The compact derivative's power rise over compact 1.0 (5.2 mW) was not
   broken down by group.
 - The bench's load-order placements before the readies reopen rest on the
   pass's measured timing at each LANES.
-- Release 1.2.2 keeps one model miss (scan ports' setup at FF, 2.04 ps).
+- Release 1.2.2 keeps one model miss (scan ports' setup at FF, 2.04 ps);
+  release 1.2.3 mends it (runs/scan_ports.rst).
 - Trial LS4 (clock wires from M5) was not judged at sign-off.
