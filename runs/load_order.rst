@@ -234,6 +234,19 @@ passed, the record 16 of 16 against S16's rows::
     SIGNOFF PASS kingklip_roi_compact: 30 passed; not applicable: frozen, antenna, levels, faults
     flow against sign-off: PASS, 9 figures within 1.0 ps
 
+Compact-fast 1.0.2, ``make signoff-compact-fast FLOW_THREADS=4
+SIGNOFF_FLAGS=--release`` (38 min in all): SIGNOFF PASS, 30 checks passed,
+the record 16 of 16 against S17's rows, the model comparison 52 of 52, and
+the target exited 0::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kingklip_roi_compact_fast: 30 passed; not applicable: frozen, antenna, levels, faults
+    flow against sign-off: PASS, 9 figures within 1.0 ps
+    COMPARE MODELS PASS 52 figures within 1 ps or 1%
+
 Not done
 --------
 

@@ -103,8 +103,10 @@ Compact-fast 1.0.2 is signed off by the command on its own configuration (S17, S
 
 Open for all three: the margins rest on one draw of the clock tree (C8,
 G13), the port register step leaves the grade 1.25 ps inside its bar, the
-SRAM timing views are typical only, and no `signoff run --release` was made
-for these releases. The integration rules R17 and R20 wait for the SoC
+SRAM timing views are typical only. The release runs (`signoff run
+--release`) of compact 1.0.1 and compact-fast 1.0.2 passed, with their
+records 16 of 16, and 1.2.3's failed on the die-area goal alone
+(runs/README.rst, Releases). The integration rules R17 and R20 wait for the SoC
 team. The full lists, with the review rows behind them, are in
 runs/README.rst (Closed and open).
 
