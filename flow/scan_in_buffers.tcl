@@ -2,10 +2,12 @@
 # Each scan_in pin gets a buffer of the given cell beside it, and the buffer
 # and the port's net are dont_touch, so that the repairs hang their hold
 # buffers behind it. A timing model lumps the wire from a pin to its first
-# cell into the pin's capacitance. Where a scan_in pin drove a hold buffer
-# 37 to 90 um away, the models' scan port setup stood 1.85 ps (SS) and 2.19 ps
-# (FF) off the block on the 1.6 GHz grade's outline, and 2.04 ps (FF) on the
-# 4:1 outline. Returns the number of buffers. The caller legalizes them:
+# cell into the pin's capacitance. Where each scan_in pin drove a long wire
+# to its first cell, the models' scan port setup stood 1.85 ps (SS) and
+# 2.19 ps (FF) off the block on the 1.6 GHz grade's outline (37 to 90 um to
+# the first hold buffer), and 2.04 ps (FF) on the 4:1 outline (the driving
+# cell 2.13 ps slower into the lumped load at scan_in[7]). Returns the
+# number of buffers. The caller legalizes them:
 # global_route_pre.tcl by a detailed placement, the routed ECO stage in an
 # edit session that places only the new cells and routes only the changed
 # nets (tools/routed_repair.tcl).
