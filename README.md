@@ -23,10 +23,9 @@ top, signed off by `make signoff-compact-fast`. Both compact products miss
 the specification's 4:1 outline by design (doc/specification.rst, Compact
 derivative). The earlier releases, which carry the load-order defect, are
 built at their release commits (runs/README.rst, Releases), 1.2.2 at
-f8082d8; release
-1.2.1's metal-only change (eco/metal.mk, tools/metal_equiv.mk, eco/patch.py
-and the rest of eco/) stays in the tree outside the build and runs at
-82115a2.
+f8082d8; release 1.2.1's metal-only change (eco/metal.mk,
+tools/metal_equiv.mk, eco/patch.py and the rest of eco/) stays in the tree
+outside the build and runs at 82115a2.
 
 ![Compact 1.0.1: routed layout of run S16](runs/load_order_compact.png)
 
@@ -91,7 +90,9 @@ left only the die-area goal open (SIGNOFF OPEN), as for 1.2.1 and 1.2.2,
 and `make signoff` then passed the flow against sign-off and the model
 comparison (52 of 52) and exited 0. Open are the die-area goal and
 utilization (signoff/pending), because the upright 2048x39 banks set the
-die height at 4:1 and turned they have no pin access.
+die height at 4:1 and turned they have no pin access. Its setup at SS,
++9.4 ps, is 2.3 ps under 1.2.2's on a feature intake path that no scan_in
+buffer touches; the cause was not traced (runs/scan_ports.rst).
 
 Compact 1.0.1 is signed off by the command on its own configuration (S16,
 SIGNOFF PASS), with every locked limit met, the die-area goal included, and
@@ -102,8 +103,8 @@ there, against about 2%), and a lock check that counts two items (C12).
 Compact-fast 1.0.2 is signed off by the command on its own configuration (S17, SIGNOFF PASS, 29 checks), with every locked limit, its 625 ps period and its 102.8 mW power goal met (100.8 mW), setup +8.6 ps at SS and hold +10.4 ps at FF, and `make signoff-compact-fast` exits 0 with its timing models within 1 ps of the block on all 52 figures. Its port registers stand 30.0 ps from the mean against 31.25 ps, after the port clock step on routed wires, which works against the looser 40 ps tree bound that brought power under the goal (runs/load_order.rst). It shares the compact outline's miss against 4:1; open are spares at 1.8%, the four mutants that no port shows (G11) and a lock check of two items (C12, G4).
 
 Open for all three: the margins rest on one draw of the clock tree (C8,
-G13), the port register step leaves the grade 1.25 ps inside its bar, the
-SRAM timing views are typical only. The release runs (`signoff run
+G13), the port register step leaves the grade 1.25 ps inside its bar, and
+the SRAM timing views are typical only. The release runs (`signoff run
 --release`) of compact 1.0.1 and compact-fast 1.0.2 passed, with their
 records 16 of 16, and 1.2.3's failed on the die-area goal alone
 (runs/README.rst, Releases). The integration rules R17 and R20 wait for the SoC
