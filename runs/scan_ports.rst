@@ -48,8 +48,8 @@ Runs
 run  change                                       setup   hold    models     result
                                                   SS (ps) FF (ps)
 ==== ============================================ ======= ======= ========== =========================
-LS5  release 1.2.2                                +11.67  +8.89   51 of 52   scan_ ff setup 2.04 ps
-LS7  LS5, scan_in pin buffers on routed wires     +9.38   +8.89   52 of 52   scan_ ff setup 0.08 ps
+LS5  release 1.2.2                                +11.67  +8.89   51 of 52   scan ports, FF setup 2.04 ps
+LS7  LS5, scan_in pin buffers on routed wires     +9.38   +8.89   52 of 52   scan ports, FF setup 0.08 ps
 S18  whole sign-off of LS7's commit               +9.38   +8.89   52 of 52   release 1.2.3, OPEN
 ==== ============================================ ======= ======= ========== =========================
 
