@@ -166,8 +166,8 @@ export ECO_HOLD_TRIM_SETUP = 20
 export ECO_PORT_CLOCK_AIM = 25
 export ECO_PORT_CLOCK_REACH = 30
 # Each scan_in pin gets a buffer beside it on the routed layout, so that the
-# timing models see the buffer's pin and not the wire to the first hold
-# buffer (flow/route_eco.tcl, tools/routed_repair.tcl)
+# timing models see the buffer's pin and not the wire to the pin's first
+# cell (flow/route_eco.tcl, tools/routed_repair.tcl)
 export ECO_SCAN_IN_BUFFER = BUFx4f_ASAP7_75t_L
 
 # FINAL REPORT
