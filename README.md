@@ -130,8 +130,8 @@ grade's own bench runs and gate-level runs). A negative slack or a router
 violation that signoff/pending does not list fails each of the three. It
 prints the three final DEF hashes and ends with `check: N passed, N failed
 in N s`. runs/README.rst (Continuous integration) gives every step and the
-runs on clean clones; on a clean clone of 68b92ca, the last code commit,
-with an empty HOME it passed 19 of 19 steps in 27 minutes and printed the
+runs on clean clones; on a clean clone of 5660b6d, the last code commit,
+with an empty HOME it passed 19 of 19 steps in 29 minutes and printed the
 three released DEFs.
 
 | command | signs off |
