@@ -909,7 +909,7 @@ A State of "open" means that the covering test or run does not exist yet. R15 ca
      - make route-checks (scripts/sram_clock_check.py --windows)
      - listed
    * - G9
-     - A pass's first feature read comes at least 53 edges after its start
+     - A pass's first feature read comes at least 54 edges after its start
        and 58 edges after a map's last write, so no bench case can see the
        map's end come one or two edges early against its last write; the
        bench also cannot drive the first cycle that the rules allow after a

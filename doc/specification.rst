@@ -1293,9 +1293,12 @@ bound into box_prop checks the rule on every bench run in the four-state
 simulator (``make fast-bench-fault``), because sign-off's bench may not
 reach inside the block (review row G11).
 
-Cycle-level effect at the ports, counted from the edge that takes the tlast
-beat, for complete fields and maps (a monitor on the bench's runs of 1.2.1
-and of the grade):
+Cycle-level effect at the ports, for complete fields and maps, in clk_core
+edges counted from the edge that takes the tlast beat. A number names the
+edge on which the register behind the event changes, so a port shows the
+change in the cycle after that edge, and a read counts on the edge on which
+its SRAM takes it. Counted by a monitor on the bench's runs of 1.2.1 and of
+the grade; release 1.2.3 keeps 1.2.1's edges:
 
 .. list-table::
    :header-rows: 1
@@ -1304,26 +1307,27 @@ and of the grade):
      - 1.2.1 (edges)
      - Grade (edges)
    * - feat_tlast to feat_tready high again
+     - 1
      - 2
-     - 3
    * - feat_tlast to the map counted
      - 1
      - 2
    * - mv_tlast to mv_tready high again, no pass
+     - 7
      - 8
-     - 9
    * - mv_tlast to the field end
      - 6
      - 7
-   * - mv_tlast to the pass start and infer_req (start or interval)
+   * - mv_tlast to the pass start, on the field end's edge; infer_req (start
+       or interval) is high in the cycle after it
+     - 6
      - 7
-     - 8
    * - pass start to the first roi_tvalid
      - 63
      - 65
    * - pass start to the first motion read and the first feature read
-     - 9 and 51
-     - 10 and 53
+     - 10 and 52
+     - 11 and 54
    * - track spacing with roi_tready high
      - 392
      - 392
@@ -1356,7 +1360,7 @@ of doc/interface.rst, Requests that meet:
   running rises one edge later after mv_tlast. Reset entry and exit are
   unchanged.
 
-The first feature read of a pass comes at least 53 edges after its start,
+The first feature read of a pass comes at least 54 edges after its start,
 and 58 edges after a map's last write in fast_map_to_pass (56 in 1.2.1).
 That distance, not an interlock, keeps a pass from reading a position
 before its write lands, as in 1.2.1. The block bench sees a last write that
@@ -1380,7 +1384,7 @@ takes on the same edge. We count edges from the one that takes feat_tlast
 The unit bench (fast/feature_store_tb.sv, make fast-feature-store) drives
 the feature store's own ports, with the pending count, the field end and
 the pass's reads modelled from these rules. It starts passes on edges 2 to
-6 and reads from the second edge after each start, 51 edges earlier than
+6 and reads from the second edge after each start, 52 edges earlier than
 the sampler. It checks every read against the words written, the count on
 edge 2, and feat_tready, which must take no beat on edges 1 and 2 nor from
 the second edge after a pass start. Copies whose last write lands one or
