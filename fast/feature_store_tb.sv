@@ -10,7 +10,7 @@ module feature_store_tb;
   localparam int  LAST_INDEX     = 509;
   localparam int  COUNTED        = 2;     // feat_tlast to the map counted, in edges
   localparam int  FIRST_READ     = 2;     // pass start to its first read's capture
-  localparam int  SAMPLER_READ   = 53;    // the same, as the sampler makes it
+  localparam int  SAMPLER_READ   = 54;    // the same, as the sampler makes it
   localparam int  RANDOM_READS   = 200;
   localparam int  PASS_LIMIT     = 20000;
   localparam int  RUN_LIMIT      = 400000;
