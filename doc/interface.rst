@@ -390,10 +390,11 @@ request triggers, and a pulse that it triggers is on infer_req in the cycle
 after that edge. The end of a non-keyframe field can start a pass, and a
 pass that it starts begins on the same edge: STATUS's pass-running bit rises
 in its clk_core register on that edge, and the sampler's FEATURE_ORIGIN
-register loads for the last time before the pass on it. A field end counts every register write made on the second edge before it or
-earlier (FEATURE_ORIGIN included, for the pass that it starts), every map
-whose feat_tlast is taken on the edge before it or earlier, and every list
-whose det_tlast is taken on the second edge before it or earlier. Edges are
+register loads for the last time before the pass on it. A field end counts
+every register write made on the second edge before it or earlier
+(FEATURE_ORIGIN included, for the pass that it starts), every map whose
+feat_tlast is taken on the edge before it or earlier, and every list whose
+det_tlast is taken on the second edge before it or earlier. Edges are
 counted from the one that takes the field's mv_tlast (edge 0).
 
 .. list-table::
@@ -454,19 +455,18 @@ Requests that meet
    * - field end before a map or list with a non-zero count has counted
      - No pass. The field is accumulated.
    * - motion, map or list beat during a pass
-     - Not taken from the second edge after the pass begins. mv_tready is
-       low from the field end that starts the pass. feat_tready and
-       det_tready fall one edge after the pass begins, so a map or list
-       beat may still be taken up to the edge after the field end that
-       starts the pass (edges 6 and 7 after mv_tlast for a stored field of
-       4,080 beats or fewer), and none from the second edge after it. Such
-       a beat can only belong to a map or list that is dropped, because
-       both counts are zero at a pass start. All three stay low until the
-       pass's last bin is written to the output buffer. mv_tready then rises, and feat_tready
-       and det_tready rise two edges after the first edge on which the
-       block takes a field's first beat or sees mv_tready high with
-       mv_tvalid low. A field offered when mv_tready rises is therefore
-       counted before any beat of a map or list.
+     - Not taken from the second edge after the pass begins. mv_tready is low
+       from the field end that starts the pass. feat_tready and det_tready fall
+       one edge after the pass begins, so a map or list beat may still be taken
+       up to the edge after the field end that starts the pass (edges 6 and 7
+       after mv_tlast for a stored field of 4,080 beats or fewer), and none
+       from the second edge after it. Such a beat can only belong to a map or
+       list that is dropped, because both counts are zero at a pass start. All
+       three stay low until the pass's last bin is written to the output
+       buffer. mv_tready then rises, and feat_tready and det_tready rise two
+       edges after the first edge on which the block takes a field's first beat
+       or sees mv_tready high with mv_tvalid low. A field offered when
+       mv_tready rises is therefore counted before any beat of a map or list.
    * - register write during a pass
      - Taken and answered at once. INTERVAL and INTRA_THRESHOLD take effect
        at the next field end, which comes after the pass. FEATURE_ORIGIN
