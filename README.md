@@ -73,8 +73,9 @@ releases, 1.2.2 (S15) among them.
 Closed in these releases: both load-order defects, in every product
 (eco/load_order.patch), with bench steps that fail without the change and
 pass with it (review rows L1 and L2); the documents' corrections of the
-waiting-keyframe bound, the edges of a field end and of a pass start, and
-eight smaller items; the derivatives' CI now judges routed slack in every
+waiting-keyframe bound, the edges of a field end and of a pass start (the
+grade's table of edges now counts every row by the edge on which the
+register changes), and eight smaller items; the derivatives' CI now judges routed slack in every
 mode and corner with sign-off's routed checks on each outline's own
 configuration (L3); and release 1.2.3's timing models meet the block on
 all 52 figures (L4). The new layouts needed five flow changes, each kept
@@ -130,9 +131,9 @@ grade's own bench runs and gate-level runs). A negative slack or a router
 violation that signoff/pending does not list fails each of the three. It
 prints the three final DEF hashes and ends with `check: N passed, N failed
 in N s`. runs/README.rst (Continuous integration) gives every step and the
-runs on clean clones; on a clean clone of 5660b6d, the last code commit,
-with an empty HOME it passed 19 of 19 steps in 29 minutes and printed the
-three released DEFs.
+runs on clean clones; on a clean clone of fbee38f, the last commit that
+changed a test, with an empty HOME it passed 19 of 19 steps in 27 minutes
+and printed the three released DEFs.
 
 | command | signs off |
 |---|---|
