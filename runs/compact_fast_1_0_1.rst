@@ -536,9 +536,8 @@ map's last write. The copies fail with:
 - map end 2 edges early: map 1 counted at feat_tlast + 0.
 
 The late-write copies are caught because the bench reads 52 edges earlier
-than the sampler does, whose first read comes 54 edges after the pass
-start; in pass 7, which read 53 edges after its start in this run, they
-pass.
+than the sampler, whose first read comes 54 edges after the pass start; in
+pass 7, which read 53 edges after its start in this run, they pass.
 Sign-off's mutant run leaves 9 (first set) and 94, 97, 104 (control set)
 alive, as in 1.0: its design check refuses a bench that binds into a unit
 and its mutant runs simulate the flattened design, so the monitors above
