@@ -75,14 +75,14 @@ Closed in these releases: both load-order defects, in every product
 pass with it (review rows L1 and L2); the documents' corrections of the
 waiting-keyframe bound, the edges of a field end and of a pass start (the
 grade's table of edges now counts every row by the edge on which the
-register changes), and eight smaller items; the derivatives' CI now judges routed slack in every
-mode and corner with sign-off's routed checks on each outline's own
-configuration (L3); and release 1.2.3's timing models meet the block on
-all 52 figures (L4). The new layouts needed five flow changes, each kept
-in the settings of the outlines that use it: the spares held from the tree
-on, the compact outline's SRAM gates on branches, hold buffers that setup
-pays for taken out on routed wires, port registers brought near the mean
-clock arrival on routed wires (runs/load_order.rst), and, on the 4:1
+register changes), and eight smaller items; the derivatives' CI now judges
+routed slack in every mode and corner with sign-off's routed checks on each
+outline's own configuration (L3); and release 1.2.3's timing models meet the
+block on all 52 figures (L4). The new layouts needed five flow changes, each
+kept in the settings of the outlines that use it: the spares held from the
+tree on, the compact outline's SRAM gates on branches, hold buffers that
+setup pays for taken out on routed wires, port registers brought near the
+mean clock arrival on routed wires (runs/load_order.rst), and, on the 4:1
 outline, the scan_in pin buffers put in on routed wires
 (runs/scan_ports.rst).
 
@@ -108,8 +108,8 @@ G13), the port register step leaves the grade 1.25 ps inside its bar, and
 the SRAM timing views are typical only. The release runs (`signoff run
 --release`) of compact 1.0.1 and compact-fast 1.0.2 passed, with their
 records 16 of 16, and 1.2.3's failed on the die-area goal alone
-(runs/README.rst, Releases). The integration rules R17 and R20 wait for the SoC
-team. The full lists, with the review rows behind them, are in
+(runs/README.rst, Releases). The integration rules R17 and R20 wait for the
+SoC team. The full lists, with the review rows behind them, are in
 runs/README.rst (Closed and open).
 
 ## Building and testing
